@@ -1,0 +1,219 @@
+Kakapo-IWU design review
+========================
+
+Before design work the plan was worked through with concrete cases:
+traffic at full rate, resets and mode changes, and the budgets recomputed
+across boundaries and corners. Each row below is a fault that a failing
+case showed, with the fix now in the specification or the reason for
+none, and the run that covers it.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The switch drops ``frm_ready`` in the middle of a slot read. A walk
+       that waits collides with the cell write started one cycle after
+       it. A walk that carries on delivers some ten words that a
+       two-entry skid buffer cannot hold.
+     - high
+     - A 16-word output FIFO follows the gather register. A read walk is
+       granted only when the FIFO has room for the slot and for all words
+       already in flight, so walks never wait. Only the aligner and the
+       output stage stop while ``frm_ready`` is low.
+     - ``+test=ready``, ``frm_ready`` toggled inside slots while cells
+       arrive at full rate, with every beat checked once
+   * - 2
+     - A read walk and a write walk start together and meet at every
+       bank. Two walks that overlap also want two slot addresses on one
+       address bus at once.
+     - medium
+     - The bank-0 arbiter grants one walk per cycle, the read first.
+       Each bank has its own address and enables, carried along with the
+       walk.
+     - ``+test=walks``, a cell write made ready in the cycle a read walk
+       is granted
+   * - 3
+     - An outbound stream whose ready is only registered refuses a beat
+       in one cycle and overwrites it at the next edge. At full rate such
+       a stream either drops or duplicates beats.
+     - high
+     - On ``frm``, ``cfg_out`` and ``lkp_rsp`` the output register and a
+       holding register load under the ready pin itself, through a buffer
+       tree. ``cfg_in`` and ``lkp_req`` have a ready from a flop and a
+       skid buffer for the extra beat. In A0 this path already meets the
+       B0 frame budget.
+     - ``+test=ready``, random ready on each outbound stream, and the A0
+       timing run with the B0 constraints
+   * - 4
+     - The configuration unit writes a VC's context after the reassembly
+       has read it for a cell and before the write-back, which then undoes
+       the write. After a close, the context can still point at a chain
+       whose slots are back in the free list.
+     - medium
+     - The reassembly's sequencer makes every configuration access to the
+       VC table and the two contexts, and only between cells. It also
+       returns a closing VC's open chain. Each writer of a context changes
+       only its fields, through ``A_BM``.
+     - ``+test=config``, a VC written and closed in mid-frame at full rate
+   * - 5
+     - When many open VCs share a hash index, a lookup reads an ever
+       longer run of entries, takes longer than a cell period, and the
+       FIFO overflows.
+     - medium
+     - A lookup probes four places at most. ``VC_OPEN`` refuses a
+       VPI/VCI whose four places are taken (status 3).
+     - ``+test=workload`` with four VCs on one index at full rate, and
+       ``+test=config`` for the refusal
+   * - 6
+     - With ``core_rst_n`` falling 2 ns ahead of a clock edge, ready drops
+       inside the cycle. The sender samples it still high, and a word that
+       it counts as delivered is lost.
+     - medium
+     - Each reset pin enters every domain that it reaches through a
+       synchronizer, and the port handshake flops take its output, so a
+       port goes idle on a clock edge. The specification counts the edges from pin to idle
+       port and includes them in the minimum reset length.
+     - ``+test=core_reset`` and ``+test=utp_reset``, resets at random
+       phases during transfers on every port
+   * - 7
+     - A pulse on ``utp_rst_n`` arrives as the core is reading the tenth
+       word of a cell. Nothing tells the read side of the FIFO, which then
+       treats the middle of the following cell as its header.
+     - medium
+     - ``core_rst_n`` has a synchronized copy in each domain, and each
+       FIFO side is cleared by the copy in its own clock. ``utp_rst_n``
+       touches only the receive state machine and the port, and a cell cut
+       by it is never committed. The tables-ready level reaches the UTOPIA
+       side through ``iwu_sync``.
+     - ``+test=utp_reset`` and ``+test=both_resets``, a reset at every
+       word of a cell, each domain alone and both together
+   * - 8
+     - With two FIFO places the core has only about 20 cycles to start on
+       a cell. One configuration access or a long probe sequence stalls
+       the UTOPIA port, which then needs more than 27 cycles per cell.
+     - medium
+     - The worst gap is derived in the specification from the pointer
+       crossings and the sequencer's counts. Depths 3 and 4 cover it, and
+       depth 2 falls a few cycles short in the worst case.
+       ``RX_FIFO_CELLS`` may take only a covering value.
+     - ``+test=workload`` with configuration traffic and four-probe VCs,
+       ``rx_cycles_per_cell`` at 27
+   * - 9
+     - The SRAM data, mask and address inputs need up to 1.05 ns of hold
+       at the slow corner. A macro clock early enough to cover it would
+       arrive 0.73 ns ahead, more than the 0.6 ns skew target, and the delay cells were not in
+       the area or the channels.
+     - low
+     - SRAM clocks stay in the balanced tree. The driven SRAM inputs get
+       delay cells (two on data and address, one or two on the enables,
+       about 2,200), counted in the channel sizes. ``A_BM`` is tied high
+       outside the contexts and needs none.
+     - hold at the slow and fast corners after the clock tree and at
+       sign-off
+   * - 10
+     - If no chain may mix the two clock domains, the chain lengths differ
+       by 44% at depth 2 and 34% at depth 4, where the target allows
+       20%.
+     - low
+     - The flops are ordered with the UTOPIA domain first and cut into 8
+       equal chains. The one chain that holds the boundary passes into
+       the core through one lockup latch (``sg13g2_dllrq_1``).
+     - chain script in CI, and the scan shift simulation through every
+       chain
+   * - 11
+     - The two clock trees differ by about 2 ns of insertion delay. A
+       capture pulse given to both at once from the tester makes the paths
+       between the domains race.
+     - low
+     - A pattern pulses one domain only. The first synchronizer stages
+       and the FIFO read register are masked, and the functional paths
+       between the domains are false in ``shift`` for that reason.
+     - the capture procedure in the specification (the scan shift
+       simulation covers shift only)
+   * - 12
+     - The size check reads the locked limit of 64,000 cells and passes a
+       design of up to 96,000, three times the planned 32,000.
+     - medium
+     - None. The locked number is an upper bound, and synthesis settings
+       on their own can change the count by half. The project checks its
+       count against 32,000 at trial synthesis, where the count also
+       selects ``RX_FIFO_CELLS``.
+     - trial synthesis count against 32,000
+   * - 13
+     - No locked file holds the B0 frame and lookup budgets (4.43 ns and
+       4.26 ns). An edit of the B0 budget file could loosen them without
+       any check failing.
+     - medium
+     - None. The budgets of a late change belong to that revision's
+       configuration. Its budget file comes first in the B0 configuration,
+       before the locked base limits, and each review compares it with the
+       specification's targets.
+     - B0 sign-off run
+
+Further cases in the plan
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A
+     - A UTOPIA reset in mid-cell clears FIFO state that the core still
+       reads, and the core loses or misreads cells and counts meant to
+       survive the reset.
+     - high
+     - Cells are committed whole. ``utp_rst_n`` resets only the receive
+       state machine and the port, and the write pointer and runt count
+       are cleared only by the UTOPIA copy of ``core_rst_n``.
+     - ``+test=utp_reset``, a reset at every word of a cell with the
+       core's frames and counters checked afterwards
+   * - B
+     - A VC is closed with frames still queued. Its index is opened again,
+       and the old frames leave with the new user's headers.
+     - high
+     - ``VC_CLOSE`` drops the VC's queued frames, waits for a frame that
+       has started on ``frm`` to end and flushes the VC's MAC entries
+       before it replies.
+     - ``+test=config``, a close with frames queued and one leaving,
+       then a reopen with new headers, and ``+test=mac`` for the flush
+   * - C
+     - Cells stop on a VC in mid-frame. The unfinished frames hold their
+       slots for ever, and the cell buffer fills.
+     - medium
+     - The reassembly timeout drops an open frame that has had no cell
+       for ``REASM_TIMEOUT`` ticks of ``REASM_TICK`` cycles. The scan
+       runs between cells, one VC per step.
+     - ``+test=buffer``, open frames left on silent VCs until the buffer
+       would fill
+   * - D
+     - Removing one VC table entry leaves an empty place in the probe
+       sequence of another live VC, whose cells are then missed.
+     - high
+     - A lookup goes on past empty places to the fourth. ``VC_OPEN``
+       checks all four places for the same VPI/VCI before it takes the
+       first empty one. ``VC_CLOSE`` empties only the matching place.
+     - ``+test=config``, VCs sharing one index opened, one closed, the
+       others still found, and a reopen
+   * - E
+     - The logic behind a port enters reset while the port still
+       handshakes, and a transfer is accepted that nothing will carry
+       out.
+     - medium
+     - ``iwu_reset`` resets the port handshake flops one cycle before the
+       logic, and releases them together with it.
+     - ``+test=core_reset`` and ``+test=utp_reset``, the port idle a cycle
+       before the logic at each reset

@@ -1,0 +1,38 @@
+// Single-port 512x32 kit SRAM with its read data registered at the pins.
+module iwu_sram_512x32 (
+    input  wire             clk,
+    input  wire             req,       // access this cycle
+    input  wire             we,        // write, else read
+    input  wire [8:0]       addr,
+    input  wire [31:0]      wdata,
+    output reg  [31:0]      rdata      // read data, two cycles after req
+);
+
+    wire [31:0] dout;
+
+    RM_IHPSG13_1P_512x32_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (req),
+        .A_WEN       (we),
+        .A_REN       (~we),
+        .A_ADDR      (addr),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (dout),
+        .A_BM        ({32{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (9'd0),
+        .A_BIST_DIN  (32'd0),
+        .A_BIST_BM   (32'd0)
+    );
+
+    // The macro's clock-to-output uses most of the period, so its output
+    // goes straight into these flops and nothing else.
+    always @(posedge clk)
+        rdata <= dout;
+
+endmodule
