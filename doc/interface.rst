@@ -325,6 +325,10 @@ checked over the whole CPCS-PDU, which leaves the residue 0xC704DD7B.
      - queued for output
      -
 
+The descriptor queue holds 16 frames besides the one that the output has
+taken, and ``STATUS`` counts only the queue. With ``frm_ready`` held low,
+17 frames can therefore be waiting when the 18th is dropped.
+
 A dropped frame frees its slots at once. After a drop for a full buffer or
 oversize, the VC ignores cells up to and including the frame's last cell, so
 the next frame starts clean. A drop for a full buffer frees the VC's own
@@ -432,7 +436,8 @@ and an address is in at most one way of its row.
   ``frm`` with a unicast source address (bit 40 clear) learns that address
   against its VC. A dynamic match is refreshed: its VC is replaced and its
   age cleared. A static match is left as it is. Otherwise the address takes
-  an empty way, else the dynamic way with the larger age (way 0 on a tie).
+  an empty way (way 0 first), else the dynamic way with the larger age (way
+  0 on a tie).
   If both ways are static the address is not learned, and
   ``CNT_LEARN_DROP`` counts it. Learning requests wait in a queue of four,
   and one that finds the queue full is counted there too.

@@ -1,0 +1,275 @@
+Kakapo-IWU verification
+=======================
+
+The block is verified at its ports against a reference model written from
+the interface note (Kakapo-IWU interface). The model turns each run's
+traffic into expected frames, reply words and lookup answers, which are
+written as hex files into ``tests/cases``. The self-checking testbench
+``tb/iwu_tb.sv`` plays a run's script against ``kakapo_iwu`` and compares
+every beat, word and answer. It never looks inside the design.
+
+Reference model
+---------------
+
+``model/iwu_model.py`` is plain Python 3.11 with no packages. It holds the
+state that the ports can see:
+
+- cell classification in the order of the interface note's cell table,
+  with the counters;
+- the 512-entry VC table with its four probe places, which lookups search
+  past empty places;
+- AAL5 reassembly per VC with the CRC-32 residue check, the length check,
+  ``MAX_CELLS``, the 512 slots and the descriptor queue;
+- every encapsulation mode and LLC form, header insertion and padding to
+  60 bytes;
+- the MAC table with its row hash, learning, replacement, aging, flushes
+  and lookups;
+- every configuration opcode, status, register and counter.
+
+``python3 model/iwu_model.py`` runs its self-test. The CRC is checked
+against the CRC-32/BZIP2 check value 0xFC891918 for ``123456789`` and a
+good PDU must leave the residue 0xC704DD7B.
+
+Things that depend on timing are given to the model as events by the case
+generator: a timeout is applied once the script has waited past it, aging
+once more than four sweeps have passed, and output held at ``frm_ready``
+low keeps one frame at the output and the rest in the queue.
+
+Case files
+----------
+
+``python3 model/gen_cases.py`` writes every run's files into
+``tests/cases`` from fixed seeds, so the files only change when the model
+or the generator does. Each file starts with a comment line that names the
+generator. ``python3 model/gen_cases.py --out DIR`` writes them elsewhere,
+and the testbench reads them from there with ``+cases=DIR``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Entry
+   * - ``RUN.script.hex``
+     - 64-bit script command: opcode in bits 63:56, arguments below
+   * - ``RUN.utp.hex``
+     - UTOPIA word: PHY in 21:20, entry start in 18, parity error in 17,
+       ``utp_rx_soc`` in 16, data in 15:0
+   * - ``RUN.cfgin.hex``
+     - request word: ``cfg_in_last`` in 32, data in 31:0
+   * - ``RUN.cfgout.hex``
+     - expected reply word: flags in 67:64 (last, add optional frames),
+       compare mask in 63:32, value in 31:0
+   * - ``RUN.frmlen.hex``
+     - expected frame: index of its last cell in 31:16, optional in 15,
+       bytes in 11:0
+   * - ``RUN.frmdat.hex``
+     - expected frame beats, first byte in 63:56
+   * - ``RUN.lkp.hex``
+     - lookup: expected VC in 63:56, hit in 48, address in 47:0
+
+A reply word is compared under its mask. The masks hide the head slot of
+``VC_READ`` word 4, which depends on the free list order, the cell count
+of a VC that receives cells while it is read, and the fields of a MAC entry
+that is no longer valid.
+
+Testbench
+---------
+
+The testbench drives ``core_clk`` at the ``+period_ns`` plusarg and
+``utp_clk`` at 20 ns, started 3.7 ns late so that the edges of the two
+clocks drift across each other. A script interpreter runs the run's
+commands, and these models work alongside it:
+
+- Four UTOPIA Level 2 PHYs at addresses 0 to 3. A PHY answers a poll with
+  ``utp_rx_clav`` in the next cycle, drives a word after each cycle with
+  ``utp_rx_enb_n`` low and sends back-to-back cells while it is kept
+  selected. It fails the run when the block polls an address outside
+  ``CTRL.phy_mask``, selects a PHY without a cell, pauses inside a cell
+  outside a reset, or hands the port to a PHY other than the next one in
+  turn that reported a cell.
+- A request driver with optional idle gaps between words, and a reply
+  checker with a random or patterned ``cfg_out_ready``.
+- A frame checker with a random or patterned ``frm_ready``. It checks
+  ``frm_sop``, ``frm_eop`` and ``frm_bytes`` and every byte of every frame.
+  Frames must leave in the order in which their last cells left the PHYs,
+  across all four PHYs.
+- A lookup driver that can send a request every cycle, and a checker that
+  wants each answer exactly 4 cycles after its request.
+- A reset monitor. From the third edge of a domain's clock after a pin
+  falls, ``cfg_in_ready``, ``lkp_req_ready``, ``frm_valid``,
+  ``cfg_out_valid`` and ``lkp_rsp_valid`` must be low and
+  ``utp_rx_enb_n`` high, and no port may accept a transfer for 500 core
+  cycles after a core reset ends, while the tables are cleared.
+
+Every outbound stream is also checked for the valid/ready rule: a beat or
+reply word that was not taken must be offered again unchanged.
+
+A run ends after every expected frame, reply and answer has arrived. Every
+run ends by reading ``STATUS`` and all sixteen counters, then resets the
+core and reads every register and counter again, looks up the addresses
+that were in the MAC table and sends a cell of each open VC, which must all
+have gone. The last printed line is ``BENCH PASS``, or ``BENCH FAIL`` after
+the first error lines. A watchdog ends a run that hangs, and a missing or
+short case file fails the run before it starts.
+
+Runs
+----
+
+Each run is selected with ``+test=RUN``. The three reset runs start from a
+random state (``+verilator+rand+reset+2``). Times are for RTL with the
+sign-off simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 12 12
+
+   * - Run
+     - Covers
+     - Simulated
+     - Wall
+   * - ``workload``
+     - 456 cells back to back from one PHY over 23 VCs in every mode and
+       LLC form, with four VCs on one hash index, VCs opened, closed and
+       reopened at full rate, context reads, MAC writes and lookups during
+       the traffic (design review rows 5 and 8); prints the figures
+     - 280 us
+     - 0.07 s
+   * - ``ready``
+     - random ready on ``frm`` and ``cfg_out`` with replies of up to five
+       words (row 3), ``frm_ready`` patterns of 2 to 7 cycles while cells
+       arrive at full rate and long frames are read (row 1)
+     - 275 us
+     - 0.14 s
+   * - ``walks``
+     - output stalls with periods prime to the cell period, so read walks
+       restart at every phase of the cell writes (row 2)
+     - 188 us
+     - 0.08 s
+   * - ``errors``
+     - parity errors at every word, idle, OAM and miss cells, runts alone
+       and in bursts, words before the first start of cell, CRC and length
+       errors, oversize frames and a ``MAX_CELLS`` change in mid-frame,
+       encapsulation drops and the size edges, a full descriptor queue,
+       polling and hand-over of four PHYs, the PHY mask and ``rx_en``
+     - 359 us
+     - 0.08 s
+   * - ``buffer``
+     - every drop returning its slots, 16 VCs holding 31 cells and one
+       holding 16 until the buffer is full, drops for a full buffer, the
+       reassembly timeout freeing the silent VCs, a second fill, timeout
+       off, a core reset before the fill, and a silent frame dropped within
+       one tick of its timeout at ``REASM_TICK`` 1536
+     - 1079 us
+     - 0.30 s
+   * - ``config``
+     - every register, reset value, status and packet format error, VC
+       index and VPI/VCI edges, the VC table with four probes, a refused
+       fifth, probes past an empty place and across the end of the table,
+       two VCs on one index removed and added again, VCs opened and closed
+       mid-frame at full rate, closes and opens meeting cells of their own
+       VC, context reads back to back (row 4), closes with queued frames
+       while a frame of the VC is part way out and with every descriptor
+       in use, closes among VC indices one bit apart, MAC table
+       operations, ``learn_en``, ``GW_MAC`` and ``CNT_CLEAR``
+     - 1661 us
+     - 0.64 s
+   * - ``mac``
+     - learning from every bridged form, refresh, replacement, a row of
+       static entries, lookups every cycle while learning waits, a full
+       learning queue, aging, flushes and a ``MAC_WRITE`` while lookups
+       take every cycle, and the flush of ``VC_CLOSE``
+     - 377 us
+     - 0.18 s
+   * - ``core_reset``
+     - ``core_rst_n`` alone from a random state, in mid-traffic with
+       requests, lookups and frames in flight (row 6), and at every word
+       of a cell (row 7), during a flush, with a request, a lookup and a
+       cell offered during the reset and taken as soon as the port is
+       ready
+     - 361 us
+     - 0.17 s
+   * - ``utp_reset``
+     - ``utp_rst_n`` alone at every word of a cell at full rate with
+       requests and lookups running (rows 7 and A), a long reset with
+       cells waiting, and a reset while idle
+     - 153 us
+     - 0.07 s
+   * - ``both_resets``
+     - both pins together from a random state and at seven words of a
+       cell, and the two pins staggered in both orders
+     - 140 us
+     - 0.07 s
+
+All resets are 160 ns long, the interface note's minimum, except the
+staggered and long ones. Reset phases are spread over the clock period.
+
+The workload prints the sign-off figures:
+
+- ``FIGURE rx_cycles_per_cell`` is the number of UTOPIA cycles from the
+  first word of the first measured cell to the last word of the last,
+  over the number of cells (27.00 on the RTL).
+- ``FIGURE tx_bubbles`` counts cycles inside a frame with ``frm_ready``
+  high and ``frm_valid`` low (0).
+- ``FIGURE lkp_latency_cycles`` is the longest time from a lookup request
+  to its answer (4).
+
+The run fails if a measured stream takes more than 27 cycles per cell or
+the workload has a bubble.
+
+Timing assumptions
+------------------
+
+The interface note leaves some latencies open, so the bench assumes these
+and fails with a clear message when the block is slower:
+
+- A request made during a full-rate stream is answered within 20 cells,
+  and ``VC_CLOSE`` or ``MAC_FLUSH`` within 60 cells, because they visit
+  every MAC row (about 2600 cycles with lookups running). The generator
+  keeps cells of the affected VCs out of that window and the six cells
+  before it, so the outcome does not depend on which cell gap the change
+  takes.
+- The core has finished with every cell 400 core cycles after the PHYs
+  have sent their last word.
+- A UTOPIA reset that falls at word 21 or later of a cell may leave the
+  cell whole. That cell and the one after it are optional frames, and
+  ``CNT_CELLS`` and ``CNT_FRAMES`` are compared with the number of
+  optional frames that arrived added.
+- In the config run one VC is closed and opened again while its own cells
+  arrive at full rate, so which of its frames survive is open. Its frames
+  are optional, the counters are read before that part and cleared after
+  it, and ``STATUS`` must then show all 512 slots free.
+
+Four-state check
+----------------
+
+``scripts/xcheck.sh`` compiles ``tb/iwu_xcheck_tb.v`` with the design
+files of ``design.json`` and the kit's cell and SRAM models under
+``-DFUNCTIONAL`` in Icarus Verilog, holds both resets low for 320 ns and
+runs 6 us past the release. It fails if ``utp_rx_enb_n``,
+``utp_rx_addr``, a ready, a valid, ``frm_sop``, ``frm_eop``,
+``cfg_out_last``, ``lkp_rsp_hit`` or ``scan_out`` is X or Z on any falling
+core edge from 120 ns on. A file given as an argument takes the place of
+the design file with the same name. We saw it fail on a copy of the top
+that drives ``frm_valid`` to X, which it reported on every checked cycle.
+
+How to run
+----------
+
+.. code-block:: sh
+
+   python3 model/gen_cases.py
+   signoff run signoff/kakapo_iwu.toml --only design,bench --out build/bench
+   scripts/xcheck.sh
+
+Not covered
+-----------
+
+- Cells cut off by a change of PHY, which the PHY models never produce.
+- ``REG_WRITE`` to ``CNT_CLEAR`` in the same cycle as a counted event, and
+  a lookup in the same cycle as a write to its row, which cannot be
+  placed from the ports.
+- The exact timing of aging visits and of the timeout scan. The bench
+  checks only that dynamic entries are still found at 2.4 sweeps and gone
+  at 6.9 sweeps (``MAC_AGE`` 4), and that a silent frame is dropped after
+  its timeout plus one scan.
+- ``test_mode`` and scan, which the scan shift simulation covers.
