@@ -171,7 +171,7 @@ sign-off simulator.
        while a frame of the VC is part way out and with every descriptor
        in use, closes among VC indices one bit apart, MAC table
        operations, ``learn_en``, ``GW_MAC`` and ``CNT_CLEAR``
-     - 1661 us
+     - 1663 us
      - 0.64 s
    * - ``mac``
      - learning from every bridged form, refresh, replacement, a row of

@@ -13,7 +13,7 @@ from iwu_model import (  # noqa: E402
     OP_REG_WRITE, OP_VC_CLOSE, OP_VC_OPEN, OP_VC_READ, REG_CNT_CLEAR, REG_CTRL,
     REG_GW_MAC_HI, REG_GW_MAC_LO, REG_MAC_AGE, REG_MAX_CELLS,
     REG_REASM_TICK, REG_REASM_TIMEOUT, REG_STATUS, Word, IwuModel, aal5_pdu,
-    cell_header, header_word, mac_row, self_test, vc_hash,
+    cell_header, crc32, header_word, mac_row, self_test, vc_hash,
 )
 
 GENERATOR = "model/gen_cases.py"
@@ -1006,7 +1006,6 @@ def errors():
     case.send_frame(routed, None, pdu=bytes(pdu))
     for length, cells_wanted in ((0, 1), (10, 2), (100, 1), (30, 3)):
         body = bytearray(random_bytes(rng, 48 * cells_wanted - 8)) + bytes([0, 0]) + length.to_bytes(2, "big")
-        from iwu_model import crc32
         pdu = bytes(body) + crc32(bytes(body)).to_bytes(4, "big")
         case.send_frame(routed, None, pdu=pdu)
     case.send_frame(routed, sdu_for(rng, routed, "routed", 40)[:40])
@@ -1183,7 +1182,6 @@ def buffer():
     cells[2].payload = bytes([cells[2].payload[0] ^ 0x80]) + cells[2].payload[1:]
     for cell in cells:
         case.add_cell(cell)
-    from iwu_model import crc32
     body = random_bytes(rng, 3 * 48 - 8) + bytes([0, 0]) + (200).to_bytes(2, "big")
     case.send_frame(vcs[1], None, pdu=body + crc32(body).to_bytes(4, "big"))
     case.send_frame(llc, bytes.fromhex("AAAA0300000086DD") + random_bytes(rng, 120))
@@ -1368,7 +1366,9 @@ def config():
            [header_word(OP_MAC_FLUSH, 11, 0), 0],
            [header_word(0, 12, 0)],
            [header_word(10, 13, 1), 5],
-           [header_word(15, 14, 2)]]
+           [header_word(15, 14, 2)],
+           [header_word(OP_VC_OPEN, 16, 9)] + [0x01006400] * 9,
+           [header_word(OP_REG_WRITE, 17, REG_GW_MAC_LO)] + [0x1234] * 12]
     for words in bad:
         case.request(words)
     case.reg_read(REG_GW_MAC_HI)
@@ -1789,7 +1789,7 @@ def config():
     case.gw_mac(unicast(rng))
     case.wait_cfg()
     case.send_frame(vcs[0], sdu_for(rng, vcs[0], "routed", 50))
-    case.send_frame(vcs[1], sdu_for(rng, vcs[1], "ppp", 50)) if case.model.ctx[vcs[1].index].open else None
+    case.send_frame(vcs[4], sdu_for(rng, vcs[4], "bridged", 50))
     case.quiet()
 
     case.case("counter_clear")
@@ -2143,7 +2143,10 @@ def utp_sweep(case, vcs, words, long_frame_vc, background=None):
     # the port went idle, so it and the cell after it may or may not arrive.
     cut_word = dict(cuts)
     for cell in case.cells[first:]:
-        word = cut_word.get(cell.index, cut_word.get(cell.index - 1, -1) if cell.index - 1 in cut_word else None)
+        if cell.index in cut_word:
+            word = cut_word[cell.index]
+        else:
+            word = cut_word.get(cell.index - 1)
         if cell.index in cut_word and word < 21:
             continue
         if word is not None and word >= 21:
