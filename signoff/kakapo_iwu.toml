@@ -22,3 +22,9 @@ sdc = ["flow/sdc/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/sdc/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; functional mode holds the scan enable and test mode low"
