@@ -241,6 +241,13 @@ Parity is odd over the 16 data bits of each word.
   so the FIFO never overflows and never stalls a transfer.
 - PHYs are polled in turn among those enabled in ``CTRL.phy_mask``
   (addresses 0 to 3). The PHYs share one VPI/VCI space.
+- Poll order. Every cycle but a selection carries one poll, of the next
+  enabled PHY after the one polled last in rising address order, wrapping
+  from 3 to 0. A selection cycle carries the selected address and leaves
+  the order where it was. The selected PHY is skipped in the first two
+  cycles with ``utp_rx_enb_n`` low for each of its cells, because its
+  ``utp_rx_clav`` there still belongs to the cell being started. Address 31
+  is driven when it is the only PHY enabled.
 - The selected PHY keeps the port while it reports another cell and the
   FIFO has room. When it has none, the other PHYs that reported a cell are
   selected in turn, starting after it.

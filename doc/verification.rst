@@ -87,6 +87,11 @@ commands, and these models work alongside it:
   ``CTRL.phy_mask``, selects a PHY without a cell, pauses inside a cell
   outside a reset, or hands the port to a PHY other than the next one in
   turn that reported a cell.
+- A poll order checker. Every address on ``utp_rx_addr`` that is not a
+  selection must be the next enabled PHY after the one polled last, with
+  the selected PHY skipped in the first two cycles of each cell, as the
+  interface note's poll order gives it. The order is learned again from
+  the first poll after a reset or a change of ``CTRL.phy_mask``.
 - A request driver with optional idle gaps between words, and a reply
   checker with a random or patterned ``cfg_out_ready``.
 - A frame checker with a random or patterned ``frm_ready``. It checks
@@ -158,9 +163,12 @@ sign-off simulator.
        holding 16 until the buffer is full, drops for a full buffer, the
        reassembly timeout freeing the silent VCs, a second fill, timeout
        off, a core reset before the fill, and a silent frame dropped within
-       one tick of its timeout at ``REASM_TICK`` 1536
-     - 1079 us
-     - 0.30 s
+       one tick of its timeout at ``REASM_TICK`` 1536, and sixteen frames
+       that fail their CRC taking the last free slot while the output
+       returns the slots of a long frame, one cycle later in each, with the
+       open frames around them checked whole afterwards
+     - 1757 us
+     - 0.71 s
    * - ``config``
      - every register, reset value, status and packet format error, VC
        index and VPI/VCI edges, the VC table with four probes, a refused
@@ -169,10 +177,12 @@ sign-off simulator.
        mid-frame at full rate, closes and opens meeting cells of their own
        VC, context reads back to back (row 4), closes with queued frames
        while a frame of the VC is part way out and with every descriptor
-       in use, closes among VC indices one bit apart, MAC table
+       in use, closes after the output took the head of a queue of that
+       VC's frames (twice, one descriptor apart, so every descriptor is
+       met), closes among VC indices one bit apart, MAC table
        operations, ``learn_en``, ``GW_MAC`` and ``CNT_CLEAR``
-     - 1663 us
-     - 0.64 s
+     - 1745 us
+     - 0.48 s
    * - ``mac``
      - learning from every bridged form, refresh, replacement, a row of
        static entries, lookups every cycle while learning waits, a full
@@ -239,6 +249,59 @@ and fails with a clear message when the block is slower:
   are optional, the counters are read before that part and cleared after
   it, and ``STATUS`` must then show all 512 slots free.
 
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 in
+control logic, and the numbers below are those of the default draw. A
+survivor gets a test when some input sequence makes a port differ and the
+behaviour is specified. These were answered that way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Mutant
+     - Change
+     - Test
+   * - 17 (all)
+     - bit 14 of the queue's clear mask stuck, so descriptor 14 loses its
+       in-use flag and a close no longer finds the frame in it
+     - config run, close after the output took the head of the queue; the
+       frame in descriptor 14 leaves after the close
+   * - 25 (all)
+     - the selected PHY is polled in the first two cycles of its cells
+     - poll order checker, every run
+   * - 103 (control)
+     - the chain tail of a failed frame is overwritten while its return
+       waits for another return with the buffer full
+     - buffer run, chain returns meeting with the buffer full; frames that
+       were open then come out with other cells' data
+
+These stay, with the reason why no port-level test is sensible or
+possible:
+
+- 3 (all), ``config_used`` updated only outside the idle state. When a
+  cell is waiting, a request then waits for a timeout step (about 6
+  cycles) that it would otherwise go ahead of. Nothing else changes, and the interface note's
+  rules (one cell at a time, at most one configuration change between two
+  cells) still hold. Under full-rate traffic the reply times differ by a
+  few cycles, less than their own spread (the longest ``VC_READ`` in a
+  series of back-to-back reads went from 40 to 43 cycles), so only a
+  cycle-exact latency would catch it. On an idle block the replies are the
+  same to the cycle.
+- 19 (all), ``cnt_oversize`` without its reset. It is a one-cycle pulse,
+  read only by the counter stage, which is itself in reset. The logic
+  reset comes from a flop, so it lasts over at least one clock edge, and
+  at that edge the pulse takes 0 because the sequencer is held in its
+  first state. It differs only with ``test_mode`` high and a reset shorter
+  than a clock cycle, which the interface note rules out.
+- 102 (control), ``wr_data`` loaded while the write walk waits for its
+  grant. It loads word 0 of the cell at the head of the FIFO, which is the
+  value that the grant cycle loads anyway, and that word cannot change
+  while the cell is held. Before the grant nothing reads ``wr_data``, since
+  the CRC is not enabled and no write walk is in flight.
+
 Four-state check
 ----------------
 
@@ -265,6 +328,9 @@ Not covered
 -----------
 
 - Cells cut off by a change of PHY, which the PHY models never produce.
+- The poll order in an enable window that holds a runt or words before
+  the first start of cell, since the block's cell boundaries move with the
+  new start of cell, and while a new ``CTRL.phy_mask`` crosses.
 - ``REG_WRITE`` to ``CNT_CLEAR`` in the same cycle as a counted event, and
   a lookup in the same cycle as a write to its row, which cannot be
   placed from the ports.

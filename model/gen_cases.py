@@ -1310,6 +1310,57 @@ def buffer():
     case.wait(6000)
     case.add_cell(cells[-1])
     case.quiet()
+
+    # A frame that fails its checks takes the last free slot while the
+    # output hands back the slots of a frame that it has just read, so the
+    # two chain returns meet with the buffer full. The output is released
+    # at a later point in each trial to sweep the meeting across the cycles
+    # of the check. Every frame held open around it must come out whole.
+    case.case("chain_returns_meet_with_the_buffer_full")
+    held_vc = vcs[0]
+    bad_vc = vcs[1]
+    open_vcs = vcs[2:20]
+    case.hold_output()
+    for _ in range(17):
+        case.send_frame(held_vc, sdu_for(rng, held_vc, "routed", 460))
+    case.quiet()
+    open_cells = [case.frame_cells(vc, sdu_for(rng, vc, "routed", 1400)) for vc in open_vcs]
+    body = [frame[index] for index in range(29) for frame in open_cells]
+    lasts = [frame[29] for frame in open_cells]
+    assert all(len(frame) == 30 for frame in open_cells)
+
+    def bad_cell():
+        pdu = bytearray(aal5_pdu(sdu_for(rng, bad_vc, "routed", 30)))
+        pdu[-1] ^= 0x01
+        return case.frame_cells(bad_vc, None, pdu=bytes(pdu))[0]
+
+    sent = 0
+    while case.model.free > 1:
+        case.add_cell(body[sent])
+        sent += 1
+    case.quiet()
+    for trial in range(16):
+        last = case.add_cell(bad_cell())
+        case.release()
+        case.wait_cell(last, 0)
+        case.wait(36 + trial)
+        held = case.model.at_output
+        case.frm_ready(READY_BEATS, 0, (len(held.out) + 7) // 8)
+        case.model.send(held)
+        case.model.at_output = None
+        case.model.advance_output()
+        case.collect()
+        case.quiet()
+        case.add_cell(bad_cell())
+        while case.model.free > 1:
+            case.add_cell(body[sent])
+            sent += 1
+        case.quiet()
+    case.free_output()
+    case.quiet()
+    for cell in body[sent:] + lasts:
+        case.add_cell(cell)
+        case.quiet()
     case.final()
     return case
 
@@ -1686,6 +1737,31 @@ def config():
     case.wait_cfg()
     case.send_frame(closing, sdu_for(rng, closing, "routed", 100))
     case.quiet()
+
+    # The output takes the head of the queue after the queued frames of the
+    # closing VC were written, in two rounds one descriptor apart, so that
+    # every descriptor holds one of them when a frame leaves before the close.
+    case.case("close_after_a_frame_leaves_the_queue")
+    for _ in range(2):
+        case.hold_output()
+        for vc in [keep, keep] + [closing] * 15:
+            form = MODE_FORMS[vc.mode][0]
+            case.send_frame(vc, sdu_for(rng, vc, form, rng.randrange(20, 40)))
+        case.quiet()
+        held = case.model.at_output
+        case.frm_ready(READY_BEATS, 0, (len(held.out) + 7) // 8)
+        case.model.send(held)
+        case.model.at_output = None
+        case.model.advance_output()
+        case.collect()
+        case.quiet()
+        case.wait(200)
+        case.vc_close(closing)
+        case.wait(1000)
+        case.free_output()
+        case.quiet()
+        case.vc_open(closing)
+        case.wait_cfg()
 
     # The closing index and eight others that differ from it in one bit each.
     # Each round fills every descriptor: first with frames of the closing VC,
