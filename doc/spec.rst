@@ -253,8 +253,12 @@ There are two modes.
 
 - ``func``. The clocks are asynchronous. Every signal between them goes
   through ``iwu_sync``, except the place contents, which the pointer
-  protocol keeps stable while they are read. The SDC declares the two
-  clocks asynchronous and has no other exception between them.
+  protocol keeps stable while they are read. The SDC declares no clock
+  groups. It bounds each crossing to one core period with
+  ``set_max_delay -ignore_clock_latency`` and removes its hold check: the
+  first synchronizer stages, the place contents into the core's flops, the
+  reset pins into their synchronizers and the scan lockup latch. A
+  crossing outside these groups is timed as synchronous and fails.
 - ``shift``. The tester drives both clock pins from one source at 25 MHz
   and the SDC times the two clocks together. The only path between the
   domains that is used in this mode is the scan path through the lockup
@@ -456,13 +460,19 @@ depth whose cell count is nearest 32,000.
      - Cells at trial synthesis
    * - 2
      - no (worst case above)
-     - from the trial synthesis run
+     - 33,581
    * - 3
      - yes
-     - from the trial synthesis run
+     - 35,861
    * - 4
      - yes
-     - from the trial synthesis run
+     - 37,404
+
+The counts are logic cells (ABC's buffers, delay cells and ties aside)
+from the FIFO depth runs. Depth 3 is the covering depth nearest 32,000,
+so ``RX_FIFO_CELLS`` is 3. The design is 12% over the planned count at
+that depth, and the corrected planned size is 36,000 logic cells. The
+locked sign-off limit of 64,000 cells is a ceiling and is kept.
 
 The workload run (``+test=workload``) measures ``rx_cycles_per_cell`` with
 back-to-back cells at mixed VCs, four-probe VCs and configuration traffic,
@@ -819,7 +829,8 @@ Outline
 ~~~~~~~
 
 The die is a 4:1 rectangle. The core is the die less a margin of 18.9 um
-(5 rows) on each side, and its area is set by 52% starting utilization,
+(5 rows) above and below and 19.2 um (40 sites, the whole sites nearest
+18.9 um) at the sides, and its area is set by 52% starting utilization,
 counted as the flow's floorplan and the sign-off figure count it
 
 ``A_core = (A_cells + A_taps + A_macros) / 0.52``
@@ -855,8 +866,10 @@ needs no tap cells. The macros come from the kit LEFs.
      - 13
      - 1.6054
 
-With the die W wide and W/4 high, the core is (W - 37.8) by (W/4 - 37.8).
-For the planned 0.50 mm2 of cells the core area is 4.049 mm2.
+With the die W wide and W/4 high, the core is about (W - 37.8) by
+(W/4 - 37.8). For the planned 0.50 mm2 of cells the core area is
+4.049 mm2. The cell area is counted with ABC's buffers removed and with a
+tie cell for each tied pin, as the floorplan stage has them.
 
 .. list-table::
    :header-rows: 1
@@ -898,8 +911,8 @@ their pins facing the two channels.
 - South row, ``MX``, pins facing north into channel B: ``u_ctx_reasm``,
   ``u_ctx_crc``, ``u_link``, ``u_ctx_session`` and ``u_mac_way0``. The
   256x64 contexts are placed with their pin edge level with the others
-  (y = 191.34), which leaves 72.6 um of cell rows under each along the
-  south edge.
+  (y = 191.34, on the nearest row 190.60), which leaves about 72 um of
+  cell rows under each along the south edge.
 - ``u_mac_way0`` is under ``u_mac_way1``, so the two ways face each other
   across the east region.
 
@@ -1184,6 +1197,10 @@ Structure
   TopMetal1 strap above with a TopVia1 array. At 15.12 um at least two VDD
   stripes cross the 38.8 um band of ``VDD!`` pins at the pin edge of each
   macro. ``VDD!`` and ``VDDARRAY!`` connect to VDD, and ``VSS!`` to VSS.
+- A row piece that the regular straps miss, such as the 20 um column of
+  rows in a 40 um gap, gets a TopMetal1 strap of the missing net on a
+  track inside it. pdngen adds these between macros, and the grid stage
+  adds any that are still missing.
 - No Metal5 supply in the channels and regions, where Metal5 carries
   signals, and nothing on TopMetal2.
 
@@ -1336,9 +1353,10 @@ Capture procedure
 The two clock trees differ by about 2 ns in insertion delay, so a capture
 that pulsed both from one source would race across the crossings. Each
 pattern therefore pulses one domain only. The functional paths between
-the domains are false paths in ``shift``, because no pattern launches on
-one domain and captures on the other with both clocks running, and the
-flops at their ends are masked.
+the domains keep their ``func`` bounds in ``shift``, without a hold check,
+because no pattern launches on one domain and captures on the other with
+both clocks running, and the flops at their ends are masked. Only the
+scan path through the lockup latch is timed across the domains there.
 
 1. Set ``test_mode`` high and keep it high for the session. Both resets
    then follow their pins. Hold ``core_rst_n`` and ``utp_rst_n`` high,
@@ -1386,6 +1404,7 @@ uncontended request by four cycles, inside the 5-cycle bound. At most 4%
 of the standard-cell instances may be added, resized or moved, about
 1,300 at 32,000 cells. The frame port does not move, so A0 is built to
 meet the 4.43 ns budget already, and A0 is checked with the B0 constraints
-before RTL freeze. B0 is proved equivalent to the frozen RTL and signed
+before RTL freeze. The A0 constraints give the frame port that budget, so
+every A0 run is held to it. B0 is proved equivalent to the frozen RTL and signed
 off with its own configuration, whose budgets file is included ahead of
 the locked base limits, so the tighter B0 budgets bind.

@@ -1,0 +1,15 @@
+# Usage: IMAGE=runs/NAME.png DB=build/kakapo_iwu/3_3_place.odb openroad -exit flow/scripts/image.tcl
+# The GUI runs headless (QT_QPA_PLATFORM=offscreen).
+read_db $::env(DB)
+
+# PICTURE
+# Macros, cells and pins, with the supply grid dimmed to its TopMetal1
+# straps so that the cells stay visible.
+gui::show "
+    gui::set_display_controls {Nets/Power} visible false
+    gui::set_display_controls {Nets/Ground} visible false
+    gui::set_display_controls {Misc/Scale bar} visible true
+    gui::set_display_controls {Instances/Physical/*} visible true
+    gui::fit
+    save_image -width 1600 $::env(IMAGE)
+" false

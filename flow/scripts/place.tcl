@@ -1,0 +1,42 @@
+source flow/scripts/setup.tcl
+read_db $build/3_2_chains.odb
+set ::flow_scan_free 1
+read_constraints $sdc
+source flow/scripts/query.tcl
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+estimate_parasitics -placement
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own. buffer_ports skips an input
+# under case analysis, so test_mode gets one by hand.
+buffer_ports -inputs -outputs
+insert_buffer -net test_mode -buffer_cell sg13g2_buf_2 -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+# REPAIR
+# Long wires get a buffer every 400 um, since the write bus and the read
+# gather span the banks and the SRAM inputs allow only 0.6 ns of slew.
+repair_design -max_wire_length 400 -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -max_passes 10
+
+# LEGALIZE
+detailed_placement
+check_placement -verbose
+check_macros
+global_connect
+check_supplies
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_constraints
+estimate_parasitics -placement
+
+# SUMMARY
+# In the flow's view, with scan_en free; flow/scripts/report.tcl times the
+# database as sign-off sets the modes.
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_design_area
+
+write_db $build/3_3_place.odb
