@@ -103,3 +103,23 @@ early: $(BUILD)/3_3_place.odb
 # The flow's part of CI: through global placement and legalization, then
 # the floorplan checks and the early sign-off run.
 flow-ci: place check-floorplan early
+
+# ============================================================================
+# TESTS: the README's test command, run by CI on every landing
+# ============================================================================
+# The functional checks need only the sources and run beside the flow.
+
+.PHONY: test test-function xcheck cases
+
+test:
+	$(MAKE) -j2 test-function flow-ci
+
+test-function: xcheck
+	signoff run signoff/kakapo_iwu.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+xcheck:
+	scripts/xcheck.sh
+
+# Regenerates the bench's inputs in tests/cases from the reference model.
+cases:
+	$(PYTHON) model/gen_cases.py
