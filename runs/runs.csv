@@ -7,3 +7,8 @@ trial2_place_B,RTL,3_3_place,0.80,0.00,-0.59,not run,not run,4480842,884349,56.6
 trial2_place_C,RTL,3_3_place,-0.17,-2.23,-0.65,not run,not run,4480842,857155,56.0,A with wire limit 1000 um
 trial3_place,RTL,3_3_place,0.78,0.00,-0.60,not run,not run,4609781,884146,56.5,floorplan as the specification draws it
 trial3_place_b0frm,RTL,3_3_place,0.44,0.00,-0.60,not run,not run,4609781,883981,56.5,trial 3 with the frame port at the B0 budget (4.43 ns); current flow
+trial3_cts,RTL,4_1_cts,0.29,0.00,0.04,not run,not run,4609781,946104,58,tree at 300 um with leaves of 7 and SRAM pins on the leaves; 624 delay cells; core_clk 2.26 ns insertion and 0.53 ns skew
+trial3_grt,RTL,5_1_grt,0.32,0.00,-0.48,0,not run,4609781,952439,58,guide parasitics; hold -0.48 ns at slow on u_mac_way1 A_DIN; the stage's own estimate read -0.36 ns setup and -0.03 ns hold in the flow view
+trial3_route,RTL,5_2_route,-3.28,-35.01,-0.09,0,0,4609781,952580,58,extracted; CRC-32 nets detour round the middle macro row (0.33 pF each); 1 antenna net left; core_clk skew 0.96 ns at slow
+trial3_repair1,RTL,5_3_repair,0.30,0.00,-0.15,0,0,4609781,961587,58,buf_8 on 305 nets that slew over 1 ns; 53 delay cells; hold missed on the write bus into banks 0 and 3
+trial3_final,RTL,final,0.29,0.00,0.05,0,0,4609781,962516,58,second repair round (38 delay cells); antennas clean; core_clk skew 0.93 ns at slow (0.74 ns of mean arrivals) misses 0.6 ns

@@ -1,18 +1,45 @@
 # Usage: DB=build/kakapo_iwu/3_3_place.odb openroad -exit flow/scripts/report.tcl
-# Timing of a placed database in function, as sign-off sets the modes,
-# with placement parasitics.
+# Timing of a database in function, as sign-off sets the modes, with
+# placement parasitics or, once routed, extracted ones. Clocks are
+# propagated once the database holds a tree.
 source flow/scripts/setup.tcl
 read_db $::env(DB)
+set block [ord::get_db_block]
+set ::clock_tree_built [expr {[$block findInst clkbuf_0_core_clk] ne "NULL"}]
 read_constraints $sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
-estimate_parasitics -placement
+
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+# The extraction annotates neither timing corner by itself, so its SPEF is
+# written and read back for both.
+if {$routed} {
+    set spef [file rootname $::env(DB)].spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+} else {
+    estimate_parasitics -placement
+}
 
 set prefix [file rootname $::env(DB)]
 report_checks -path_delay max -scenes slow -sort_by_slack -group_path_count 40 -format full_clock_expanded -fields {slew cap fanout} > ${prefix}_setup.rpt
 report_checks -path_delay min -scenes fast -sort_by_slack -group_path_count 40 -format full_clock_expanded -fields {slew cap fanout} > ${prefix}_hold.rpt
+report_checks -path_delay min -scenes slow -sort_by_slack -group_path_count 40 -format full_clock_expanded -fields {slew cap fanout} > ${prefix}_hold_slow.rpt
 report_check_types -violators -max_slew -max_capacitance > ${prefix}_electrical.rpt
 
+if {$::clock_tree_built} {
+    report_clock_latency -scene slow
+    report_clock_latency -scene fast
+}
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
