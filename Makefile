@@ -10,6 +10,7 @@ SHELL := /bin/bash
 
 FLOW_VARIANT  = base
 THREADS      ?= 4
+ROUTE_THREADS ?= 8
 BUILD        ?= build/kakapo_iwu
 ORFS_RESULTS  = $(BUILD)/orfs/results/ihp-sg13g2/kakapo_iwu/$(FLOW_VARIANT)
 ORFS_REPORTS  = $(BUILD)/orfs/reports/ihp-sg13g2/kakapo_iwu/$(FLOW_VARIANT)
@@ -21,8 +22,9 @@ SETUP     = flow/scripts/setup.tcl flow/scripts/query.tcl
 ORFS      = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
             FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) WORK_HOME=$(CURDIR)/$(BUILD)/orfs
 OPENROAD  = BUILD_DIR=$(BUILD) SDC=flow/sdc/func.sdc openroad -no_init -threads $(THREADS) -exit
+OPENROAD_ROUTE = BUILD_DIR=$(BUILD) SDC=flow/sdc/func.sdc openroad -no_init -threads $(ROUTE_THREADS) -exit
 
-.PHONY: synth floorplan macros pins scan pdn global chains place images flow-ci check-floorplan early FORCE
+.PHONY: synth floorplan macros pins scan pdn global chains place cts grt route drt gds images flow-ci check-floorplan early FORCE
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -33,6 +35,11 @@ pdn:       $(BUILD)/2_5_pdn.odb
 global:    $(BUILD)/3_1_global.odb
 chains:    $(BUILD)/3_2_chains.odb
 place:     $(BUILD)/3_3_place.odb
+cts:       $(BUILD)/4_1_cts.odb
+grt:       $(BUILD)/5_1_grt.odb
+route:     $(BUILD)/5_2_route.odb
+drt:       $(BUILD)/final.odb
+gds:       $(BUILD)/final.gds
 
 # STAMPS
 # A stamp holds the checksums of a stage's source files and is rewritten
@@ -53,6 +60,11 @@ $(BUILD)/stamps/pdn: flow/scripts/pdn.tcl $(SETUP) FORCE ; $(stamp)
 $(BUILD)/stamps/global: flow/scripts/global.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/chains: flow/scripts/chains.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/place: flow/scripts/place.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(BUILD)/stamps/cts: flow/scripts/cts.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(BUILD)/stamps/grt: flow/scripts/grt.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(BUILD)/stamps/drt: flow/scripts/drt.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(BUILD)/stamps/route_repair: flow/scripts/route_repair.tcl flow/scripts/report.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(BUILD)/stamps/gds: flow/scripts/gds.py FORCE ; $(stamp)
 
 # SYNTHESIS
 # ORFS through Yosys only. The netlist is copied when its content changes.
@@ -87,6 +99,35 @@ $(BUILD)/3_2_chains.odb: $(BUILD)/3_1_global.odb $(BUILD)/stamps/chains
 $(BUILD)/3_3_place.odb: $(BUILD)/3_2_chains.odb $(BUILD)/stamps/place
 	$(OPENROAD) flow/scripts/place.tcl 2>&1 | tee $(BUILD)/3_3_place.log
 	DB=$@ $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(BUILD)/3_3_place_report.log
+
+$(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb $(BUILD)/stamps/cts
+	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BUILD)/4_1_cts.log
+	DB=$@ $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(BUILD)/4_1_cts_report.log
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_1_cts.odb $(BUILD)/stamps/grt
+	$(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(BUILD)/5_1_grt.log
+
+# Detailed routing is the long stage and gets twice the threads. The
+# report extracts the routed database and writes the SPEF that the
+# repair after routing reads.
+$(BUILD)/5_2_route.odb: $(BUILD)/5_1_grt.odb $(BUILD)/stamps/drt
+	$(OPENROAD_ROUTE) flow/scripts/drt.tcl 2>&1 | tee $(BUILD)/5_2_drt.log
+	DB=$@ $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(BUILD)/5_2_route_report.log
+
+# Two rounds of repair on extracted parasitics. The first buffers the
+# nets that detour round the macro rows, and the second mends the hold
+# that those buffers cost. Each report writes the SPEF of the next round.
+$(BUILD)/5_3_repair.odb: $(BUILD)/5_2_route.odb $(BUILD)/stamps/route_repair
+	REPAIR_FROM=5_2_route REPAIR_TO=5_3_repair $(OPENROAD_ROUTE) flow/scripts/route_repair.tcl 2>&1 | tee $(BUILD)/5_3_repair.log
+	DB=$@ $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(BUILD)/5_3_repair_report.log
+
+$(BUILD)/final.odb: $(BUILD)/5_3_repair.odb
+	REPAIR_FROM=5_3_repair REPAIR_TO=final $(OPENROAD_ROUTE) flow/scripts/route_repair.tcl 2>&1 | tee $(BUILD)/5_4_repair.log
+	DB=$@ $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(BUILD)/final_report.log
+
+# KLayout streams the routed DEF with the kit's cell and SRAM layouts.
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/stamps/gds
+	BUILD_DIR=$(BUILD) klayout -b -zz -r flow/scripts/gds.py 2>&1 | tee $(BUILD)/final_gds.log
 
 # PICTURES
 # The GUI draws headless.
@@ -123,3 +164,31 @@ xcheck:
 # Regenerates the bench's inputs in tests/cases from the reference model.
 cases:
 	$(PYTHON) model/gen_cases.py
+
+# ============================================================================
+# SIGN-OFF: outside CI, several hours
+# ============================================================================
+# The whole flow is rebuilt from nothing in a folder of its own, then the
+# sign-off command and the project's own checks judge that build. Every
+# check runs even after another has failed, and the target fails if any
+# did. check_clocks reads the command's slow-corner parasitics when they
+# are there, and extracts its own otherwise.
+
+SIGNOFF_BUILD    = build/signoff/kakapo_iwu
+SIGNOFF_OUT      = build/signoff/full
+SIGNOFF_OPENROAD = BUILD_DIR=$(SIGNOFF_BUILD) SDC=flow/sdc/func.sdc openroad -no_init -threads $(THREADS) -exit
+
+.PHONY: signoff
+
+signoff:
+	rm -rf $(SIGNOFF_BUILD)
+	$(MAKE) BUILD=$(SIGNOFF_BUILD) gds
+	status=0; \
+	signoff run signoff/kakapo_iwu.toml -D build=$(SIGNOFF_BUILD) --out $(SIGNOFF_OUT) || status=1; \
+	scripts/xcheck.sh || status=1; \
+	PLACED=$(SIGNOFF_BUILD)/3_3_place.odb $(SIGNOFF_OPENROAD) scripts/check_floorplan || status=1; \
+	DB=$(SIGNOFF_BUILD)/final.odb SPEF=$$(ls $(SIGNOFF_OUT)/parasitics/*slow*.spef 2>/dev/null | head -n 1) \
+	    $(SIGNOFF_OPENROAD) scripts/check_clocks || status=1; \
+	$(PYTHON_EXE) scripts/check_tm2 $(SIGNOFF_BUILD)/final.gds || status=1; \
+	scripts/scan_shift $(SIGNOFF_BUILD)/final.v $(SIGNOFF_BUILD)/3_2_chains.log || status=1; \
+	exit $$status

@@ -1265,7 +1265,9 @@ Placement grid and routing
   access inside the rows. Pins are on Metal2 on the north and south edges
   and on Metal3 on the east and west edges.
 - TopMetal1 carries supply only. TopMetal2 holds no shape of the block and
-  is left empty for the chip.
+  is left empty for the chip. ``scripts/check_tm2`` holds the GDS to this,
+  so the kit's TopMetal2 spacing rule for wide lines (TM2.bR) has nothing
+  to apply to.
 
 Clock tree
 ----------
@@ -1299,7 +1301,11 @@ difference in insertion delay.
 
 The project's own scripts measure skew and insertion delay of each domain
 on the final layout, because the sign-off command's figures count one
-level's registers only.
+level's registers only. ``scripts/check_clocks`` reads the latest rising
+arrival at every flop and SRAM clock pin from the timer at the slow
+corner in ``func``, with extracted parasitics. The SDC sets no slew limit
+on the clock paths, so there is no clock-path slew check, and the script
+says so.
 
 Test
 ----

@@ -315,6 +315,23 @@ core edge from 120 ns on. A file given as an argument takes the place of
 the design file with the same name. We saw it fail on a copy of the top
 that drives ``frm_valid`` to X, which it reported on every checked cycle.
 
+Scan shift
+----------
+
+``scripts/scan_shift`` flushes a pattern through every chain of a netlist
+(``build/kakapo_iwu/final.v`` by default) in Verilator. The cells are
+modelled from the kit's Liberty functions, except the clock gate, whose
+model is ``tb/scan_cells.v``, and the SRAMs use the kit's models. The
+bench ``tb/scan_shift_tb.v`` holds ``test_mode`` and ``scan_en`` high and
+both resets released, drives ``core_clk`` and ``utp_clk`` from one 40 ns
+clock, and shifts 300 bits of a separate pseudo-random sequence into each
+``scan_in`` pin. Each bit must come out of the chain's ``scan_out`` pin
+exactly one chain length later, with the lengths taken from the chain
+stage's log. One chain passes through the lockup latch. We saw the
+script fail on a copy of the placed netlist in which one scan input of
+chain 3 was tied low. That chain then lost 146 of its 300 bits, and the
+other seven passed.
+
 How to run
 ----------
 
@@ -323,6 +340,7 @@ How to run
    python3 model/gen_cases.py
    signoff run signoff/kakapo_iwu.toml --only design,bench --out build/bench
    scripts/xcheck.sh
+   scripts/scan_shift
 
 Not covered
 -----------
@@ -338,4 +356,5 @@ Not covered
   checks only that dynamic entries are still found at 2.4 sweeps and gone
   at 6.9 sweeps (``MAC_AGE`` 4), and that a silent frame is dropped after
   its timeout plus one scan.
-- ``test_mode`` and scan, which the scan shift simulation covers.
+- Scan capture and the pattern set. ``scripts/scan_shift`` simulates only
+  the shift.

@@ -99,7 +99,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
         if {$index > 0 && $index == [lindex $crossings $k]} {
             set latch [odb::dbInst_create $block $latch_master scan_lockup_latch]
             set tie [odb::dbInst_create $block $tie_master scan_lockup_tie]
-            set tie_net [new_net scan_lockup_tie]
+            set tie_net [new_net scan_lockup_reset_n]
             set latch_out [new_net scan_lockup_q]
             [$latch findITerm D] connect $previous
             [$latch findITerm GATE_N] connect $utp_clock
