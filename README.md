@@ -22,7 +22,7 @@ The RTL, the reference model, the testbench and the flow from synthesis
 to GDS are in, and the first routed, filled A0 layout exists. The block is
 **not signed off**: the open items stand in `signoff/pending`, and the
 outline and RTL are not frozen yet. Placement figures come from commit
-`4ee466d`, routed figures from commit `0ee3718` (runs trial3_*), on the
+`4ee466d`, routed figures from commit `0ee3718` (runs trial3_* and first_pass_signoff), on the
 RTL of commit `537e5c4`.
 
 | Target | Specification | Measured | Run |
@@ -42,7 +42,9 @@ RTL of commit `537e5c4`.
 | Bubbles inside a frame | 0 | 0 (`FIGURE tx_bubbles`) | bench `+test=workload` |
 | Lookup latency | at most 5 cycles | 4 (`FIGURE lkp_latency_cycles`) | bench `+test=workload` |
 | Scan | 25 MHz shift, 8 chains, within 20% | 8 chains of 976 or 977 flops, one lockup latch; shift simulation open (see below) | trial3_place |
-| Static IR drop | 2% per rail | not measured yet | |
+| Static IR drop | 2% per rail | not measured yet (waits for a readable final netlist) | |
+| DRC | no marker | not finished: 0 markers in 6 of 9 parts | first_pass_signoff |
+| LVS | clean | 13 of 13 items passed on the first repaired database | first_pass_signoff |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | build/mut2/final |
 | Coverage | 90% lines and branches | passed | build/mut2/final |
 
