@@ -59,7 +59,19 @@ Open, as listed in `signoff/pending`:
   round the middle macro row.
 - One counter path misses setup by 0.047 ns and one SRAM output is 5 fF
   over its capacitance limit at the slow corner.
-- The B0 revision is not started.
+- The B0 revision is not started, and the A0 timing run with the B0
+  budgets on the routed database has not been made.
+
+Known weaknesses of the design as it stands:
+
+- The selected PHY keeps the UTOPIA port while it reports cells, so one
+  busy PHY can hold off the others.
+- Learning and aging wait while lookups take every cycle; learning
+  requests beyond the queue of four are dropped and counted.
+- `VC_CLOSE` takes about 2,600 cycles with lookups running (the MAC flush
+  visits 512 rows), and the interface note states no bound for it.
+- The flow's `synth` target reruns synthesis on every `make`, because the
+  netlist keeps its old date when its content is unchanged.
 
 ## Tools
 
