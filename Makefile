@@ -61,18 +61,21 @@ $(BUILD)/stamps/global: flow/scripts/global.tcl $(SETUP) $(SDC_ALL) FORCE ; $(st
 $(BUILD)/stamps/chains: flow/scripts/chains.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/place: flow/scripts/place.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/cts: flow/scripts/cts.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
-$(BUILD)/stamps/grt: flow/scripts/grt.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
-$(BUILD)/stamps/drt: flow/scripts/drt.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
-$(BUILD)/stamps/route_repair: flow/scripts/route_repair.tcl flow/scripts/report.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(BUILD)/stamps/grt: flow/scripts/grt.tcl flow/scripts/balance.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(BUILD)/stamps/drt: flow/scripts/drt.tcl flow/scripts/report.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(BUILD)/stamps/route_repair: flow/scripts/route_repair.tcl flow/scripts/balance.tcl flow/scripts/report.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/gds: flow/scripts/gds.py FORCE ; $(stamp)
 
 # SYNTHESIS
-# ORFS through Yosys only. The netlist is copied when its content changes.
+# ORFS through Yosys only. The netlist is copied when its content changes,
+# and the stamp takes the netlist's date, so an unchanged netlist is not
+# synthesized again and rebuilds nothing.
 $(BUILD)/synth.v: $(BUILD)/stamps/synth
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(ORFS_REPORTS)/synth_stat.txt $(BUILD)/synth_stat.txt
 	cmp -s $(ORFS_RESULTS)/1_2_yosys.v $@ || cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	touch -r $@ $<
 
 # OPENROAD STAGES
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/synth.v $(BUILD)/stamps/floorplan

@@ -896,6 +896,40 @@ The core height is then rounded to whole rows (3.78 um) and its width to
 whole sites (0.48 um), and the die follows at 4:1. The figures below are
 for 0.50 mm2 and move with the core width.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``537e5c4``, the last commit that changed
+``rtl/``, with ``RX_FIFO_CELLS`` = 3. The testbench passes every run on
+it and reaches the coverage goal of 90% of lines and branches, which CI
+checks on every landing. From freeze on, an RTL change needs a reason
+from a report, a review or a failing test, stated in its commit and in a
+run record.
+
+The frozen netlist has 680,612 um2 of cells (43,570 cells with ties and
+ABC's buffers removed) and 1,605,390 um2 of macros. The even row count
+whose core comes nearest 52% is 274, which fixes the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - Die
+     - 4294.08
+     - 1073.52
+     - 4.6098
+   * - Core
+     - 4255.68
+     - 1035.72
+     - 4.4077
+
+The core holds 51.86% at floorplan. The floorplan stage now takes 274
+rows as given instead of searching, so a later netlist keeps this outline
+and only its utilization moves.
+
 Macro rows
 ~~~~~~~~~~
 
@@ -909,10 +943,12 @@ their pins facing the two channels.
   to ``u_buf_bank5``, each under the bank with the same slot words three
   places earlier (bank 3 under bank 0).
 - South row, ``MX``, pins facing north into channel B: ``u_ctx_reasm``,
-  ``u_ctx_crc``, ``u_link``, ``u_ctx_session`` and ``u_mac_way0``. The
-  256x64 contexts are placed with their pin edge level with the others
-  (y = 191.34, on the nearest row 190.60), which leaves about 72 um of
-  cell rows under each along the south edge.
+  ``u_ctx_crc``, ``u_link``, ``u_ctx_session`` and ``u_mac_way0``. Every
+  macro of the row stands on the core's bottom edge, so channel B reaches
+  down 72 um over the shorter 256x64 contexts. With the contexts' pin
+  edge level with the others (run trial3), the rows left under them took
+  flops that were reached only round the contexts, and their clock
+  branches came 0.3 ns late.
 - ``u_mac_way0`` is under ``u_mac_way1``, so the two ways face each other
   across the east region.
 

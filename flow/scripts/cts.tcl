@@ -22,11 +22,69 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# CORE_CLK TRUNK
+# The middle macro row separates channel A from channel B, and a clock
+# net between them detours up to 800 um round a bank. The tree builder
+# sees straight distances, so it would feed many channel A leaves from
+# branches in channel B. Instead the sinks are split at the middle row's
+# centre line into a north and a south tree, each with its own trunk
+# buffer. The north trunk buffer stands in channel A at the mouth of the
+# gap between banks 4 and 5, so one net crosses the row, through the gap.
+set clock_port [$block findBTerm core_clk]
+set clock_net [$clock_port getNet]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set middle_row [list [macro u_buf_bank3] [macro u_buf_bank4] [macro u_buf_bank5]]
+set middle_low [ord::dbu_to_microns [[[lindex $middle_row 0] getBBox] yMin]]
+set middle_high [ord::dbu_to_microns [[[lindex $middle_row 0] getBBox] yMax]]
+set split_y [expr {($middle_low + $middle_high) / 2}]
+set gap_x [expr {([ord::dbu_to_microns [[[lindex $middle_row 1] getBBox] xMax]] + \
+    [ord::dbu_to_microns [[[lindex $middle_row 2] getBBox] xMin]]) / 2}]
+set pin_x [ord::dbu_to_microns [[$clock_port getBBox] xMin]]
+
+proc trunk_buffer {name x y input} {
+    global block buffer_master
+    set inst [odb::dbInst_create $block $buffer_master $name]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    return $net
+}
+
+set sinks [$clock_net getITerms]
+set root_net [trunk_buffer core_clk_root $pin_x 25.0 $clock_net]
+set north_net [trunk_buffer core_clk_north [expr {$gap_x - 4.0}] [expr {$middle_high + 10.0}] $root_net]
+set south_net [trunk_buffer core_clk_south $pin_x [expr {$middle_low - 40.0}] $root_net]
+set north 0
+set south 0
+foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    $iterm disconnect
+    if {[ord::dbu_to_microns $y] > $split_y} {
+        $iterm connect $north_net
+        incr north
+    } else {
+        $iterm connect $south_net
+        incr south
+    }
+}
+puts "core_clk trunk: $north sinks north and $south south of y $split_y um, north trunk at x $gap_x um"
+
 # TREE
 # Leaves take 7 sinks so that every leaf buffer can take one SRAM later and
 # stay within the Liberty fanout of 8. A buffer every 300 um along the
 # trunk keeps core_clk under 2.3 ns of insertion; at 150 um it reached 3.1.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_4} \
+# With a list of nets the builder makes a tree only below those named, so
+# the UTOPIA clock and its three gated nets are named too.
+set tree_nets [list [$north_net getName] [$south_net getName] utp_clk]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_8 sg13g2_buf_4} \
     -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter 80 \
     -distance_between_buffers 300 -repair_clock_nets
 
@@ -47,7 +105,7 @@ foreach entry $sram_clocks {
     set nearest_distance 1e30
     foreach leaf $leaves {
         set net [$leaf getNet]
-        if {![string match *_$clock_net [$net getName]] || [llength [$net getITerms]] > 8} continue
+        if {![string match *_${clock_net}_* [$net getName]] || [llength [$net getITerms]] > 8} continue
         lassign [$leaf getAvgXY] found leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $nearest_distance} {

@@ -45,25 +45,19 @@ puts [format "Floorplan area: %d cells, %.0f um2 of cells, %.0f um2 of macros" $
 # and below and of 40 sites (19.2 um, the whole sites nearest 18.9 um) at
 # the sides, so its corners lie on whole rows and sites and on the routing
 # grid. With those margins the die stays exactly 4:1 for an even number of
-# rows, and we take the even row count whose core comes nearest 52%.
-set utilization 0.52
+# rows. The row count was the even one whose core came nearest 52% for the
+# netlist at RTL freeze (274 rows), and it is now fixed, so that a later
+# netlist keeps the outline and reports its own utilization.
 set site_width 0.48
 set row_height 3.78
 set margin_y [expr {5 * $row_height}]
 set margin_x [expr {40 * $site_width}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
 
-set best {}
-for {set rows 2} {$rows < 2000} {incr rows 2} {
-    set core_height [expr {$rows * $row_height}]
-    set die_height [expr {$core_height + 2 * $margin_y}]
-    set die_width [expr {4 * $die_height}]
-    set core_width [expr {$die_width - 2 * $margin_x}]
-    set miss [expr {abs($core_width * $core_height - $core_target)}]
-    if {$best ne "" && $miss > [lindex $best 0]} break
-    set best [list $miss $die_width $die_height $core_width $core_height]
-}
-lassign $best miss die_width die_height core_width core_height
+set rows 274
+set core_height [expr {$rows * $row_height}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set die_width [expr {4 * $die_height}]
+set core_width [expr {$die_width - 2 * $margin_x}]
 puts [format "Outline: die %.2f x %.2f um, core %.2f x %.2f um, margins %.2f and %.2f um, utilization %.2f%%" \
     $die_width $die_height $core_width $core_height $margin_x $margin_y \
     [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]

@@ -35,6 +35,24 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
+# CLOCK BALANCE
+# Up to four rounds, each rerouting the pads it adds, bring every leaf
+# group within 0.30 ns of the latest core_clk sink. Routing and the slow
+# corner's extraction added about 0.2 ns to the skew of the trial tree.
+source flow/scripts/balance.tcl
+report_core_clk "global route"
+global_route -start_incremental
+for {set round 1} {$round <= 4} {incr round} {
+    if {[pad_early_leaves 0.30 sg13g2_buf_2 clock_pad] == 0} break
+    detailed_placement
+    global_route -end_incremental
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    report_core_clk "balance round $round"
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 # INCREMENTAL REPAIR
 # Wire parasitics from the routes replace the placement estimate.
 repair_design -slew_margin 10 -cap_margin 10

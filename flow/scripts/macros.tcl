@@ -30,7 +30,6 @@ set row 3.78
 proc west {x} { global x0 site; expr {$x0 + floor(($x - $x0) / $site + 1e-9) * $site} }
 proc east {x} { global x0 site; expr {$x0 + ceil(($x - $x0) / $site - 1e-9) * $site} }
 proc down {y} { global y0 row; expr {$y0 + floor(($y - $y0) / $row + 1e-9) * $row} }
-proc nearest {y} { global y0 row; expr {$y0 + round(($y - $y0) / $row) * $row} }
 
 # GAPS
 # Macros in a row stand at least 40 um apart. The west region is 260 um
@@ -77,11 +76,11 @@ place_macro -macro_name [$bank(5) getName] -location [list $bank2_x $middle_y] -
 # MX, pins facing north into channel B. Way 0 stands under way 1, and the
 # row runs west from it: the frame gap, session context, link list, the
 # configuration gap, CRC and reassembly contexts. What is left at the west
-# end belongs to the west region. The 256x64 contexts stand with their pin
-# edge level with the 512x64 macros, which leaves rows under them along the
-# south edge.
+# end belongs to the west region. Every macro of the row stands on the
+# core's bottom edge. With the 256x64 contexts level with the others' pin
+# edge, the rows left under them filled with flops that could be reached
+# only round the contexts, and their clock and data wires detoured.
 set pin_edge [expr {$y0 + $bank_height}]
-set context_y [nearest [expr {$pin_edge - [height $reasm]}]]
 set session_x [west [expr {$way_x - $frm_gap - [width $session]}]]
 set link_x    [west [expr {$session_x - $gap - [width $link]}]]
 set crc_x     [west [expr {$link_x - $cfg_gap - [width $crc]}]]
@@ -89,14 +88,14 @@ set reasm_x   [west [expr {$crc_x - $gap - [width $reasm]}]]
 if {$reasm_x < $x0 + $west_region} {
     error [format "south row: the reassembly context starts at %.1f um, inside the west region" [expr {$reasm_x - $x0}]]
 }
-place_macro -macro_name [$reasm getName]   -location [list $reasm_x $context_y]   -orientation MX -exact
-place_macro -macro_name [$crc getName]     -location [list $crc_x $context_y]     -orientation MX -exact
-place_macro -macro_name [$link getName]    -location [list $link_x $y0]           -orientation MX -exact
-place_macro -macro_name [$session getName] -location [list $session_x $context_y] -orientation MX -exact
-place_macro -macro_name [$way0 getName]    -location [list $way_x $y0]            -orientation MX -exact
+place_macro -macro_name [$reasm getName] -location [list $reasm_x $y0] -orientation MX -exact
+place_macro -macro_name [$crc getName] -location [list $crc_x $y0] -orientation MX -exact
+place_macro -macro_name [$link getName] -location [list $link_x $y0] -orientation MX -exact
+place_macro -macro_name [$session getName] -location [list $session_x $y0] -orientation MX -exact
+place_macro -macro_name [$way0 getName] -location [list $way_x $y0] -orientation MX -exact
 
-puts [format "Rows: north at y %.2f, middle at y %.2f, contexts at y %.2f; channel A %.2f um, channel B %.2f um" \
-    [expr {$north_y - $y0}] [expr {$middle_y - $y0}] [expr {$context_y - $y0}] \
+puts [format "Rows: north at y %.2f, middle at y %.2f; channel A %.2f um, channel B %.2f um" \
+    [expr {$north_y - $y0}] [expr {$middle_y - $y0}] \
     [expr {$north_y - $middle_y - $bank_height}] [expr {$middle_y - $pin_edge}]]
 puts [format "Gaps: west region %.2f, configuration %.2f, frame %.2f, east strip %.2f um" \
     [expr {$reasm_x - $x0}] [expr {$link_x - $crc_x - [width $crc]}] [expr {$way_x - $session_x - [width $session]}] $east_strip]

@@ -17,15 +17,24 @@ foreach net [$block getNets] {
         break
     }
 }
-# The extraction annotates neither timing corner by itself, so its SPEF is
-# written and read back for both.
+# EXTRACTION CORNERS
+# The extraction annotates neither timing corner by itself. Its nominal
+# SPEF is written, and each corner reads a copy whose capacitance unit is
+# scaled, 1.12 at slow and 0.88 at fast, which are sign-off's max and min
+# RC corners of the same rules. Timed at nominal, the routed trial read
+# 0.34 ns more setup slack than sign-off and missed a 64 fF pin limit.
 if {$routed} {
-    set spef [file rootname $::env(DB)].spef
+    set prefix [file rootname $::env(DB)]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
+    write_spef $prefix.spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $prefix.spef > ${prefix}_$corner.spef
+        if {[exec grep -c "^\\*C_UNIT $scale PF\$" ${prefix}_$corner.spef] != 1} {
+            utl::error FLW 20 "no capacitance unit to scale in $prefix.spef"
+        }
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
 } else {
     estimate_parasitics -placement
 }

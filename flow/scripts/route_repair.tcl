@@ -15,8 +15,8 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # PARASITICS
 # Extracted in a session of their own (flow/scripts/report.tcl), because
 # extraction here would drop the router's patches from the database.
-read_spef -corner slow $build/$source.spef
-read_spef -corner fast $build/$source.spef
+read_spef -corner slow $build/${source}_slow.spef
+read_spef -corner fast $build/${source}_fast.spef
 report_worst_slack -max
 report_worst_slack -min
 
@@ -30,6 +30,13 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
 }
 global_route -start_incremental
+
+# CLOCK BALANCE
+# One round of pads on the extracted tree, as in the global route stage.
+source flow/scripts/balance.tcl
+report_core_clk "extracted"
+pad_early_leaves 0.30 sg13g2_buf_2 clock_pad
+
 repair_design -slew_margin 10 -cap_margin 10
 
 # LONG NETS

@@ -1,0 +1,61 @@
+# Usage: DB=build/kakapo_iwu/final.odb openroad -exit flow/scripts/b0_budgets.tcl
+# Times the port paths of a routed A0 database with the B0 budgets: the
+# frame port at 4.43 ns, as the A0 constraints already hold it, and the
+# lookup port at 4.26 ns in place of A0's 3.40 ns. Parasitics are the
+# corner SPEFs that flow/scripts/report.tcl writes beside the database.
+source flow/scripts/setup.tcl
+read_db $::env(DB)
+set prefix [file rootname $::env(DB)]
+foreach corner {slow fast} {
+    if {![file exists ${prefix}_$corner.spef]} {
+        utl::error FLW 40 "no parasitics ${prefix}_$corner.spef"
+    }
+    read_spef -corner $corner ${prefix}_$corner.spef
+}
+set ::clock_tree_built 1
+read_sdc flow/sdc/func.sdc
+
+# B0 LOOKUP BUDGET
+set outside [at_mean_arrival core_clk]
+set lkp_inputs [get_ports {lkp_req_valid lkp_req_mac[*]}]
+set lkp_outputs [get_ports {lkp_req_ready lkp_rsp_valid lkp_rsp_hit lkp_rsp_vc[*]}]
+set_input_delay {*}$outside -max 4.26 $lkp_inputs
+set_input_delay {*}$outside -min 0.0 $lkp_inputs
+set_output_delay {*}$outside -max 4.26 $lkp_outputs
+set_output_delay {*}$outside -min 0.0 $lkp_outputs
+
+# PORT PATHS
+set groups [dict create \
+    "frame inputs (4.43 ns)"   [list -from [get_ports frm_ready]] \
+    "frame outputs (4.43 ns)"  [list -to [get_ports {frm_valid frm_data[*] frm_sop frm_eop frm_bytes[*]}]] \
+    "lookup inputs (4.26 ns)"  [list -from $lkp_inputs] \
+    "lookup outputs (4.26 ns)" [list -to $lkp_outputs]]
+# Each group's worst path at slow for setup and at fast for hold, read
+# from the timer's endpoint summary.
+proc worst_slack {args} {
+    utl::teeStringBegin
+    report_checks {*}$args -format end -digits 3
+    set text [utl::teeStringEnd]
+    set slack ""
+    foreach line [split $text "\n"] {
+        if {[regexp {(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> value]} {
+            set slack $value
+            break
+        }
+    }
+    if {$slack eq ""} {
+        utl::error FLW 41 "no timed path for $args"
+    }
+    return $slack
+}
+set rows {}
+dict for {name selection} $groups {
+    lappend rows [format "%-26s %9.3f ns %9.3f ns" $name \
+        [worst_slack {*}$selection -path_delay max -scenes slow] \
+        [worst_slack {*}$selection -path_delay min -scenes fast]]
+}
+puts [format "%-26s %12s %12s" "ports" "setup slow" "hold fast"]
+puts [join $rows "\n"]
+report_checks -from $lkp_inputs -path_delay max -scenes slow -format full_clock_expanded
+report_checks -to $lkp_outputs -path_delay max -scenes slow -format full_clock_expanded
+report_checks -from [get_ports frm_ready] -path_delay max -scenes slow -format full_clock_expanded
