@@ -1309,21 +1309,35 @@ Clock tree
 ----------
 
 ``core_clk`` enters at the south edge in the configuration gap, near the
-middle of the block. A root buffer at the pin drives north into channel B,
-where the trunk runs along the block in both directions. The trunk splits
-in a balanced binary pattern into 8 taps at the centres of the eighths of
-the core width (about 510 um apart). Each tap feeds a local tree that
-reaches the rows above and below it, and channel A through the gaps of the
-middle row and round its ends.
+middle of the block. A root buffer at the pin drives two trunk buffers.
+The sinks are split at the centre line of the middle macro row. The south
+trunk buffer stands in channel B above the pin and feeds every sink below
+the line, and the north trunk buffer stands in channel A at the mouth of
+the gap between banks 4 and 5 and feeds every sink above it. Only the net
+between the root and the north trunk buffer crosses the middle row, and it
+does so through that gap. Below each trunk buffer the tree builder makes
+its own tree, with leaf clusters of 7 sinks at most and a buffer every
+300 um.
+
+We split the tree because the middle row blocks Metal1 to Metal4 and its
+Metal5 runs along the row, so a net from channel B to channel A goes round
+a bank, up to 800 um further than the straight distance that the tree
+builder balances on. Built as one tree (run trial3), branches in channel B
+fed leaves in channel A, and routed skew reached 0.93 ns.
+
+After global routing, and again in each repair round after detailed
+routing, every leaf group whose earliest sink runs more than 0.30 ns ahead
+of the latest ``core_clk`` sink gets a buffer (``sg13g2_buf_2``) ahead of
+its leaf buffer, with arrivals from parasitics that follow the routes.
 
 - Fanout is 8 at most, the Liberty default.
 - The SRAM clock pins are leaves of the same tree, at the same depth as
   the flops. The hold figures above assume this.
 - Clock gates (``sg13g2_slgcp_1``) are placed with their flops and are
   leaves of the tree above them.
-- About 7,000 sinks need 5 levels of local tree below the taps, and the
-  trunk adds 3 levels and the root. A level at the slow corner takes about
-  0.25 ns (``sg13g2_buf_8`` at fanout 8 with its wire, or a 500 um trunk
+- About 7,000 sinks need about 7 levels of tree below the trunk buffers,
+  and the root and trunk add 2 more. A level at the slow corner takes
+  about 0.25 ns (``sg13g2_buf_8`` at fanout 8 with its wire, or a 300 um
   hop), so the insertion delay is about 2.3 ns against the 3.0 ns limit.
 - Skew is at most 0.6 ns at the slow corner. The tree is built for a slew
   of about 0.2 ns at the clock pins.
