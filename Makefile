@@ -24,7 +24,7 @@ ORFS      = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config
 OPENROAD  = BUILD_DIR=$(BUILD) SDC=flow/sdc/func.sdc openroad -no_init -threads $(THREADS) -exit
 OPENROAD_ROUTE = BUILD_DIR=$(BUILD) SDC=flow/sdc/func.sdc openroad -no_init -threads $(ROUTE_THREADS) -exit
 
-.PHONY: synth floorplan macros pins scan pdn global chains place cts grt route drt gds images flow-ci check-floorplan early FORCE
+.PHONY: synth floorplan macros pins scan pdn global chains place cts grt route drt gds images flow-ci check-floorplan b0-budgets early FORCE
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -141,6 +141,10 @@ images: $(BUILD)/3_3_place.odb
 check-floorplan: $(BUILD)/3_3_place.odb
 	PLACED=$(BUILD)/3_3_place.odb $(OPENROAD) scripts/check_floorplan
 
+# The routed A0 database's port paths with the B0 budgets.
+b0-budgets: $(BUILD)/final.odb
+	DB=$(BUILD)/final.odb $(OPENROAD) flow/scripts/b0_budgets.tcl 2>&1 | tee $(BUILD)/b0_budgets.log
+
 early: $(BUILD)/3_3_place.odb
 	signoff run signoff/kakapo_iwu.toml --early $(BUILD)/3_3_place.odb --out build/so_early
 
@@ -194,4 +198,5 @@ signoff:
 	    $(SIGNOFF_OPENROAD) scripts/check_clocks || status=1; \
 	$(PYTHON_EXE) scripts/check_tm2 $(SIGNOFF_BUILD)/final.gds || status=1; \
 	scripts/scan_shift $(SIGNOFF_BUILD)/final.v $(SIGNOFF_BUILD)/3_2_chains.log || status=1; \
+	DB=$(SIGNOFF_BUILD)/final.odb $(SIGNOFF_OPENROAD) flow/scripts/b0_budgets.tcl > $(SIGNOFF_BUILD)/b0_budgets.log 2>&1 || status=1; \
 	exit $$status

@@ -43,21 +43,35 @@ repair_design -slew_margin 10 -cap_margin 10
 # A net between the channels detours round a macro row, up to 2 mm for
 # 300 um of distance, which the repair cannot buffer from the routes
 # (RSZ-0075). Every such net whose driver slews over 1 ns at slow gets a
-# strong buffer at the driver.
+# strong buffer at the driver's pin. So does every pin over its
+# capacitance limit, which the repair leaves alone where an SRAM output
+# drives a read flop placed far from it.
 set long_pins {}
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
     if {[get_property $pin slew_max] > 1.0 && ![sta::is_clock $pin]} {
         lappend long_pins $pin
     }
 }
+utl::teeStringBegin
+report_check_types -violators -max_capacitance
+set capacitance_report [utl::teeStringEnd]
+foreach line [split $capacitance_report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            utl::error FLW 31 "capacitance report names $name, which is not one pin"
+        }
+        if {$pin ni $long_pins} {
+            lappend long_pins $pin
+        }
+    }
+}
 set count 0
 foreach pin $long_pins {
-    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set net [get_nets -of_objects $pin]
     puts "long net [get_full_name $net] from [get_full_name $pin], slew [get_property $pin slew_max]"
-    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location [list $x $y] \
+    insert_buffer -net $net -buffer_cell sg13g2_buf_8 -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name long_buffer_$count -net_name long_net_$count
     incr count
 }
