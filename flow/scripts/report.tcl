@@ -5,7 +5,8 @@
 source flow/scripts/setup.tcl
 read_db $::env(DB)
 set block [ord::get_db_block]
-set ::clock_tree_built [expr {[$block findInst clkbuf_0_core_clk] ne "NULL"}]
+# The tree stage names the core_clk root buffer core_clk_root.
+set ::clock_tree_built [expr {[$block findInst core_clk_root] ne "NULL"}]
 read_constraints $sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
