@@ -126,8 +126,10 @@ Supply and top layers
   block and is the chip's, for its supply and routes. The chip's
   TopMetal2 must keep 5 um between lines where one is wider than 5 um and
   they run side by side for over 50 um.
-- TopMetal1 and TopMetal2 density over the block is left to the chip's
-  fill.
+- The block carries no metal or active fill of its own, and its layer
+  densities were not checked at block level. Density over the block,
+  TopMetal1 and TopMetal2 included, is left to the chip's fill and its
+  density check.
 
 Test
 ----

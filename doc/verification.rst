@@ -332,6 +332,31 @@ script fail on a copy of the placed netlist in which one scan input of
 chain 3 was tied low. That chain then lost 146 of its 300 bits, and the
 other seven passed.
 
+Sign-off
+--------
+
+``make signoff`` builds the block from a clean checkout to GDS in a folder
+of its own and judges it with ``signoff run signoff/kakapo_iwu.toml``, in
+both modes (``func`` and ``shift``) at the slow, typical and fast corners,
+with DRC and LVS. The project's own checks then run on the same build:
+
+- ``scripts/xcheck.sh``, the four-state reset check above.
+- ``scripts/check_floorplan`` on the placed database: utilization at the
+  floorplan, outline, macro rows, gaps, halos, pin sides, layers and the
+  scan chains (8 chains within 20% of each other, one lockup latch).
+- ``scripts/check_clocks`` on the final database, with the command's
+  slow-corner parasitics: skew and insertion delay of each domain, flops
+  and SRAM clock pins together. The SDC sets no clock-path slew limit, so
+  the slew part has nothing to measure and says so.
+- ``scripts/check_tm2`` on the GDS: no shape on TopMetal2.
+- ``scripts/scan_shift`` on the final netlist.
+- ``flow/scripts/b0_budgets.tcl``, which times the port paths of the
+  routed A0 with the B0 budgets and writes a report, not a verdict.
+
+The block is one flat level with no hardened partition inside it, so
+there is no block-level timing view to hold against flat timing, and the
+command's check of levels has nothing to judge.
+
 How to run
 ----------
 

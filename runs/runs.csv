@@ -12,3 +12,9 @@ trial3_grt,RTL,5_1_grt,0.32,0.00,-0.48,0,not run,4609781,952439,58,guide parasit
 trial3_route,RTL,5_2_route,-3.28,-35.01,-0.09,0,0,4609781,952580,58,extracted; CRC-32 nets detour round the middle macro row (0.33 pF each); 1 antenna net left; core_clk skew 0.96 ns at slow
 trial3_repair1,RTL,5_3_repair,0.30,0.00,-0.15,0,0,4609781,961587,58,buf_8 on 305 nets that slew over 1 ns; 53 delay cells; hold missed on the write bus into banks 0 and 3
 trial3_final,RTL,final,0.29,0.00,0.05,0,0,4609781,962516,58,second repair round (38 delay cells); antennas clean; core_clk skew 0.93 ns at slow (0.74 ns of mean arrivals) misses 0.6 ns
+run4_place,RTL,3_3_place,0.34,0.00,-0.64,not run,not run,4609781,883803,56,split tree and contexts on the south edge; the report timed with ideal clocks
+run4_grt,RTL,5_1_grt,-0.03,-0.03,-0.01,0,not run,4609781,938651,58,stage estimate in the flow view; core_clk 1.808 to 2.068 ns at global route (skew 0.260 ns) and no leaf padded
+run4_route,RTL,5_2_route,-4.37,-23.24,-0.04,0,0,4609781,938792,58,extracted with corner capacitance; CRC-32 nets detour round bank 3 (0.29 and 0.38 pF)
+run4_repair1,RTL,5_3_repair,0.53,0.00,-0.05,0,0,4609781,944960,58,buf_8 on 184 long nets and over-limit pins; 3 leaf groups padded
+run4_final,RTL,final,0.48,0.00,0.05,0,0,4609781,945277,58,core_clk skew 0.282 ns and insertion 2.167 ns with sign-off's slow parasitics; B0 budgets met on the frame and lookup ports
+first_full_pass,RTL,final,0.466,0.00,0.048,0,0,4609781,945277,57.9,make signoff build (netlist identical to run4_final); sign-off's own slack figures; SIGNOFF PASS with 30 checks passed

@@ -10,57 +10,53 @@ MAC lookups from the upstream segmenter in four cycles. It is one flat
 level, `kakapo_iwu`, in IHP SG13G2 at 117.5 MHz with 13 kit SRAMs, and is
 delivered as two revisions, A0 and the B0 ECO.
 
-<img src="runs/trial3_route.png" width="640" alt="Routed A0 layout">
+<img src="runs/run4_final.png" width="640" alt="Routed A0 layout">
 
-Routed A0 (run trial3_final): three macro rows with channel A between the
+Routed A0 (run run4_final): three macro rows with channel A between the
 north and middle rows and channel B below, UTOPIA at the north-west, and
 configuration, frame output and lookup on the south edge.
 
 ## Status
 
-The RTL, the reference model, the testbench and the flow from synthesis
-to GDS are in, and the first routed, filled A0 layout exists. The block is
-**not signed off**: the open items stand in `signoff/pending`, and the
-outline and RTL are not frozen yet. Placement figures come from commit
-`4ee466d`, routed figures from commit `0ee3718` (runs trial3_* and first_pass_signoff), on the
-RTL of commit `537e5c4`.
+The RTL is frozen at commit `537e5c4` with `RX_FIFO_CELLS` = 3, and the
+outline with it: die 4294.08 x 1073.52 um (4.6098 mm2), core 4255.68 x
+1035.72 um, 51.86% at the floorplan. The A0 has been built from a clean
+checkout to a filled GDS by `make signoff` and judged by the whole
+sign-off run and the project's own checks (runs run4 and
+first_full_pass, flow of commit `1dab051`). Figures below are from that
+build unless the run says otherwise.
+
+The A0 is **signed off**: the whole run ended in `SIGNOFF PASS
+kakapo_iwu: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
+nothing is pending, and every own check passed. The block is flat, so
+the check of levels has nothing to judge. Layer density was not checked,
+since the block has no fill of its own and leaves it to the chip. The B0
+revision is not built yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner (func) | 8.51 ns | +0.29 ns in the flow's extracted view; sign-off reads -0.047 ns on one counter path | trial3_final |
-| Placed setup, slow (trial rule) | WNS no worse than -0.43 ns | +0.44 ns, TNS 0 | trial3_place_b0frm |
-| Hold, fast and slow corners | 50 ps uncertainty | +0.05 ns in the flow's view, 886 delay cells | trial3_final |
-| UTOPIA clock | 50 MHz, asynchronous | insertion 1.40 ns, skew 0.29 ns | trial3_final |
-| Port budgets | UTOPIA 9.0 ns, cfg 3.83 ns, frm 3.40 ns (B0 4.43 ns), lkp 3.40 ns | met; the frame port is held to 4.43 ns in A0 too | trial3_final |
-| Skew | 0.6 ns per domain | **core_clk 0.93 ns, open** | trial3_final |
-| Insertion delay | at most 3.0 ns | core_clk 2.43 ns | trial3_final |
-| Routing | no overflow, no marker | 0 overflow, 0 router markers, 0 antenna faults | trial3_final |
-| Layers | signals Metal1 to Metal5, TopMetal2 empty | as set; no TopMetal2 shape in the GDS | trial3_final |
+| Core clock, setup at slow corner (func) | 8.51 ns | +0.48 ns in the flow's view, TNS 0 | run4_final |
+| Hold, fast and slow corners | 50 ps uncertainty | +0.05 ns in the flow's view | run4_final |
+| Port budgets | UTOPIA 9.0 ns, cfg 3.83 ns, frm 3.40 ns (B0 4.43 ns), lkp 3.40 ns | met; the frame port is held to 4.43 ns in A0 too | run4_final |
+| B0 budgets on the routed A0 | frm 4.43 ns, lkp 4.26 ns | frame +0.466 ns setup, +0.109 ns hold; lookup +1.708 ns, +0.068 ns | run4 |
+| Skew | 0.6 ns per domain | core_clk 0.282 ns, utp_clk 0.266 ns | run4_final |
+| Insertion delay | at most 3.0 ns | core_clk 2.167 ns, utp_clk 1.480 ns | run4_final |
+| Routing | no overflow, no marker | 0 overflow, 0 router markers, 0 antenna faults | run4_final |
+| Layers | signals Metal1 to Metal5, TopMetal2 empty | as set; no TopMetal2 shape in the GDS | run4_final |
 | Cells (logic, buffers and ties aside) | about 32,000 planned | 35,861 at `RX_FIFO_CELLS` = 3; planned size corrected to 36,000 | fifo_depth |
-| Outline | 4:1 at 52% | die 4294.08 x 1073.52 um, 51.86% at floorplan (not frozen) | trial3_place |
+| Outline | 4:1 at 52% | die 4294.08 x 1073.52 um, 51.86% at floorplan (frozen) | run4 |
+| Cell area after routing | | 945,277 um2 of cells, 58% with the SRAMs | run4_final |
 | Cell rate | 27 UTOPIA cycles per cell | 27 (`FIGURE rx_cycles_per_cell`) | bench `+test=workload` |
 | Bubbles inside a frame | 0 | 0 (`FIGURE tx_bubbles`) | bench `+test=workload` |
 | Lookup latency | at most 5 cycles | 4 (`FIGURE lkp_latency_cycles`) | bench `+test=workload` |
-| Scan | 25 MHz shift, 8 chains, within 20% | 8 chains of 976 or 977 flops, one lockup latch; shift simulation open (see below) | trial3_place |
-| Static IR drop | 2% per rail | not measured yet (waits for a readable final netlist) | |
-| DRC | no marker | not finished: 0 markers in 6 of 9 parts | first_pass_signoff |
-| LVS | clean | 13 of 13 items passed on the first repaired database | first_pass_signoff |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | build/mut2/final |
-| Coverage | 90% lines and branches | passed | build/mut2/final |
-
-Open, as listed in `signoff/pending`:
-
-- The chain stage of this build gave the lockup latch's tie cell and its
-  net one name, so no tool can read the final netlist. The chain stage is
-  fixed, and the checks that read the netlist (structure, crossings,
-  equivalence, gate simulation, power, IR drop and the scan shift) wait
-  for the rebuild from that stage.
-- `core_clk` skew is 0.93 ns, because two branch nets of the tree detour
-  round the middle macro row.
-- One counter path misses setup by 0.047 ns and one SRAM output is 5 fF
-  over its capacitance limit at the slow corner.
-- The B0 revision is not started, and the A0 timing run with the B0
-  budgets on the routed database has not been made.
+| Scan | 25 MHz shift, 8 chains, within 20% | 8 chains of 976 or 977 flops, one lockup latch; all 8 flush on the final netlist | run4 |
+| Sign-off setup and hold | not negative in every mode and corner | func: +0.466 ns setup at slow, +0.048 ns hold at fast; shift: +4.778 ns and +0.048 ns | first_full_pass |
+| Clock-pin slew | 150 ps at typical | 143 ps | first_full_pass |
+| Static IR drop | 2% per rail | 0.12% (1.45 mV) at 58.2 mW | first_full_pass |
+| DRC | no marker | 0 markers, main and extra rules (density not checked) | first_full_pass |
+| LVS | clean | 13 of 13 items; SRAMs as the kit's black boxes | first_full_pass |
+| Mutants | 26 of 30, 14 of 20 | 93.3% and 95% caught | first_full_pass |
+| Coverage | 90% lines and branches | 98.7% of lines, 98.2% of branches | first_full_pass |
 
 Known weaknesses of the design as it stands:
 
@@ -70,8 +66,15 @@ Known weaknesses of the design as it stands:
   requests beyond the queue of four are dropped and counted.
 - `VC_CLOSE` takes about 2,600 cycles with lookups running (the MAC flush
   visits 512 rows), and the interface note states no bound for it.
-- The flow's `synth` target reruns synthesis on every `make`, because the
-  netlist keeps its old date when its content is unchanged.
+- The placer does not see that a net between channel A and channel B
+  goes round a macro row. The CRC-32 update lands on both sides of bank 3
+  and misses setup by 4.37 ns after detailed routing, until the repair
+  after routing buffers 184 such nets at their drivers (run4).
+- The clock-pin slew is 143 ps against sign-off's 150 ps at the typical
+  corner, which leaves 7 ps for a later change to the tree.
+- Some SRAM read flops stand far from their pins (the flop of `u_ctx_crc`
+  `A_DOUT[36]` 280 um away). A buffer at the pin keeps the SRAM output
+  within its capacitance limit, but the flop's placement is not steered.
 
 ## Tools
 
@@ -95,12 +98,16 @@ same command from `.ci/run`.
 
 Other targets: `make synth`, `floorplan`, `macros`, `pins`, `scan`, `pdn`,
 `global`, `chains`, `place`, `cts`, `grt`, `route`, `drt`, `gds` (one
-database each under `build/kakapo_iwu/`), `make cases` to regenerate the
-bench's inputs from the reference model, and `make signoff`, which
-rebuilds the design from a clean checkout to GDS and runs the full
-sign-off and the project's own checks (clock skew and insertion, clock
-slew, TopMetal2, scan shift, four-state reset, floorplan). It takes hours
-and runs outside CI.
+database each under `build/kakapo_iwu/`), `make b0-budgets` to time the
+routed database's port paths with the B0 budgets, `make cases` to
+regenerate the bench's inputs from the reference model, and `make
+signoff`, which rebuilds the design from a clean checkout to GDS and runs
+the full sign-off and the project's own checks (clock skew and
+insertion, clock slew, TopMetal2, scan shift, four-state reset,
+floorplan, B0 budgets). It took 1 h 54 min at 4 threads (8 for routing)
+and runs outside CI. `runs/signoff.csv` is written by `signoff run
+signoff/kakapo_iwu.toml --record` and holds the figures that the next
+run is compared with.
 
 ## Documents
 
