@@ -61,6 +61,7 @@
       "+test=buffer",
       "+test=config",
       "+test=mac",
+      "+test=fairness",
       "+test=core_reset +verilator+rand+reset+2 +verilator+seed+7",
       "+test=utp_reset +verilator+rand+reset+2 +verilator+seed+9",
       "+test=both_resets +verilator+rand+reset+2 +verilator+seed+11"

@@ -233,10 +233,11 @@ Parity is odd over the 16 data bits of each word.
   with ``utp_rx_enb_n`` low. The block keeps ``utp_rx_enb_n`` low for 27
   cycles for each cell and never pauses inside a cell.
 - Back to back. If the selected PHY, polled during a transfer, reported
-  another cell and the FIFO has room for it, ``utp_rx_enb_n`` stays low, and
-  the next cell's first word follows the last word of the current one. The
-  port then carries one cell every 27 cycles. A change of PHY costs one cycle
-  with ``utp_rx_enb_n`` high.
+  another cell, no other enabled PHY reported one and the FIFO has room,
+  ``utp_rx_enb_n`` stays low, and the next cell's first word follows the
+  last word of the current one. The port then carries one cell every 27
+  cycles. A change of PHY costs one cycle with ``utp_rx_enb_n`` high, so
+  with two or more PHYs taking turns a cell takes 28 cycles.
 - The block selects a PHY only when the cell FIFO has room for a whole cell,
   so the FIFO never overflows and never stalls a transfer.
 - PHYs are polled in turn among those enabled in ``CTRL.phy_mask``
@@ -248,9 +249,13 @@ Parity is odd over the 16 data bits of each word.
   cycles with ``utp_rx_enb_n`` low for each of its cells, because its
   ``utp_rx_clav`` there still belongs to the cell being started. Address 31
   is driven when it is the only PHY enabled.
-- The selected PHY keeps the port while it reports another cell and the
-  FIFO has room. When it has none, the other PHYs that reported a cell are
-  selected in turn, starting after it.
+- Selection order. At the end of each cell the next PHY is chosen round
+  robin among the enabled PHYs that reported a cell, starting after the
+  PHY that was selected last, which comes last in the turn. With N enabled
+  PHYs, a PHY that reports a cell is selected before N cells of other PHYs
+  have started from the poll that it answered. With every one of N PHYs
+  always holding a cell, each PHY gets exactly every N-th cell, so it waits
+  for N-1 cells of others between two of its own.
 - A word with bad parity marks its cell, which is dropped and counted in
   ``CNT_PARITY``.
 - ``utp_rx_soc`` inside a cell discards the partial cell, which is counted in

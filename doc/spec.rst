@@ -268,6 +268,38 @@ There are two modes.
 ``test_mode`` is static. It is high for a whole test session and low in
 functional use. ``scan_en`` is low in ``func``.
 
+PHY selection
+-------------
+
+The receive unit keeps one flag per PHY, set by a poll answered with
+``utp_rx_clav`` high and cleared by one answered low or by the PHY's own
+selection. A poll's answer is registered and counts from the second
+cycle after its address leaves the pin. In the last enable cycle of a cell the unit
+chooses the next PHY from the flags of the enabled PHYs, round robin from
+the one that was just served:
+
+- another PHY has its flag set, so the first such PHY after the served
+  one is selected, with one cycle of ``utp_rx_enb_n`` high;
+- only the served PHY has its flag set, so ``utp_rx_enb_n`` stays low and
+  its next cell follows at once;
+- no flag is set, or the FIFO has no room, so the unit waits and selects
+  the first flagged PHY in the same order when it can.
+
+The fairness bound follows from the order. Take N enabled PHYs and a PHY
+P that answers a poll with a cell. If its flag is set when the next
+choice is made, P is reached before any PHY is served twice, after at
+most N-2 cells of others. If the answer comes too late for that choice,
+one cell of another PHY is started without P, and P is reached within the
+turn that follows. Either way, at most N-1 cells of other PHYs start between P's answer and
+its own cell. When all N PHYs always hold cells, each PHY is served every
+N-th cell.
+
+The rate is 27 cycles per cell while one PHY sends back to back, which
+is the full rate of the port. Each change of PHY costs the selection
+cycle that UTOPIA Level 2 requires, so PHYs that take turns get one cell
+every 28 cycles between them. The FIFO depth below is derived for the
+27-cycle rate and covers the slower one too.
+
 Cell FIFO
 ---------
 

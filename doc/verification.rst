@@ -86,7 +86,12 @@ commands, and these models work alongside it:
   selected. It fails the run when the block polls an address outside
   ``CTRL.phy_mask``, selects a PHY without a cell, pauses inside a cell
   outside a reset, or hands the port to a PHY other than the next one in
-  turn that reported a cell.
+  turn that reported a cell. It also fails the run when the selected PHY
+  goes on back to back while another enabled PHY has reported a cell, or
+  when a PHY that reported a cell waits for more cells of other PHYs than
+  the number of enabled PHYs less one (or the bound of an open fairness
+  window). A report younger than 8 UTOPIA cycles may not have reached the
+  block's choice, so it is not held against the order.
 - A poll order checker. Every address on ``utp_rx_addr`` that is not a
   selection must be the next enabled PHY after the one polled last, with
   the selected PHY skipped in the first two cycles of each cell, as the
@@ -190,6 +195,13 @@ sign-off simulator.
        take every cycle, and the flush of ``VC_CLOSE``
      - 377 us
      - 0.18 s
+   * - ``fairness``
+     - two of four enabled PHYs always holding cells (bound 1), all four
+       (bound 3), and three of four enabled with the disabled PHY's cells
+       left waiting (bound 2); prints the worst wait and the cycles per
+       cell with PHY changes
+     - 115 us
+     - 0.05 s
    * - ``core_reset``
      - ``core_rst_n`` alone from a random state, in mid-traffic with
        requests, lookups and frames in flight (row 6), and at every word
@@ -225,6 +237,14 @@ The workload prints the sign-off figures:
 
 The run fails if a measured stream takes more than 27 cycles per cell or
 the workload has a bubble.
+
+The fairness run prints two more figures:
+
+- ``FIGURE phy_wait_cells`` is the largest number of cells of other PHYs
+  that a PHY with a reported cell waited for (3 with four PHYs busy).
+- ``FIGURE rx_shared_cycles_per_cell`` is the cycles per cell while PHYs
+  take turns (27.98, one selection cycle per cell). A fairness window
+  fails above 28.
 
 Timing assumptions
 ------------------

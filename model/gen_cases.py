@@ -45,6 +45,7 @@ S_WAIT_RESET = 0x15
 S_WAIT_UTP = 0x16
 S_CHECK_CFG_BUSY = 0x17
 S_PHY_MASK = 0x18
+S_FAIRNESS = 0x19
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -175,6 +176,11 @@ class Case:
         self.wait_cfg()
         self.wait_utp(20)
         self.phy_mask(new)
+
+    def fairness(self, bound=None):
+        """Open a window in which no PHY may wait for more than bound cells of others, or close it."""
+        self.flush()
+        self.op(S_FAIRNESS, 0 if bound is None else 0x100 | bound)
 
     def utp_idle_random(self, on):
         self.op(S_UTP_IDLE, 1 if on else 0)
@@ -2083,6 +2089,60 @@ def mac():
     return case
 
 
+def fairness():
+    case = Case("fairness", 1212, 600)
+    rng = case.rng
+    start(case)
+    case.case("fairness_setup")
+    case.gw_mac(unicast(rng))
+    used = set()
+    by_phy = []
+    for phy in range(4):
+        more = make_vcs(rng, 2, used, modes=[3, 4], phy=phy)
+        by_phy.append(more)
+        case.open_all(more)
+    case.set_ctrl(0xF3)
+    case.quiet()
+
+    def load(phys, count):
+        for number in range(count):
+            for phy in phys:
+                for cell in one_cell_frame(case, by_phy[phy][number % 2]):
+                    case.add_cell(cell)
+
+    # Every PHY always has a cell, so each waits for exactly the others.
+    case.case("two_phys_busy")
+    load((1, 3), 16)
+    case.fairness(1)
+    case.release()
+    case.quiet()
+    case.fairness()
+
+    case.case("four_phys_busy")
+    load((0, 1, 2, 3), 12)
+    case.fairness(3)
+    case.release()
+    case.quiet()
+    case.fairness()
+
+    case.case("three_of_four_enabled")
+    case.set_ctrl(0xD3)
+    held = 6
+    load((0, 2, 3), 10)
+    for number in range(held):
+        for cell in one_cell_frame(case, by_phy[1][number % 2]):
+            case.add_cell(cell)
+    case.fairness(2)
+    case.release()
+    case.wait_utp(40 * 28)
+    case.check_pending(1, held)
+    case.fairness()
+    case.set_ctrl(0xF3)
+    case.quiet()
+    case.final()
+    return case
+
+
 def reset_setup(case, vcs, statics):
     case.gw_mac(0x020000C0FFEE)
     case.open_all(vcs)
@@ -2349,7 +2409,7 @@ def both_resets():
     return case
 
 
-RUNS = [workload, ready, walks, errors, buffer, config, mac, core_reset, utp_reset, both_resets]
+RUNS = [workload, ready, walks, errors, buffer, config, mac, fairness, core_reset, utp_reset, both_resets]
 
 
 def main():

@@ -191,14 +191,15 @@ module iwu_rx #(
     wire realign = word_stage2 & rx_soc_q & (state == ST_XFER) &
                    ((xfer_count >= 5'd2) | window_continued);
 
+    // Round robin: at the end of a cell the next PHY in turn that reported a
+    // cell is selected, and the same PHY goes on only when no other waits.
     wire can_start = utp_rx_en & utp_tables_ready & room;
     wire last_cycle = (state == ST_XFER) && (xfer_count == LAST_WORD) && !realign;
-    wire stay = last_cycle && can_start && candidates[selected];
+    wire [3:0] others = candidates & ~selected_bit;
+    wire stay = last_cycle && can_start && candidates[selected] && (others == 4'b0000);
 
-    wire [2:0] target = next_phy(stay ? 4'b0000 : (last_cycle ? (candidates & ~selected_bit) : candidates),
-                                 selected);
-    wire       start_select = can_start && target[2] &&
-                              ((state == ST_IDLE) || (last_cycle && !candidates[selected]));
+    wire [2:0] target = next_phy(last_cycle ? others : candidates, selected);
+    wire       start_select = can_start && target[2] && ((state == ST_IDLE) || last_cycle);
 
     wire [1:0] state_next = stay                   ? ST_XFER :
                             start_select           ? ST_SELECT :
