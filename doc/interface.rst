@@ -463,10 +463,17 @@ and an address is in at most one way of its row.
   table as it stands when its row is read, in cycle ``t + 1``; a learning
   write, age visit or configuration write of that row in the same or a
   later cycle is not seen. ``lkp_req_ready`` is high whenever the tables
-  are ready, so one request can be taken every cycle.
+  are ready, so one request can be taken every cycle, with one exception
+  below.
 - Lookups have priority on the table. Learning, aging, flushes and
   configuration access use the cycles that no lookup takes, and among
-  themselves are served in that order.
+  themselves are served in that order. While a configuration request
+  waits for the table or works on it (``MAC_READ``, ``MAC_WRITE``,
+  ``MAC_DELETE``, ``MAC_FLUSH`` and the flush of ``VC_CLOSE``),
+  ``lkp_req_ready`` is low for one cycle after each cycle in which a
+  lookup holds back a table access, and is never low for two cycles in a
+  row. Outside such a request, learning and aging wait while lookups take
+  every cycle.
 
 Configuration packets
 ---------------------
@@ -623,6 +630,54 @@ An entry with VCI 0 is empty. A lookup checks all four places, past empty
 ones, and stops at the first match. ``VC_OPEN`` checks all four for the
 same VPI/VCI before it takes the first empty place, and ``VC_CLOSE``
 empties the place that matches. Entries of other VCs never move.
+
+Time of ``VC_CLOSE``
+~~~~~~~~~~~~~~~~~~~~
+
+``VC_CLOSE`` is counted from the later of its last request word and the
+last word of the reply before it, to the first word of its own reply.
+Cycles in which ``frm_valid`` is high and ``frm_ready`` low are not
+counted, because the reply waits for the frames queued ahead of the VC's
+own. With lookups at any rate up to one per cycle and ``MAC_AGE`` 0 or at
+least 1,024, the reply comes within 10,100 core cycles (86 us). Without
+lookups or queued frames it takes about 2,600.
+
+.. list-table:: Worst case in core cycles
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Why
+   * - request to the close in the reassembly
+     - 100
+     - input register and decode 8, a cell in progress 25, a timeout step
+       7, the close 15, and four waits for the buffer manager's link and
+       chain ports of at most 10 each
+   * - frames queued ahead
+     - 3,410
+     - the frame on ``frm`` and 15 queued frames of 194 beats, each with
+       15 cycles from the queue to the first beat and to the next frame,
+       and 16 dropped frames of the VC at 4 cycles each
+   * - MAC flush
+     - 6,470
+     - T = 10 (512 + 26 + T / 63.4 + T / 1024), below
+   * - reply
+     - 10
+     - ``mac_done`` to the reply register
+   * - sum
+     - 9,990
+     - rounded up to 10,100
+
+The flush takes the 512 rows in turn. A table operation takes at most 10
+cycles, one to be chosen, then its read, three cycles to catch and decide,
+and its write. The read and the write wait at most two cycles each for
+lookups, by the rule above. Learning and aging go before the next row.
+Learning requests are at most the four in the queue, one for each of the
+17 frames already queued or on ``frm`` and the 4 cells in the FIFO or in
+transfer, and one for each cell that arrives, at most one every 63.4
+cycles. Aging visits are one every ``MAC_AGE`` cycles. A ``MAC_AGE``
+below 1,024 lengthens the flush, and one below 10 can keep the table
+engine busy with aging for ever, so no bound is given for it.
 
 MAC words
 ~~~~~~~~~

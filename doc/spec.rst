@@ -844,6 +844,18 @@ The pipeline never stalls. ``lkp_req_ready`` is a flop that follows
 high, so the input register needs no skid buffer. A lookup in cycle t+1
 takes both ways, and every other access waits for a cycle without one.
 
+With a lookup in every cycle that wait has no end, and a ``VC_CLOSE``
+would never reply. So while ``mac_req`` is high, an engine read or write
+held back by a lookup clears ``lkp_req_ready`` for one cycle. The
+request refused at that edge leaves a cycle without a lookup two cycles
+later, and the access takes it. The ready is set again in the next cycle
+whatever happens, so the segmenter loses at most one cycle in three, and
+a taken request is still answered in four. Learning and aging outside a
+configuration request get no such cycle, so a full learning queue still
+drops and counts its requests while lookups take every cycle. The bound
+on ``VC_CLOSE`` rests on this rule (Kakapo-IWU interface, Time of
+``VC_CLOSE``).
+
 The table engine does one row at a time, as a read-modify-write. It reads
 both ways, catches the entries from the wrapper flops two cycles later
 (before a lookup read can replace them), decides, and writes the ways that

@@ -104,7 +104,13 @@ commands, and these models work alongside it:
   Frames must leave in the order in which their last cells left the PHYs,
   across all four PHYs.
 - A lookup driver that can send a request every cycle, and a checker that
-  wants each answer exactly 4 cycles after its request.
+  wants each answer exactly 4 cycles after its request. ``lkp_req_ready``
+  may be low for one cycle at a time, and only while a configuration
+  request is outstanding.
+- A ``VC_CLOSE`` timer. It counts from the later of the request's last
+  word and the end of the reply before it to the reply's first word,
+  leaves out cycles in which ``frm_ready`` holds back a beat, and fails
+  the run above the interface note's bound of 10,100 cycles.
 - A reset monitor. From the third edge of a domain's clock after a pin
   falls, ``cfg_in_ready``, ``lkp_req_ready``, ``frm_valid``,
   ``cfg_out_valid`` and ``lkp_rsp_valid`` must be low and
@@ -191,10 +197,12 @@ sign-off simulator.
    * - ``mac``
      - learning from every bridged form, refresh, replacement, a row of
        static entries, lookups every cycle while learning waits, a full
-       learning queue, aging, flushes and a ``MAC_WRITE`` while lookups
-       take every cycle, and the flush of ``VC_CLOSE``
-     - 377 us
-     - 0.18 s
+       learning queue counted in ``CNT_LEARN_DROP``, aging, a
+       ``VC_CLOSE`` that must reply within 6,000 cycles while 9,000
+       lookups come one per cycle, a ``MAC_FLUSH`` and a ``MAC_WRITE``
+       among such lookups, and the flush of ``VC_CLOSE``
+     - 399 us
+     - 0.14 s
    * - ``fairness``
      - two of four enabled PHYs always holding cells (bound 1), all four
        (bound 3), and three of four enabled with the disabled PHY's cells
@@ -238,6 +246,10 @@ The workload prints the sign-off figures:
 The run fails if a measured stream takes more than 27 cycles per cell or
 the workload has a bubble.
 
+Every run with a ``VC_CLOSE`` prints ``FIGURE vc_close_cycles``, the
+longest one it timed (2,618 in the workload, 3,607 in ``mac`` with a
+lookup in every cycle).
+
 The fairness run prints two more figures:
 
 - ``FIGURE phy_wait_cells`` is the largest number of cells of other PHYs
@@ -254,7 +266,9 @@ and fails with a clear message when the block is slower:
 
 - A request made during a full-rate stream is answered within 20 cells,
   and ``VC_CLOSE`` or ``MAC_FLUSH`` within 60 cells, because they visit
-  every MAC row (about 2600 cycles with lookups running). The generator
+  every MAC row (about 2600 cycles with lookups running). That is tighter
+  than the interface note's bound, which allows for a full queue of long
+  frames ahead and a lookup in every cycle. The generator
   keeps cells of the affected VCs out of that window and the six cells
   before it, so the outcome does not depend on which cell gap the change
   takes.

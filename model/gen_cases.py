@@ -63,7 +63,7 @@ MIN_RESET_NS = 160
 BEFORE_WINDOW = 6
 # Cells within which a request made during full-rate traffic must be answered.
 # VC_CLOSE and MAC_FLUSH visit all 512 MAC rows, which takes the block about
-# 2600 cycles with lookups running.
+# 2600 cycles with lookups running, and at most about 6500 at any lookup rate.
 REPLY_WINDOW = 20
 FLUSH_WINDOW = 60
 
@@ -2041,13 +2041,18 @@ def mac():
     case.lookup([sources[6]], 0)
     case.quiet()
 
+    # The lookups outlast both flushes, which must still end while they run.
     case.case("flushes_while_lookups_take_every_cycle")
     for vc, mac_address in zip(vcs[:3], sources[:3]):
         case.send_frame(vc, bridged_frame(case, vc, mac_address))
     case.quiet()
-    case.lookup([rng.choice(statics) for _ in range(1500)], 0)
-    case.mac_flush()
+    case.lookup([rng.choice(statics) for _ in range(9000)], 0)
     case.vc_close(vcs[4])
+    case.wait(400)
+    case.op(S_CHECK_CFG_BUSY)
+    case.wait(5600)
+    case.op(S_CHECK_CFG_DONE)
+    case.mac_flush()
     case.wait(400)
     case.op(S_CHECK_CFG_BUSY)
     case.wait_cfg()
@@ -2055,17 +2060,16 @@ def mac():
     case.vc_open(vcs[4])
     case.quiet()
 
-    # A MAC_WRITE waits while lookups take every cycle; lookups of its
-    # address miss until the burst ends.
-    case.case("mac_write_waits_for_lookups")
+    # A MAC_WRITE takes its table cycles from lookups that come every cycle.
+    case.case("mac_write_among_lookups")
     newcomer = free_rows(case, rows, 1)[0]
     rows.add(mac_row(newcomer))
-    case.lookup([rng.choice(statics) for _ in range(700)] + [newcomer] * 4, 0)
+    case.lookup([rng.choice(statics) for _ in range(700)], 0)
     case.wait(100)
     case.mac_write(newcomer, vcs[3].index, True)
     case.flush()
-    case.wait(300)
-    case.op(S_CHECK_CFG_BUSY)
+    case.wait(60)
+    case.op(S_CHECK_CFG_DONE)
     case.wait_cfg()
     case.lookup([newcomer], 0)
     case.mac_read_address(newcomer)

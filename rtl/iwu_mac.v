@@ -66,6 +66,10 @@ module iwu_mac (
     // LOOKUP PIPELINE
     // Four cycles from the request register to the response register, never
     // stalled, so the request register needs no skid buffer.
+    // While the configuration unit waits for the table, an access that loses
+    // a cycle to a lookup drops the ready for one cycle, so a flush ends in
+    // bounded time even with a lookup in every cycle.
+    wire         table_wait;
     reg          lkp_in_valid;
     reg  [47:0]  lkp_in_mac;
     reg          lkp_ready_d1;
@@ -88,7 +92,7 @@ module iwu_mac (
             lkp_rsp_hit   <= 1'b0;
             lkp_rsp_vc    <= 8'd0;
         end else begin
-            lkp_req_ready <= tables_ready;
+            lkp_req_ready <= tables_ready & ~(table_wait & mac_req & lkp_req_ready);
             lkp_in_valid  <= lkp_req_valid;
             lkp_ready_d1  <= lkp_req_ready;
             lkp_rsp_valid <= lkp_valid_d2;
@@ -296,6 +300,8 @@ module iwu_mac (
     assign decide_drop = (eng_state == ENG_DECIDE) & (eng_op == OP_LEARN) & decide_full;
 
     wire eng_read_go  = (eng_state == ENG_READ) & ~lkp_read;
+
+    assign table_wait = ((eng_state == ENG_READ) | (eng_state == ENG_WRITE)) & lkp_read;
 
     // A learning request leaves the queue only when its row is read, so
     // four requests can wait while lookups hold the table.
