@@ -217,3 +217,57 @@ Further cases in the plan
        logic, and releases them together with it.
      - ``+test=core_reset`` and ``+test=utp_reset``, the port idle a cycle
        before the logic at each reset
+
+Findings on the frozen RTL
+--------------------------
+
+These cases were worked through the RTL of the first freeze. The fixes
+changed the RTL, so they move the freeze (Kakapo-IWU specification, RTL
+freeze).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - PHYs 1 and 3 both hold cells. PHY 3 is selected and keeps the
+       port while it reports another cell, so PHY 1 waits until PHY 3 is
+       empty, however long that takes.
+     - medium
+     - The next PHY is chosen round robin among the enabled PHYs that
+       reported a cell, and the served PHY goes on back to back only when
+       no other waits. With N enabled PHYs a PHY waits for at most N-1
+       cells of others. One busy PHY still gets 27 cycles per cell, and
+       PHYs that take turns get 28, one selection cycle each.
+     - ``+test=fairness``, two and four PHYs always holding cells and
+       three of four enabled, with the bound checked at every cell;
+       every other run checks the order
+   * - F2
+     - The segmenter sends a lookup in every cycle while ``VC_CLOSE``
+       flushes the MAC table. Lookups win every table cycle, so the flush
+       never reads a row and the reply never comes. No bound on
+       ``VC_CLOSE`` could be stated.
+     - medium
+     - While a configuration request waits for the table, an access that
+       a lookup holds back drops ``lkp_req_ready`` for one cycle. The
+       interface note states 10,100 core cycles for ``VC_CLOSE`` at any
+       lookup rate, with ``MAC_AGE`` 0 or at least 1,024.
+     - ``+test=mac``, a ``VC_CLOSE`` among 9,000 lookups at one per
+       cycle; every run times each ``VC_CLOSE`` against the bound
+   * - F3
+     - Lookups take every cycle while bridged frames leave. Learning
+       requests pile up behind the lookups, and those beyond the queue of
+       four are lost without trace.
+     - low
+     - None to the design. Lookups keep priority over learning, and a
+       request that finds the queue full is dropped and counted in
+       ``CNT_LEARN_DROP``, as the interface note states. The fix for F2
+       gives cycles only to configuration requests, so this stays as
+       specified.
+     - ``+test=mac``, a full learning queue with the drops counted, and
+       learning after the lookups stop

@@ -943,14 +943,24 @@ for 0.50 mm2 and move with the core width.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit ``537e5c4``, the last commit that changed
-``rtl/``, with ``RX_FIFO_CELLS`` = 3. The testbench passes every run on
-it and reaches the coverage goal of 90% of lines and branches, which CI
-checks on every landing. From freeze on, an RTL change needs a reason
-from a report, a review or a failing test, stated in its commit and in a
-run record.
+The RTL is frozen at the commit that changes the UTOPIA PHY selection,
+with ``RX_FIFO_CELLS`` = 3. It was first frozen at commit ``537e5c4`` and
+then changed for two review findings on that RTL (Kakapo-IWU design
+review, rows F1 and F2):
 
-The frozen netlist has 680,612 um2 of cells (43,570 cells with ties and
+- The selected PHY kept the UTOPIA port while it reported cells, so one
+  busy PHY held off the others. PHYs are now served round robin.
+- With a lookup in every cycle the MAC flush of ``VC_CLOSE`` never got a
+  table cycle, so no bound on ``VC_CLOSE`` could be stated. A waiting
+  configuration request now takes one cycle from the lookups at a time.
+
+The testbench passes every run on the frozen RTL and reaches the
+coverage goal of 90% of lines and branches, which CI checks on every
+landing. From freeze on, an RTL change needs a reason from a report, a
+review or a failing test, stated in its commit and in a run record. The
+outline below was fixed at the first freeze and stays.
+
+The netlist of the first freeze has 680,612 um2 of cells (43,570 cells with ties and
 ABC's buffers removed) and 1,605,390 um2 of macros. The even row count
 whose core comes nearest 52% is 274, which fixes the outline:
 

@@ -306,11 +306,17 @@ behaviour is specified. These were answered that way:
    * - 25 (all)
      - the selected PHY is polled in the first two cycles of its cells
      - poll order checker, every run
-   * - 103 (control)
+   * - 104 (control)
      - the chain tail of a failed frame is overwritten while its return
        waits for another return with the buffer full
      - buffer run, chain returns meeting with the buffer full; frames that
        were open then come out with other cells' data
+
+The logic added for PHY fairness and the bounded ``VC_CLOSE`` is in the
+draw too, and every such mutant was caught. Mutant 22 (all) stops every
+selection and 92 (control) inverts the one-cycle drop of
+``lkp_req_ready``, both caught first by the UTOPIA reset run. Mutant 106
+(control) stops the drop for engine reads and is caught by the mac run.
 
 These stay, with the reason why no port-level test is sensible or
 possible:
@@ -330,7 +336,7 @@ possible:
   at that edge the pulse takes 0 because the sequencer is held in its
   first state. It differs only with ``test_mode`` high and a reset shorter
   than a clock cycle, which the interface note rules out.
-- 102 (control), ``wr_data`` loaded while the write walk waits for its
+- 103 (control), ``wr_data`` loaded while the write walk waits for its
   grant. It loads word 0 of the cell at the head of the FIFO, which is the
   value that the grant cycle loads anyway, and that word cannot change
   while the cell is held. Before the grant nothing reads ``wr_data``, since

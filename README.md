@@ -18,13 +18,22 @@ configuration, frame output and lookup on the south edge.
 
 ## Status
 
-The RTL is frozen at commit `537e5c4` with `RX_FIFO_CELLS` = 3, and the
-outline with it: die 4294.08 x 1073.52 um (4.6098 mm2), core 4255.68 x
-1035.72 um, 51.86% at the floorplan. The A0 has been built from a clean
-checkout to a filled GDS by `make signoff` and judged by the whole
-sign-off run and the project's own checks (runs run4 and
-first_full_pass, flow of commit `1dab051`). Figures below are from that
-build unless the run says otherwise.
+The RTL is frozen at the commit that changes the UTOPIA PHY selection,
+with `RX_FIFO_CELLS` = 3. It was first frozen at commit `537e5c4`, with
+the outline, which stays: die 4294.08 x 1073.52 um (4.6098 mm2), core
+4255.68 x 1035.72 um, 51.86% at the floorplan. The RTL then changed for
+two review findings (run rtl_fairness): PHYs are now served round robin,
+so one busy PHY no longer holds off the others, and `VC_CLOSE` gets table
+cycles from a lookup stream that takes every cycle, so its time is
+bounded.
+
+The A0 has been built from a clean checkout to a filled GDS by `make
+signoff` and judged by the whole sign-off run and the project's own
+checks (runs run4 and first_full_pass, flow of commit `1dab051`). That
+build is of the first freeze. The changed RTL passes the functional
+checks and synthesizes (run rtl_fairness), but has not been through the
+flow yet, so the layout figures below are of the first freeze. Figures
+below are from that build unless the run says otherwise.
 
 The A0 is **signed off**: the whole run ended in `SIGNOFF PASS
 kakapo_iwu: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
@@ -47,6 +56,8 @@ revision is not built yet.
 | Outline | 4:1 at 52% | die 4294.08 x 1073.52 um, 51.86% at floorplan (frozen) | run4 |
 | Cell area after routing | | 945,277 um2 of cells, 58% with the SRAMs | run4_final |
 | Cell rate | 27 UTOPIA cycles per cell | 27 (`FIGURE rx_cycles_per_cell`) | bench `+test=workload` |
+| PHY fairness | at most N-1 cells of others with N enabled PHYs | 3 with four busy PHYs (`FIGURE phy_wait_cells`) | bench `+test=fairness` |
+| `VC_CLOSE` time | at most 10,100 core cycles | 2,618 in the workload, 3,607 with a lookup in every cycle (`FIGURE vc_close_cycles`) | bench `+test=workload`, `+test=mac` |
 | Bubbles inside a frame | 0 | 0 (`FIGURE tx_bubbles`) | bench `+test=workload` |
 | Lookup latency | at most 5 cycles | 4 (`FIGURE lkp_latency_cycles`) | bench `+test=workload` |
 | Scan | 25 MHz shift, 8 chains, within 20% | 8 chains of 976 or 977 flops, one lockup latch; all 8 flush on the final netlist | run4 |
@@ -55,17 +66,23 @@ revision is not built yet.
 | Static IR drop | 2% per rail | 0.12% (1.45 mV) at 58.2 mW | first_full_pass |
 | DRC | no marker | 0 markers, main and extra rules (density not checked) | first_full_pass |
 | LVS | clean | 13 of 13 items; SRAMs as the kit's black boxes | first_full_pass |
-| Mutants | 26 of 30, 14 of 20 | 93.3% and 95% caught | first_full_pass |
-| Coverage | 90% lines and branches | 98.7% of lines, 98.2% of branches | first_full_pass |
+| Mutants | 26 of 30, 14 of 20 | 93.3% and 95% caught | rtl_fairness |
+| Coverage | 90% lines and branches | 98.7% of lines, 98.2% of branches | rtl_fairness |
 
 Known weaknesses of the design as it stands:
 
-- The selected PHY keeps the UTOPIA port while it reports cells, so one
-  busy PHY can hold off the others.
-- Learning and aging wait while lookups take every cycle; learning
-  requests beyond the queue of four are dropped and counted.
-- `VC_CLOSE` takes about 2,600 cycles with lookups running (the MAC flush
-  visits 512 rows), and the interface note states no bound for it.
+- PHYs that take turns on the UTOPIA port get one cell every 28 cycles,
+  because each change of PHY costs a selection cycle. With N enabled
+  PHYs a PHY waits for at most N-1 cells of others. One busy PHY gets
+  the full 27 cycles per cell.
+- Learning and aging wait while lookups take every cycle, outside a
+  configuration request. Learning requests beyond the queue of four are
+  dropped and counted.
+- `VC_CLOSE` replies within 10,100 core cycles at any lookup rate, not
+  counting cycles in which `frm_ready` holds back a beat, and takes
+  about 2,600 without lookups or queued frames. The bound needs
+  `MAC_AGE` 0 or at least 1,024. Below 10 aging can keep the table busy
+  and a flush may never end.
 - The placer does not see that a net between channel A and channel B
   goes round a macro row. The CRC-32 update lands on both sides of bank 3
   and misses setup by 4.37 ns after detailed routing, until the repair
