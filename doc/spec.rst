@@ -943,8 +943,8 @@ for 0.50 mm2 and move with the core width.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at the commit that changes the UTOPIA PHY selection,
-with ``RX_FIFO_CELLS`` = 3. It was first frozen at commit ``537e5c4`` and
+The RTL is frozen at commit ``1de6bc5``, which bounds ``VC_CLOSE`` after
+``e3b8dff`` changed the UTOPIA PHY selection, with ``RX_FIFO_CELLS`` = 3. It was first frozen at commit ``537e5c4`` and
 then changed for two review findings on that RTL (Kakapo-IWU design
 review, rows F1 and F2):
 

@@ -18,8 +18,8 @@ configuration, frame output and lookup on the south edge.
 
 ## Status
 
-The RTL is frozen at the commit that changes the UTOPIA PHY selection,
-with `RX_FIFO_CELLS` = 3. It was first frozen at commit `537e5c4`, with
+The RTL is frozen at commit `1de6bc5`, which bounds `VC_CLOSE` after
+`e3b8dff` changed the UTOPIA PHY selection, with `RX_FIFO_CELLS` = 3. It was first frozen at commit `537e5c4`, with
 the outline, which stays: die 4294.08 x 1073.52 um (4.6098 mm2), core
 4255.68 x 1035.72 um, 51.86% at the floorplan. The RTL then changed for
 two review findings (run rtl_fairness): PHYs are now served round robin,
