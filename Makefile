@@ -24,7 +24,7 @@ ORFS      = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config
 OPENROAD  = BUILD_DIR=$(BUILD) SDC=flow/sdc/func.sdc openroad -no_init -threads $(THREADS) -exit
 OPENROAD_ROUTE = BUILD_DIR=$(BUILD) SDC=flow/sdc/func.sdc openroad -no_init -threads $(ROUTE_THREADS) -exit
 
-.PHONY: synth floorplan macros pins scan pdn global chains place cts grt route drt gds images flow-ci check-floorplan b0-budgets early FORCE
+.PHONY: synth floorplan macros pins scan pdn regions global chains place cts grt route drt gds images flow-ci check-floorplan b0-budgets early FORCE
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -32,6 +32,7 @@ macros:    $(BUILD)/2_2_macros.odb
 pins:      $(BUILD)/2_3_pins.odb
 scan:      $(BUILD)/2_4_scan.odb
 pdn:       $(BUILD)/2_5_pdn.odb
+regions:   $(BUILD)/2_6_regions.odb
 global:    $(BUILD)/3_1_global.odb
 chains:    $(BUILD)/3_2_chains.odb
 place:     $(BUILD)/3_3_place.odb
@@ -57,6 +58,7 @@ $(BUILD)/stamps/macros: flow/scripts/macros.tcl $(SETUP) FORCE ; $(stamp)
 $(BUILD)/stamps/pins: flow/scripts/pins.tcl $(SETUP) FORCE ; $(stamp)
 $(BUILD)/stamps/scan: flow/scripts/scan.tcl $(SETUP) FORCE ; $(stamp)
 $(BUILD)/stamps/pdn: flow/scripts/pdn.tcl $(SETUP) FORCE ; $(stamp)
+$(BUILD)/stamps/regions: flow/scripts/regions.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/global: flow/scripts/global.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/chains: flow/scripts/chains.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/place: flow/scripts/place.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
@@ -93,7 +95,10 @@ $(BUILD)/2_4_scan.odb: $(BUILD)/2_3_pins.odb $(BUILD)/stamps/scan
 $(BUILD)/2_5_pdn.odb: $(BUILD)/2_4_scan.odb $(BUILD)/stamps/pdn
 	$(OPENROAD) flow/scripts/pdn.tcl 2>&1 | tee $(BUILD)/2_5_pdn.log
 
-$(BUILD)/3_1_global.odb: $(BUILD)/2_5_pdn.odb $(BUILD)/stamps/global
+$(BUILD)/2_6_regions.odb: $(BUILD)/2_5_pdn.odb $(BUILD)/stamps/regions
+	$(OPENROAD) flow/scripts/regions.tcl 2>&1 | tee $(BUILD)/2_6_regions.log
+
+$(BUILD)/3_1_global.odb: $(BUILD)/2_6_regions.odb $(BUILD)/stamps/global
 	$(OPENROAD) flow/scripts/global.tcl 2>&1 | tee $(BUILD)/3_1_global.log
 
 $(BUILD)/3_2_chains.odb: $(BUILD)/3_1_global.odb $(BUILD)/stamps/chains

@@ -96,6 +96,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
     foreach inst $chain {
         # Lockup latch from the UTOPIA domain into the core, open while
         # utp_clk is low, so the core flop takes the bit half a cycle later.
+        # It stands by the last UTOPIA flop, so that its clock pin joins a
+        # UTOPIA leaf nearby; beside the first core flop, 1.3 mm from the
+        # nearest UTOPIA leaf, its clock slew was 143 ps at typical.
         if {$index > 0 && $index == [lindex $crossings $k]} {
             set latch [odb::dbInst_create $block $latch_master scan_lockup_latch]
             set tie [odb::dbInst_create $block $tie_master scan_lockup_tie]
@@ -109,7 +112,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
             foreach cell [list $latch $tie] {
                 [$cell findITerm VDD] connect $vdd
                 [$cell findITerm VSS] connect $vss
-                $cell setLocation [[$inst getBBox] xMin] [[$inst getBBox] yMin]
+                $cell setLocation [[$previous_flop getBBox] xMin] [[$previous_flop getBBox] yMin]
                 $cell setPlacementStatus PLACED
             }
             set previous $latch_out
@@ -117,6 +120,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
         [$inst findITerm SCD] connect $previous
         [$inst findITerm SCE] connect $scan_en
         set previous [net_of $inst Q]
+        set previous_flop $inst
         incr index
     }
 

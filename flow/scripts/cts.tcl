@@ -135,8 +135,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-# Hold at the SRAM inputs is long (about 1 ns at slow), and delay cells on
-# those pins meet it at both corners.
+# Timed on global routes, as in the placement stage. Hold at the SRAM
+# inputs is long (about 1 ns at slow), and delay cells on those pins meet
+# it at both corners.
+adjust_route_layers
+global_route -congestion_iterations 30 -allow_congestion
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 15

@@ -8,12 +8,7 @@ source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# LAYER ADJUSTMENTS
-# Metal2 is kept light because it holds most pin access and crowding it
-# slows detailed routing; Metal3 carries the channel buses.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+adjust_route_layers
 
 # GLOBAL ROUTE
 # Congestion is allowed here only so that the stage can write the report

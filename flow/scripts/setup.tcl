@@ -48,6 +48,17 @@ proc check_constraints {} {
 # the grid, and TopMetal2 belongs to the chip.
 set signal_layers Metal2-Metal5
 
+# GLOBAL ROUTE LAYERS
+# Metal2 is kept light because it holds most pin access and crowding it
+# slows detailed routing; Metal3 carries the channel buses. The placement
+# and tree stages time their repair on global routes with the same
+# adjustments.
+proc adjust_route_layers {} {
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-Metal5 0.15
+}
+
 # SUPPLIES
 # Every supply pin of every instance must be on a supply net.
 proc check_supplies {} {
