@@ -24,7 +24,7 @@ ORFS      = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config
 OPENROAD  = BUILD_DIR=$(BUILD) SDC=flow/sdc/func.sdc openroad -no_init -threads $(THREADS) -exit
 OPENROAD_ROUTE = BUILD_DIR=$(BUILD) SDC=flow/sdc/func.sdc openroad -no_init -threads $(ROUTE_THREADS) -exit
 
-.PHONY: synth floorplan macros pins scan pdn regions global chains place cts grt route drt gds images flow-ci check-floorplan b0-budgets early FORCE
+.PHONY: synth floorplan macros pins scan pdn regions global chains place cts grt route drt gds images flow-ci check-floorplan b0-budgets correlation early FORCE
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -149,6 +149,15 @@ check-floorplan: $(BUILD)/3_3_place.odb
 # The routed A0 database's port paths with the B0 budgets.
 b0-budgets: $(BUILD)/final.odb
 	DB=$(BUILD)/final.odb $(OPENROAD) flow/scripts/b0_budgets.tcl 2>&1 | tee $(BUILD)/b0_budgets.log
+
+# Setup slack of the worst endpoints and of the one-cycle loops at
+# placement, global route and detailed route, before the repair after
+# routing.
+correlation: $(BUILD)/5_2_route.odb
+	DB=$(BUILD)/3_3_place.odb STAGE=place OUT=$(BUILD)/correlation_place.txt $(OPENROAD) flow/scripts/correlate.tcl
+	DB=$(BUILD)/5_1_grt.odb STAGE=grt OUT=$(BUILD)/correlation_grt.txt $(OPENROAD) flow/scripts/correlate.tcl
+	DB=$(BUILD)/5_2_route.odb STAGE=route OUT=$(BUILD)/correlation_route.txt $(OPENROAD) flow/scripts/correlate.tcl
+	scripts/correlation $(BUILD) | tee $(BUILD)/correlation.txt
 
 early: $(BUILD)/3_3_place.odb
 	signoff run signoff/kakapo_iwu.toml --early $(BUILD)/3_3_place.odb --out build/so_early

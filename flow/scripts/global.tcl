@@ -11,16 +11,23 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # runs with the scan flops in place but the chains not yet stitched.
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# The placer's resizer stopped on the reset net (RSZ-2008, wire step options
-# empty), so wide nets are kept from it and buffered by the placement stage.
-set wide_nets {}
+# The placer's resizer stops (RSZ-2008, wire step options empty) on a net
+# over the fanout limit whose loads are held in a region, such as the reset
+# or the output FIFO's read pointer. Those nets are kept from it and
+# buffered by the placement stage.
+set held_nets {}
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] > 500} {
-        lappend wide_nets [get_nets [$net getName]]
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] <= 9} continue
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getInst] getGroup] ne "NULL"} {
+            lappend held_nets [get_nets [$net getName]]
+            break
+        }
     }
 }
-set_dont_touch $wide_nets
+puts "[llength $held_nets] nets over the fanout limit reach a region"
+set_dont_touch $held_nets
 global_placement -density 0.60 -routability_driven -timing_driven -pad_left 1 -pad_right 1
-unset_dont_touch $wide_nets
+unset_dont_touch $held_nets
 
 write_db $build/3_1_global.odb
