@@ -18,7 +18,7 @@ ORFS_REPORTS  = $(BUILD)/orfs/reports/ihp-sg13g2/kakapo_iwu/$(FLOW_VARIANT)
 PYTHON   ?= python3
 RTL       = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_ALL   = flow/sdc/func.sdc flow/sdc/shift.sdc flow/sdc/environment.sdc flow/sdc/crossings.sdc flow/sdc/scan_ports.sdc
-SETUP     = flow/scripts/setup.tcl flow/scripts/query.tcl
+SETUP     = flow/scripts/setup.tcl flow/scripts/query.tcl flow/scripts/rc.tcl
 ORFS      = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
             FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(THREADS) WORK_HOME=$(CURDIR)/$(BUILD)/orfs
 OPENROAD  = BUILD_DIR=$(BUILD) SDC=flow/sdc/func.sdc openroad -no_init -threads $(THREADS) -exit

@@ -8,7 +8,7 @@ read_db $::env(DB)
 set block [ord::get_db_block]
 set ::clock_tree_built [expr {[$block findInst core_clk_root] ne "NULL"}]
 read_constraints $sdc
-source $platform/setRC.tcl
+source flow/scripts/rc.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 switch $::env(STAGE) {

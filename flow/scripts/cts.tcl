@@ -3,7 +3,7 @@ read_db $build/3_3_place.odb
 set ::flow_scan_free 1
 read_constraints $sdc
 source flow/scripts/query.tcl
-source $platform/setRC.tcl
+source flow/scripts/rc.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 estimate_parasitics -placement

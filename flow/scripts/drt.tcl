@@ -3,7 +3,7 @@ read_db $build/5_1_grt.odb
 set ::flow_scan_free 1
 set ::clock_tree_built 1
 read_constraints $sdc
-source $platform/setRC.tcl
+source flow/scripts/rc.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # DETAILED ROUTE

@@ -9,7 +9,7 @@ foreach sram $srams {
 read_verilog $build/synth.v
 link_design kakapo_iwu
 read_constraints $sdc
-source $platform/setRC.tcl
+source flow/scripts/rc.tcl
 
 # SYNTHESIS BUFFERS
 # ABC's buffers go before the area is counted (the stock flow's

@@ -2,7 +2,7 @@ source flow/scripts/setup.tcl
 read_db $build/2_6_regions.odb
 set ::flow_scan_free 1
 read_constraints $sdc
-source $platform/setRC.tcl
+source flow/scripts/rc.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # GLOBAL PLACEMENT

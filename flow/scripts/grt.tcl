@@ -4,7 +4,7 @@ set ::flow_scan_free 1
 set ::clock_tree_built 1
 read_constraints $sdc
 source flow/scripts/query.tcl
-source $platform/setRC.tcl
+source flow/scripts/rc.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 

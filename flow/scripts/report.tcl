@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 # The tree stage names the core_clk root buffer core_clk_root.
 set ::clock_tree_built [expr {[$block findInst core_clk_root] ne "NULL"}]
 read_constraints $sdc
-source $platform/setRC.tcl
+source flow/scripts/rc.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 set routed 0
