@@ -6,6 +6,45 @@ source flow/scripts/query.tcl
 source flow/scripts/rc.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# SRAM READ FLOPS
+# Each wrapper registers its macro's read data. Every such flop moves to
+# its own output pin, in a strip along the macro's pin edge beyond the
+# halo, and a region keeps it there through legalization. Placed freely,
+# one flop stood 280 um from its pin and broke the pin's capacitance
+# limit. In the placer these thin regions made it diverge (GPL-0305), so
+# they are set up here.
+set block [ord::get_db_block]
+set halo 10.0
+set strip 20.0
+set moved 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set wrapper [join [lrange [split [$macro getName] .] 0 end-1] .]
+    lassign [box_of $macro] x0 y0 x1 y1
+    lassign [[$macro findITerm "A_DOUT\[0\]"] getAvgXY] - - pin_y
+    if {[ord::dbu_to_microns $pin_y] < ($y0 + $y1) / 2} {
+        set low [expr {$y0 - $halo - $strip}]
+        set high [expr {$y0 - $halo}]
+    } else {
+        set low [expr {$y1 + $halo}]
+        set high [expr {$y1 + $halo + $strip}]
+    }
+    set read_flops [flops $wrapper rdata]
+    region "[lindex [split $wrapper .] end]_read" $x0 $low $x1 $high $read_flops
+    foreach flop $read_flops {
+        foreach iterm [[[$flop findITerm D] getNet] getITerms] {
+            if {[$iterm getInst] eq $macro} {
+                lassign [$iterm getAvgXY] - pin_x
+                set x [expr {min(max([ord::dbu_to_microns $pin_x], $x0), $x1 - [width $flop])}]
+                $flop setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu [expr {($low + $high) / 2}]]
+                incr moved
+            }
+        }
+    }
+}
+puts "$moved SRAM read flops moved to their pins"
+detailed_placement
 estimate_parasitics -placement
 
 # PORT BUFFERS

@@ -67,3 +67,43 @@ proc check_macros {} {
         utl::error FLW 4 "[llength $faults] macro placement faults"
     }
 }
+
+# Flops of a unit whose register names are in the list.
+proc flops {unit names} {
+    set pattern "^[string map {. \\.} $unit]\\.([join $names |])(\\\[|\\\$)"
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isSequential] && [regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc area {insts} {
+    set sum 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set sum [expr {$sum + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    return $sum
+}
+
+# A region of the given type holding these instances, within x0 y0 x1 y1 um.
+proc region {name x0 y0 x1 y1 insts} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+        $group addInst $inst
+    }
+    set box_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    puts [format "Region %s: %d cells, %.0f um2 of %.0f um2 (%.0f%%)" $name [llength $insts] [area $insts] $box_area [expr {100.0 * [area $insts] / $box_area}]]
+}
+
+proc box_of {inst} {
+    set box [$inst getBBox]
+    list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]
+}
