@@ -30,4 +30,14 @@ set_dont_touch $held_nets
 global_placement -density 0.60 -routability_driven -timing_driven -pad_left 1 -pad_right 1
 unset_dont_touch $held_nets
 
+# The regions have done their work. The detailed placer failed to legalize
+# around them (DPL-0036 beside the contexts), and without them it moves
+# the loops' cells a few sites at most.
+foreach group [[ord::get_db_block] getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [[ord::get_db_block] getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 write_db $build/3_1_global.odb

@@ -10,10 +10,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # SRAM READ FLOPS
 # Each wrapper registers its macro's read data. Every such flop moves to
 # its own output pin, in a strip along the macro's pin edge beyond the
-# halo, and a region keeps it there through legalization. Placed freely,
-# one flop stood 280 um from its pin and broke the pin's capacitance
-# limit. In the placer these thin regions made it diverge (GPL-0305), so
-# they are set up here.
+# halo, and legalization then moves it a few sites at most. Placed freely,
+# one flop stood 280 um from its pin and broke the pin's capacitance limit.
+# As regions in the placer, these thin strips made it diverge (GPL-0305).
 set block [ord::get_db_block]
 set halo 10.0
 set strip 20.0
@@ -30,9 +29,7 @@ foreach macro [$block getInsts] {
         set low [expr {$y1 + $halo}]
         set high [expr {$y1 + $halo + $strip}]
     }
-    set read_flops [flops $wrapper rdata]
-    region "[lindex [split $wrapper .] end]_read" $x0 $low $x1 $high $read_flops
-    foreach flop $read_flops {
+    foreach flop [flops $wrapper rdata] {
         foreach iterm [[[$flop findITerm D] getNet] getITerms] {
             if {[$iterm getInst] eq $macro} {
                 lassign [$iterm getAvgXY] - pin_x
