@@ -153,6 +153,69 @@ early: $(BUILD)/3_3_place.odb
 flow-ci: place check-floorplan early
 
 # ============================================================================
+# HAND-OFF VIEWS: make views REV=a0, or REV=b0 with the B0 build and SDC
+# ============================================================================
+# The views are written from the build's final database and GDS as they
+# stand, which make does not rebuild here. A checksum of those and of the
+# scripts and constraints decides what is written again. The LEF and the
+# Liberty files are committed under views/REV (make views-commit) and the
+# sign-off's rebuilt check compares them with a new build.
+
+REV         ?= a0
+FUNC_SDC    ?= flow/sdc/func.sdc
+SHIFT_SDC   ?= flow/sdc/shift.sdc
+B0_BUILD    ?= build/kakapo_iwu_b0
+VIEWS        = $(BUILD)/views
+VIEW_CORNERS = slow typ fast
+VIEW_ENV     = BUILD_DIR=$(BUILD) REV=$(REV)
+VIEW_FILES   = $(VIEWS)/kakapo_iwu.gds $(VIEWS)/kakapo_iwu.lef $(VIEWS)/kakapo_iwu.v $(VIEWS)/kakapo_iwu_pg.v \
+               $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kakapo_iwu_$(corner).lib) \
+               $(VIEWS)/kakapo_iwu_func.sdc $(VIEWS)/kakapo_iwu_shift.sdc
+
+.PHONY: views views-b0 views-commit
+
+views: $(VIEW_FILES)
+	$(VIEW_ENV) openroad -no_init -threads $(THREADS) -exit scripts/check_views 2>&1 | tee $(BUILD)/views_check.log
+
+views-b0:
+	$(MAKE) views REV=b0 BUILD=$(B0_BUILD) FUNC_SDC=eco/b0/func.sdc
+
+views-commit: views
+	mkdir -p views/$(REV)
+	cp $(VIEWS)/kakapo_iwu.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kakapo_iwu_$(corner).lib) views/$(REV)/
+
+$(VIEWS)/sources: flow/scripts/views.tcl flow/scripts/timing_model.tcl flow/scripts/mode_sdc.tcl scripts/model_sdc \
+                  $(FUNC_SDC) $(SHIFT_SDC) $(SDC_ALL) FORCE
+	@test -f $(BUILD)/final.odb -a -f $(BUILD)/final.gds || { echo "no final.odb and final.gds in $(BUILD)"; exit 1; }
+	@mkdir -p $(VIEWS)
+	@echo "$(REV)" > $@.new
+	@sha1sum $(BUILD)/final.odb $(BUILD)/final.gds $(filter-out FORCE,$^) >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS)/kakapo_iwu.gds: $(VIEWS)/sources
+	cp $(BUILD)/final.gds $@
+
+$(VIEWS)/kakapo_iwu.lef $(VIEWS)/kakapo_iwu.v $(VIEWS)/kakapo_iwu_pg.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kakapo_iwu_$(corner).spef) &: $(VIEWS)/sources
+	$(VIEW_ENV) openroad -no_init -threads $(THREADS) -exit flow/scripts/views.tcl 2>&1 | tee $(BUILD)/views_layout.log \
+	    || { rm -f $(VIEWS)/kakapo_iwu.lef $(VIEWS)/kakapo_iwu*.v $(VIEWS)/kakapo_iwu_*.spef; exit 1; }
+
+$(BUILD)/views_model.sdc: $(VIEWS)/sources
+	scripts/model_sdc $(FUNC_SDC) $@
+
+# One session for each corner.
+$(VIEWS)/kakapo_iwu_%.lib: $(VIEWS)/kakapo_iwu_%.spef $(BUILD)/views_model.sdc
+	$(VIEW_ENV) CORNER=$* MODEL_SDC=$(BUILD)/views_model.sdc openroad -no_init -threads $(THREADS) -exit \
+	    flow/scripts/timing_model.tcl 2>&1 | tee $(BUILD)/views_model_$*.log || { rm -f $@; exit 1; }
+
+$(VIEWS)/kakapo_iwu_func.sdc: $(VIEWS)/kakapo_iwu_slow.spef
+	BUILD_DIR=$(BUILD) SDC=$(FUNC_SDC) MODE=func openroad -no_init -threads $(THREADS) -exit flow/scripts/mode_sdc.tcl \
+	    2>&1 | tee $(BUILD)/views_func.log || { rm -f $@; exit 1; }
+
+$(VIEWS)/kakapo_iwu_shift.sdc: $(VIEWS)/kakapo_iwu_slow.spef
+	BUILD_DIR=$(BUILD) SDC=$(SHIFT_SDC) MODE=shift openroad -no_init -threads $(THREADS) -exit flow/scripts/mode_sdc.tcl \
+	    2>&1 | tee $(BUILD)/views_shift.log || { rm -f $@; exit 1; }
+
+# ============================================================================
 # TESTS: the README's test command, run by CI on every landing
 # ============================================================================
 # The functional checks need only the sources and run beside the flow.
