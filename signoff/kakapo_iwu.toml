@@ -81,3 +81,13 @@ reason = "cell FIFO places are read only behind the synchronized write pointer, 
 what = "latch"
 names = ["scan_lockup_latch"]
 reason = "the scan lockup latch (sg13g2_dllrq_1) where one chain passes from the UTOPIA domain into the core, open while utp_clk is low"
+
+# HAND-OFF VIEWS
+# make views writes them into the build; views/a0 holds the committed copies.
+[[rebuilt]]
+committed = "views/a0/kakapo_iwu.lef"
+built = "$build/views/kakapo_iwu.lef"
+
+[[rebuilt]]
+committed = "views/a0/kakapo_iwu_*.lib"
+built = "$build/views/kakapo_iwu_*.lib"
