@@ -1,12 +1,148 @@
 Kakapo-IWU integration notes
 ============================
 
-Kakapo-IWU is a hard block with two clocks, 13 SRAMs and about 32,000
-cells. It takes ATM cells from the DSL transmission-convergence block on a
-UTOPIA Level 2 port and sends Ethernet frames to the switch. The port
-behaviour is in the interface note (Kakapo-IWU interface) and the
-derivations are in the specification (Kakapo-IWU specification). This
-note lists what the chip must provide.
+Kakapo-IWU is a flat hard block, ``kakapo_iwu``, with two clocks, 13 kit
+SRAMs and about 36,000 logic cells on a die of 4294.08 x 1073.52 um. It
+takes ATM cells from the DSL transmission-convergence block on a UTOPIA
+Level 2 port and sends Ethernet frames to the switch. The port behaviour
+is in the interface note (Kakapo-IWU interface) and the derivations are
+in the specification (Kakapo-IWU specification). This note lists what the
+chip must provide and what it receives.
+
+Two revisions are delivered. B0 is an ECO on the routed A0 that moves the
+``lkp_*`` pins from the south edge to the east short edge and relaxes the
+lookup budget from 3.40 ns to 4.26 ns. The outline, every other pin, the
+grid, the clock tree and the constraints of every other port are the same
+in both.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of one build into its ``views`` folder.
+A0 is the default, and B0 takes its own build and SDC::
+
+  make views                              # A0, build/kakapo_iwu/views
+  make views REV=b0 BUILD=build/kakapo_iwu_b0 FUNC_SDC=eco/b0/func.sdc
+  make views-b0                           # the same B0 call
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in ``views``
+     - Written by
+   * - layout
+     - ``kakapo_iwu.gds``
+     - copy of the build's ``final.gds``
+   * - abstract
+     - ``kakapo_iwu.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+   * - timing models
+     - ``kakapo_iwu_slow.lib``, ``kakapo_iwu_typ.lib``,
+       ``kakapo_iwu_fast.lib``
+     - ``write_timing_model``, one OpenROAD session for each corner
+   * - netlists
+     - ``kakapo_iwu.v``, ``kakapo_iwu_pg.v`` (with VDD and VSS)
+     - ``write_verilog`` and ``write_verilog -include_pwr_gnd``
+   * - parasitics
+     - ``kakapo_iwu_slow.spef``, ``kakapo_iwu_typ.spef``,
+       ``kakapo_iwu_fast.spef``
+     - OpenRCX with the flow's rules, capacitance scaled by 1.12 and 0.88
+       at slow and fast
+   * - constraints
+     - ``kakapo_iwu_func.sdc``, ``kakapo_iwu_shift.sdc``
+     - ``write_sdc`` after reading the mode's SDC with both corners
+       extracted
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C, SRAM views at -55 C). ``scripts/check_views`` ends the
+target. It reads the LEF back and compares its size, pins, layers and
+blockages with the database, reads each Liberty file and looks for an arc
+at every timed port, and requires the clock-to-output of every output to
+fall from slow to typical to fast.
+
+The LEF and the Liberty files are generated, and their first lines say so.
+Copies are committed under ``views/a0`` (``make views-commit``), and B0's
+will go under ``views/b0`` once B0 is built. The sign-off's ``rebuilt``
+check compares the committed copies with those of the build that it
+judges. GDS, netlists, SPEF and SDC are built and never committed.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session that holds only its own corner,
+because with several corners loaded the fast model gets the slow
+clock-to-output and hides hold at the chip. The models are written from
+the function SDC less its ``set_driving_cell``, which
+``write_timing_model`` would add to every arc, and with ``scan_en`` left
+free so that the scan inputs have arcs too. ``scripts/model_sdc`` derives
+that SDC in the build.
+
+- ``test_mode`` has no arc, since function holds it low. Its paths in
+  test mode (resets straight from the pins) are not in the models.
+- ``scan_en`` has arcs to ``core_clk`` only. Its paths to the UTOPIA flops
+  are false in function and are timed in shift by the shift SDC.
+- The reset pins have a setup arc alone, to each clock whose synchronizer
+  they feed.
+- VDD and VSS appear as plain input pins without arcs.
+
+Figures of the A0 models (run run4, read from ``views/a0``), in ns, with
+outputs at 20 fF. Input figures are the setup and hold at the pin
+against the block's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - ``core_clk`` insertion, min to max
+     - 1.735 to 2.003
+     - 1.104 to 1.307
+     - 0.748 to 0.909
+   * - ``utp_clk`` insertion, min to max
+     - 0.943 to 1.199
+     - 0.600 to 0.764
+     - 0.410 to 0.517
+   * - UTOPIA inputs, worst setup / hold
+     - 0.240 / 0.652
+     - 0.111 / 0.415
+     - 0.046 / 0.287
+   * - UTOPIA outputs, clock to output
+     - 2.591 to 3.147
+     - 1.596 to 1.895
+     - 1.052 to 1.209
+   * - configuration inputs, worst setup / hold
+     - 0.986 / 1.023
+     - 0.546 / 0.670
+     - 0.291 / 0.475
+   * - configuration outputs, clock to output
+     - 2.422 to 3.009
+     - 1.526 to 1.855
+     - 1.025 to 1.207
+   * - ``frm_ready``, setup / hold
+     - 1.188 / 1.236
+     - 0.701 / 0.791
+     - 0.382 / 0.548
+   * - frame outputs, clock to output
+     - 2.394 to 2.967
+     - 1.511 to 1.838
+     - 1.020 to 1.202
+   * - lookup inputs, worst setup / hold
+     - -0.575 / 1.329
+     - -0.397 / 0.854
+     - -0.290 / 0.592
+   * - lookup outputs, clock to output
+     - 2.664 to 4.072
+     - 1.657 to 2.523
+     - 1.103 to 1.650
+
+The hold figures are large because the data pins reach their flops
+directly while the clock passes the whole tree. As for any hard macro, the
+chip's tree must reach the block's clock pin earlier than its own
+registers by the block's insertion delay (the models' clock tree path),
+or hold at the block's inputs needs delay on the chip's side.
 
 Clocks
 ------
@@ -21,15 +157,19 @@ Clocks
    * - ``core_clk``
      - 117.5 MHz (8.51 ns)
      - the chip's core clock
-     - south edge near the middle, with up to 3.0 ns of insertion delay
-       inside the block
+     - south edge near the middle, 2.167 ns of insertion delay and
+       0.282 ns of skew at slow (run run4, limit 3.0 ns and 0.6 ns)
    * - ``utp_clk``
      - 50 MHz (20 ns)
      - the chip's UTOPIA clock, shared with the DSL block's receive port
-     - north edge at the west end, asynchronous to ``core_clk``
+     - north edge at the west end, asynchronous to ``core_clk``, 1.480 ns
+       of insertion and 0.266 ns of skew at slow (run run4)
 
 Both clocks must run whenever a reset is asserted or released. In shift
-mode the tester drives both pins from one source at 25 MHz.
+mode the tester drives both pins from one source at 25 MHz (40 ns). The
+block's constraints declare no clock groups. Every crossing inside the
+block is bounded to one core period, so the chip must not add a false
+path between the two clocks on the block's pins.
 
 Resets
 ------
@@ -47,81 +187,418 @@ released in either order. After ``core_rst_n`` the block clears its tables
 in 512 core cycles. Until then ``cfg_in_ready`` and ``lkp_req_ready`` are
 low and ``utp_rx_enb_n`` is high.
 
+Each pin goes only to its synchronizers in function, and the path from the
+pin to each synchronizer's first flop is bounded to 8.51 ns without clock
+latency and has no hold check. In test mode the pins reach every flop's
+reset directly, and the shift SDC holds them to 16 ns of the 40 ns period.
+
 Port budgets
 ------------
 
-The budgets are the external part of each cycle, as input and output
-delays on the SDC's clocks. Inputs are driven by ``sg13g2_buf_4`` and
-outputs see 20 fF. Setup uncertainty is 3% of the period, hold
-uncertainty 50 ps.
+A budget is the part of the cycle that lies outside the block, as input
+and output delays. The block's SDC counts it from the mean clock arrival
+at the block's registers, as the sign-off does, so the chip's share ends
+where a register at the mean latency would launch or capture. Inputs are
+driven by ``sg13g2_buf_4`` and outputs see 20 fF. Setup uncertainty is 3%
+of the period, and hold uncertainty is 50 ps. Every minimum delay is 0.
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
      - Clock
-     - A0 in and out
-     - B0 in and out
+     - Specification, A0
+     - A0 SDC
+     - B0 SDC
    * - UTOPIA receive
      - ``utp_clk``
      - 9.0 ns
      - 9.0 ns
-   * - Configuration streams
+     - 9.0 ns
+   * - configuration streams
      - ``core_clk``
      - 3.83 ns
      - 3.83 ns
-   * - Frame output stream and ``frm_ready``
+     - 3.83 ns
+   * - frame output stream and ``frm_ready``
      - ``core_clk``
      - 3.40 ns
+     - 4.43 ns
      - 4.43 ns
    * - MAC lookup port
      - ``core_clk``
      - 3.40 ns
+     - 3.40 ns
      - 4.26 ns
-   * - Test ports in shift
+   * - ``test_mode``, ``scan_en``, scan ports in function
+     - ``core_clk`` or the chain's clock
+     - not given
+     - 3.40 ns
+     - 3.40 ns
+   * - every port but the clocks, in shift
      - shift clock (40 ns)
      - 16.0 ns
      - 16.0 ns
+     - 16.0 ns
 
-Data, valid and last are registered at the pins in both directions. On
+The A0 SDC already holds the frame port to the B0 budget of 4.43 ns,
+which leaves less time inside the block than the specification's 3.40 ns,
+because B0 may not touch those pins or their registers. A scan input
+counts from the clock of the first flop on its chain and a scan output
+from the clock of the last (``utp_clk`` for the chains that start or end
+in the UTOPIA domain).
+
+Data and valid are registered at the pins in both directions. On
 ``frm``, ``cfg_out`` and ``lkp_rsp`` the block acts on ready in the cycle
-in which it is sampled.
+in which it is sampled, so ``frm_ready`` and ``cfg_out_ready`` drive load
+enables through a buffer tree. The lookup response has no ready.
 
-Pins
-----
+Measured on the A0 (run first_full_pass, sign-off's own extraction): the
+worst function setup slack is +0.466 ns at slow and the worst hold slack
++0.048 ns at fast, over all ports and registers. The run4 database timed
+with the B0 budgets (``make b0-budgets``, run run4) gives:
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - north, west end
-     - ``utp_clk``, ``utp_rst_n`` and the UTOPIA receive pins
-   * - south, near the middle
-     - ``core_clk``, ``core_rst_n`` and the configuration streams
-   * - south, east of the middle
-     - the frame output stream
-   * - south, east end (A0)
-     - the MAC lookup port
-   * - east (B0)
-     - the MAC lookup port, in the same order
-   * - west
-     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - Ports at the B0 budget
+     - Setup at slow
+     - Hold at fast
+   * - frame inputs (4.43 ns)
+     - +0.466 ns
+     - +0.109 ns
+   * - frame outputs (4.43 ns)
+     - +2.707 ns
+     - +0.145 ns
+   * - lookup inputs (4.26 ns), from the A0 pins
+     - +2.493 ns
+     - +0.068 ns
+   * - lookup outputs (4.26 ns), from the A0 pins
+     - +1.708 ns
+     - +0.223 ns
 
-Signal pins are on Metal2 on the north and south edges and on Metal3 on
-the east and west edges. The outline, the pin order and every other pin
-are the same in A0 and B0.
+The B0 figures from its own pins on the east edge are to be measured,
+since B0 is not built yet.
 
-Supply and top layers
----------------------
+Pins
+----
 
-- VDD and VSS pins are the block's TopMetal1 straps, vertical, 2.2 um wide
-  and alternating every 54.72 um over the full height. The chip connects
-  to them from TopMetal2.
-- The block's static drop is at most 2% per rail, measured from its
-  TopMetal1 pins at the workload's power (estimate about 50 mW at 1.2 V).
-  The chip's own drop to those pins adds to it and must be budgeted at the
-  chip level.
+Signal pins stand on Metal2 on the north and south edges and on Metal3 on
+the east and west edges, 0.96 um apart (two tracks) inside each group.
+The tables below come from ``scripts/pin_map`` on the run4 database, which
+the A0 abstract describes. Bits of a bus are listed in their order along
+the edge, west to east on the north and south edges and south to north on
+the east and west edges. Positions are the pin centres along the edge,
+from the die's south-west corner. The pin placer ordered the bits inside
+each group by wirelength, so a bus is not in index order.
+
+UTOPIA receive
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - From (um)
+     - To (um)
+     - Bits in order
+   * - ``utp_clk``
+     - north
+     - Metal2
+     - 243.84
+     - 243.84
+     -
+   * - ``utp_rx_enb_n``
+     - north
+     - Metal2
+     - 244.80
+     - 244.80
+     -
+   * - ``utp_rx_addr[4:0]``
+     - north
+     - Metal2
+     - 245.76
+     - 260.16
+     - 1, 4, 0, 2, 3
+   * - ``utp_rx_data[15:0]``
+     - north
+     - Metal2
+     - 246.72
+     - 268.80
+     - 11, 9, 5, 2, 14, 3, 12, 7, 0, 1, 8, 10, 13, 15, 4, 6
+   * - ``utp_rst_n``
+     - north
+     - Metal2
+     - 248.64
+     - 248.64
+     -
+   * - ``utp_rx_clav``
+     - north
+     - Metal2
+     - 254.40
+     - 254.40
+     -
+   * - ``utp_rx_prty``
+     - north
+     - Metal2
+     - 257.28
+     - 257.28
+     -
+   * - ``utp_rx_soc``
+     - north
+     - Metal2
+     - 264.00
+     - 264.00
+     -
+
+Core clock and reset
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - From (um)
+     - To (um)
+     - Bits in order
+   * - ``core_clk``
+     - south
+     - Metal2
+     - 1984.32
+     - 1984.32
+     -
+   * - ``core_rst_n``
+     - south
+     - Metal2
+     - 1986.24
+     - 1986.24
+     -
+
+Configuration
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - From (um)
+     - To (um)
+     - Bits in order
+   * - ``cfg_in_data[31:0]``
+     - south
+     - Metal2
+     - 1950.72
+     - 1983.36
+     - 0, 9, 8, 7, 6, 5, 4, 3, 31, 30, 2, 29, 28, 27, 26, 25, 24, 23, 22, 21, 20, 1, 19, 18, 17, 16, 15, 14, 13, 12, 11, 10
+   * - ``cfg_out_ready``
+     - south
+     - Metal2
+     - 1951.68
+     - 1951.68
+     -
+   * - ``cfg_in_valid``
+     - south
+     - Metal2
+     - 1952.64
+     - 1952.64
+     -
+   * - ``cfg_in_last``
+     - south
+     - Metal2
+     - 1953.60
+     - 1953.60
+     -
+   * - ``cfg_in_ready``
+     - south
+     - Metal2
+     - 1995.84
+     - 1995.84
+     -
+   * - ``cfg_out_valid``
+     - south
+     - Metal2
+     - 1996.80
+     - 1996.80
+     -
+   * - ``cfg_out_last``
+     - south
+     - Metal2
+     - 1997.76
+     - 1997.76
+     -
+   * - ``cfg_out_data[31:0]``
+     - south
+     - Metal2
+     - 1998.72
+     - 2028.48
+     - 9, 8, 7, 6, 5, 4, 3, 31, 30, 2, 29, 28, 27, 26, 25, 24, 23, 22, 21, 20, 1, 19, 18, 17, 16, 15, 14, 13, 12, 11, 10, 0
+
+Frame output
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - From (um)
+     - To (um)
+     - Bits in order
+   * - ``frm_data[63:0]``
+     - south
+     - Metal2
+     - 3110.40
+     - 3176.64
+     - 55, 26, 42, 12, 51, 6, 8, 60, 31, 23, 1, 29, 30, 18, 15, 36, 59, 3, 41, 45, 47, 11, 50, 34, 48, 4, 28, 14, 33, 7, 22, 44, 61, 10, 53, 16, 19, 62, 24, 27, 32, 35, 38, 40, 43, 46, 49, 52, 56, 5, 63, 54, 58, 0, 13, 17, 21, 20, 2, 37, 57, 25, 39, 9
+   * - ``frm_sop``
+     - south
+     - Metal2
+     - 3120.00
+     - 3120.00
+     -
+   * - ``frm_eop``
+     - south
+     - Metal2
+     - 3129.60
+     - 3129.60
+     -
+   * - ``frm_bytes[3:0]``
+     - south
+     - Metal2
+     - 3136.32
+     - 3178.56
+     - 3, 2, 1, 0
+   * - ``frm_ready``
+     - south
+     - Metal2
+     - 3143.04
+     - 3143.04
+     -
+   * - ``frm_valid``
+     - south
+     - Metal2
+     - 3177.60
+     - 3177.60
+     -
+
+MAC lookup
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - From (um)
+     - To (um)
+     - Bits in order
+   * - ``lkp_req_mac[47:0]``
+     - south
+     - Metal2
+     - 4005.12
+     - 4061.76
+     - 4, 37, 13, 10, 2, 18, 42, 35, 20, 6, 29, 26, 19, 15, 34, 43, 45, 31, 5, 21, 9, 27, 8, 38, 11, 14, 17, 22, 25, 30, 33, 36, 39, 41, 44, 47, 7, 46, 12, 16, 1, 23, 24, 32, 28, 3, 40, 0
+   * - ``lkp_rsp_vc[7:0]``
+     - south
+     - Metal2
+     - 4006.08
+     - 4057.92
+     - 2, 0, 6, 3, 7, 1, 5, 4
+   * - ``lkp_rsp_valid``
+     - south
+     - Metal2
+     - 4029.12
+     - 4029.12
+     -
+   * - ``lkp_rsp_hit``
+     - south
+     - Metal2
+     - 4032.96
+     - 4032.96
+     -
+   * - ``lkp_req_ready``
+     - south
+     - Metal2
+     - 4036.80
+     - 4036.80
+     -
+   * - ``lkp_req_valid``
+     - south
+     - Metal2
+     - 4056.96
+     - 4056.96
+     -
+
+Test
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - From (um)
+     - To (um)
+     - Bits in order
+   * - ``scan_out[7:0]``
+     - west
+     - Metal3
+     - 147.84
+     - 153.72
+     - 1, 2, 3, 4, 5, 6, 7, 0
+   * - ``test_mode``
+     - west
+     - Metal3
+     - 536.76
+     - 536.76
+     -
+   * - ``scan_en``
+     - west
+     - Metal3
+     - 537.60
+     - 537.60
+     -
+   * - ``scan_in[7:0]``
+     - west
+     - Metal3
+     - 1038.24
+     - 1044.12
+     - 7, 6, 5, 4, 3, 2, 1, 0
+
+MAC lookup in B0
+~~~~~~~~~~~~~~~~
+
+In B0 the 60 ``lkp_*`` pins leave the south edge and stand on the east
+short edge on Metal3, in the same order as in A0, near the lookup
+registers in the south-east corner. Their positions are to be measured
+on the B0 database with ``scripts/pin_map`` once B0 is built. Every other
+pin stays where the tables above put it.
+
+Supply pins and grid
+--------------------
+
+- VDD and VSS are the block's TopMetal1 straps, vertical and 2.2 um wide,
+  VSS and VDD alternating every 54.72 um. Each net has 46 pin shapes in
+  the abstract (run run4): 39 straps over the full core height (18.68 to
+  1054.84 um) and 7 shorter pieces between macros. The chip connects to
+  them from TopMetal2 with TopVia2.
+- Inside the block, Metal1 rails run along the rows and join the straps
+  through via stacks. Metal5 stripes (2.0 um, alternating every 7.56 um)
+  over each SRAM cross the macro's Metal4 supply pins and join the straps
+  above. Metal5 carries signals everywhere else.
+- The block's static drop is 0.12% (1.45 mV) at 58.2 mW of the workload's
+  power, fed at its TopMetal1 pins (run first_full_pass), against 2% per
+  rail. The chip's own drop to those pins adds to it and must be budgeted
+  at the chip level.
 - Signals use Metal1 to Metal5 only. TopMetal2 is empty over the whole
   block and is the chip's, for its supply and routes. The chip's
   TopMetal2 must keep 5 um between lines where one is wider than 5 um and
@@ -131,14 +608,36 @@ Supply and top layers
   TopMetal1 and TopMetal2 included, is left to the chip's fill and its
   density check.
 
+Abstract
+--------
+
+The abstract blocks Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1
+each over the whole outline (0 0 4294.08 1073.52). The pins lie inside
+those blockages, as in every OpenROAD abstract. The via layers and
+TopMetal2 carry no blockage, so the chip can drop TopVia2 onto the supply
+pins and route over the block on TopMetal2.
+
+``write_abstract_lef`` blocks only the extent of the shapes on each layer,
+which in A0 ends 19.2 um short of the east edge. The view step adds the
+outline to every blocked layer in its own session, so the blockages reach
+every edge in both revisions.
+
+The abstract carries no antenna figures. Nets that cross the block's edge
+can break the antenna rule in the chip's GDS while the chip's own antenna
+check passes. The chip should place an ``sg13g2_antennanp`` diode beside
+each of the block's inputs and beside each gate that its outputs drive,
+or check antennas on the merged GDS.
+
 Test
 ----
 
 - ``test_mode`` is static. High for the whole test session, it makes both
   resets follow their pins. It is low in functional use.
 - ``scan_en`` high shifts 8 chains from ``scan_in[7:0]`` to
-  ``scan_out[7:0]``, about 875 flops each at the planned FIFO depth. The
-  exact lengths come with the scan-inserted netlist.
+  ``scan_out[7:0]`` at 25 MHz. The chains hold 976 or 977 flops each, with
+  one lockup latch where a chain passes from the UTOPIA domain into the
+  core (run run4). All 8 chains flush on the final netlist
+  (``scripts/scan_shift``, run first_full_pass).
 - Both clocks are pulsed together during shift. Each capture pulses one
   clock only, and the pattern set masks the first synchronizer stages, the
   FIFO read register and the SRAM output flops. The step-by-step procedure
@@ -184,7 +683,46 @@ What the block expects of its neighbours
   It may lower ``frm_ready`` in any cycle.
 - Upstream segmenter. It sends lookups on ``lkp_req`` and takes each
   response in the single cycle in which ``lkp_rsp_valid`` is high, four
-  cycles after its request was accepted. The response has no ready.
+  cycles after its request was accepted. The response has no ready. In
+  B0 it sits at the block's east end.
 - Configuration master. It follows the valid/ready rule on both streams
   and takes reply words, since requests are carried out one at a time and
   a reply that is not taken holds back the next request.
+
+A0 and B0
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - B0
+   * - ``lkp_*`` pins (60)
+     - south edge, east end, Metal2 (4005.12 to 4061.76 um)
+     - east edge, Metal3, same order
+   * - lookup budget
+     - 3.40 ns
+     - 4.26 ns
+   * - frame budget in the SDC
+     - 4.43 ns
+     - 4.43 ns
+   * - function SDC
+     - ``flow/sdc/func.sdc``
+     - ``eco/b0/func.sdc``, which differs only in the lookup budget
+   * - outline, other pins, grid, clock tree, flops, SRAM placement
+     - as built
+     - unchanged, with at most 4% of standard cells added, resized or
+       moved on the ``lkp_*`` nets
+   * - build folder
+     - ``build/kakapo_iwu``
+     - ``build/kakapo_iwu_b0``
+   * - committed views
+     - ``views/a0``
+     - ``views/b0``, to be added once B0 is built
+   * - sign-off configuration
+     - ``signoff/kakapo_iwu.toml``
+     - ``signoff/kakapo_iwu_b0.toml``, to be added with B0
+   * - measured figures
+     - runs run4 and first_full_pass
+     - to be measured
