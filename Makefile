@@ -238,11 +238,16 @@ cases:
 # ============================================================================
 # SIGN-OFF: outside CI, several hours
 # ============================================================================
-# The whole flow is rebuilt from nothing in a folder of its own, then the
-# sign-off command and the project's own checks judge that build. Every
-# check runs even after another has failed, and the target fails if any
-# did. check_clocks reads the command's slow-corner parasitics when they
-# are there, and extracts its own otherwise.
+# The whole flow is rebuilt from nothing in a folder of its own with its
+# hand-off views, then the sign-off command and the project's own checks
+# judge that build. Every check runs even after another has failed, and
+# the target fails if any did. check_clocks reads the command's
+# slow-corner parasitics when they are there, and extracts its own
+# otherwise.
+#
+# A failed views step leaves a mark that the checks count, because a line
+# that calls make runs even under make -n and must stay out of the block
+# of checks.
 
 SIGNOFF_BUILD    = build/signoff/kakapo_iwu
 SIGNOFF_OUT      = build/signoff/full
@@ -253,7 +258,9 @@ SIGNOFF_OPENROAD = BUILD_DIR=$(SIGNOFF_BUILD) SDC=flow/sdc/func.sdc openroad -no
 signoff:
 	rm -rf $(SIGNOFF_BUILD)
 	$(MAKE) BUILD=$(SIGNOFF_BUILD) gds
+	$(MAKE) BUILD=$(SIGNOFF_BUILD) views || touch $(SIGNOFF_BUILD)/views_failed
 	status=0; \
+	test ! -e $(SIGNOFF_BUILD)/views_failed || status=1; \
 	signoff run signoff/kakapo_iwu.toml -D build=$(SIGNOFF_BUILD) --out $(SIGNOFF_OUT) || status=1; \
 	scripts/xcheck.sh || status=1; \
 	PLACED=$(SIGNOFF_BUILD)/3_3_place.odb $(SIGNOFF_OPENROAD) scripts/check_floorplan || status=1; \

@@ -18,3 +18,4 @@ run4_route,RTL,5_2_route,-4.37,-23.24,-0.04,0,0,4609781,938792,58,extracted with
 run4_repair1,RTL,5_3_repair,0.53,0.00,-0.05,0,0,4609781,944960,58,buf_8 on 184 long nets and over-limit pins; 3 leaf groups padded
 run4_final,RTL,final,0.48,0.00,0.05,0,0,4609781,945277,58,core_clk skew 0.282 ns and insertion 2.167 ns with sign-off's slow parasitics; B0 budgets met on the frame and lookup ports
 first_full_pass,RTL,final,0.466,0.00,0.048,0,0,4609781,945277,57.9,make signoff build (netlist identical to run4_final); sign-off's own slack figures; SIGNOFF PASS with 30 checks passed
+views_a0,RTL,views,0.466,0.00,0.048,0,not run,4609781,945277,58,make views on the run4 database (6 min 17 s); written SDCs read back with the sign-off figures; rebuilt check passes
