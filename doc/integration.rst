@@ -85,6 +85,19 @@ that SDC in the build.
 - The reset pins have a setup arc alone, to each clock whose synchronizer
   they feed.
 - VDD and VSS appear as plain input pins without arcs.
+- The models carry no on-chip variation. ``write_timing_model`` leaves
+  out the SDC's 5% derates, early and late.
+
+We compared the slow model with flat timing of the same database at the
+slow corner, port by port (run views_a0). Without the derates, the
+setup and hold figures of all 113 timed inputs equal flat timing within
+0.1 ps, and the clock-to-output at 20 fF lies between 32 ps below and
+87 ps above it. With the derates, flat timing needs up to 0.285 ns more
+at the inputs for setup and 0.175 ns more for hold than the model shows,
+and its clock-to-output is 37 to 168 ps later. A chip timed with the
+models must keep that much margin at the block's ports, at least at
+the slow corner where it was measured, or time the block flat from the
+delivered netlist and SPEF.
 
 Figures of the A0 models (run run4, read from ``views/a0``), in ns, with
 outputs at 20 fF. Input figures are the setup and hold at the pin

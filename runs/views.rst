@@ -141,6 +141,40 @@ raised by 0.1 ns in the committed copies, it failed::
         fail views/a0/kakapo_iwu.lef: differs from build/kakapo_iwu/views/kakapo_iwu.lef
         fail views/a0/kakapo_iwu_slow.lib: 1 entries differ from build/kakapo_iwu/views/kakapo_iwu_slow.lib: kakapo_iwu/bus/frm_data[0]/timing/cell_rise/values (2.64331 against 2.54331)
 
+Models against flat timing
+--------------------------
+
+The slow model was compared with flat timing of the run4 database at the
+slow corner, in a session with the slow view SPEF and the derived SDC,
+once as written and once after ``unset_timing_derate``. For each port the
+session reported the worst path (``report_checks -from`` or ``-to``), and
+the figures were set against the model's arcs: the latest and earliest
+arrival that each input allows, and the clock-to-output at 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model less flat, slow
+     - Flat without derates
+     - Flat with 5% derates
+   * - latest input arrival (setup), 113 inputs
+     - -0.1 to +0.1 ps
+     - +62 to +285 ps
+   * - earliest input arrival (hold), 113 inputs
+     - -0.1 to +0.1 ps
+     - -61 to -175 ps
+   * - clock-to-output, 131 outputs
+     - -32 to +87 ps
+     - -37 to -168 ps
+
+``write_timing_model`` therefore times the block without the SDC's
+derates, and the models are optimistic by the derate's share at every
+port. The clock-to-output tables also differ from flat timing without
+derates, by 87 ps above it at ``lkp_rsp_vc[2]`` and 32 ps below it at
+``cfg_out_data[27]``. We did not trace the cause. The integration note
+gives these margins. The comparison was run by hand, and its scripts are
+not part of the project.
+
 Not done
 --------
 
@@ -149,8 +183,9 @@ Not done
   under ``views/b0`` with a ``[[rebuilt]]`` entry in the B0 configuration.
 - The views of the ``make signoff`` build itself. Its netlist equals
   run4's, and the views were made from the run4 copy.
-- The timing models were not compared with flat timing at a chip-level
-  instance. They were checked for arcs and corner order only.
+- The models were compared with flat timing at the slow corner only, and
+  not at a chip-level instance. The derates that they leave out are not
+  put back into them.
 - The models cover function. ``test_mode`` has no arc, ``scan_en`` has
   none to the UTOPIA flops, and no shift-mode model was written.
 - The Liberty files list VDD and VSS as plain input pins, as
