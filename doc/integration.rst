@@ -10,8 +10,8 @@ in the specification (Kakapo-IWU specification). This note lists what the
 chip must provide and what it receives.
 
 Two revisions are delivered. B0 is an ECO on the routed A0 that moves the
-``lkp_*`` pins from the south edge to the east short edge and relaxes the
-lookup budget from 3.40 ns to 4.26 ns. The outline, every other pin, the
+``lkp_*`` pins from the south edge to the east short edge and gives the
+lookup port a budget of 4.26 ns in place of 3.40 ns. The outline, every other pin, the
 grid, the clock tree and the constraints of every other port are the same
 in both.
 
@@ -174,15 +174,16 @@ Clocks
        0.282 ns of skew at slow (run run4, limit 3.0 ns and 0.6 ns)
    * - ``utp_clk``
      - 50 MHz (20 ns)
-     - the chip's UTOPIA clock, shared with the DSL block's receive port
+     - the chip's UTOPIA clock, which also clocks the DSL block's receive port
      - north edge at the west end, asynchronous to ``core_clk``, 1.480 ns
        of insertion and 0.266 ns of skew at slow (run run4)
 
 Both clocks must run whenever a reset is asserted or released. In shift
 mode the tester drives both pins from one source at 25 MHz (40 ns). The
 block's constraints declare no clock groups. Every crossing inside the
-block is bounded to one core period, so the chip must not add a false
-path between the two clocks on the block's pins.
+block is bounded to one core period by ``set_max_delay``, and clock
+groups or a false path between the two clocks at the chip would remove
+those bounds from flat timing.
 
 Resets
 ------
@@ -626,7 +627,7 @@ Abstract
 
 The abstract blocks Metal1, Metal2, Metal3, Metal4, Metal5 and TopMetal1
 each over the whole outline (0 0 4294.08 1073.52). The pins lie inside
-those blockages, as in every OpenROAD abstract. The via layers and
+those blockages, as OpenROAD writes them. The via layers and
 TopMetal2 carry no blockage, so the chip can drop TopVia2 onto the supply
 pins and route over the block on TopMetal2.
 
