@@ -167,6 +167,69 @@ early: $(BUILD)/3_3_place.odb
 flow-ci: place check-floorplan early
 
 # ============================================================================
+# HAND-OFF VIEWS: make views REV=a0, or REV=b0 with the B0 build and SDC
+# ============================================================================
+# The views are written from the build's final database and GDS as they
+# stand, which make does not rebuild here. A checksum of those and of the
+# scripts and constraints decides what is written again. The LEF and the
+# Liberty files are committed under views/REV (make views-commit) and the
+# sign-off's rebuilt check compares them with a new build.
+
+REV         ?= a0
+FUNC_SDC    ?= flow/sdc/func.sdc
+SHIFT_SDC   ?= flow/sdc/shift.sdc
+B0_BUILD    ?= build/kakapo_iwu_b0
+VIEWS        = $(BUILD)/views
+VIEW_CORNERS = slow typ fast
+VIEW_ENV     = BUILD_DIR=$(BUILD) REV=$(REV)
+VIEW_FILES   = $(VIEWS)/kakapo_iwu.gds $(VIEWS)/kakapo_iwu.lef $(VIEWS)/kakapo_iwu.v $(VIEWS)/kakapo_iwu_pg.v \
+               $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kakapo_iwu_$(corner).lib) \
+               $(VIEWS)/kakapo_iwu_func.sdc $(VIEWS)/kakapo_iwu_shift.sdc
+
+.PHONY: views views-b0 views-commit
+
+views: $(VIEW_FILES)
+	$(VIEW_ENV) openroad -no_init -threads $(THREADS) -exit scripts/check_views 2>&1 | tee $(BUILD)/views_check.log
+
+views-b0:
+	$(MAKE) views REV=b0 BUILD=$(B0_BUILD) FUNC_SDC=eco/b0/func.sdc
+
+views-commit: views
+	mkdir -p views/$(REV)
+	cp $(VIEWS)/kakapo_iwu.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kakapo_iwu_$(corner).lib) views/$(REV)/
+
+$(VIEWS)/sources: flow/scripts/views.tcl flow/scripts/timing_model.tcl flow/scripts/mode_sdc.tcl scripts/model_sdc \
+                  $(FUNC_SDC) $(SHIFT_SDC) $(SDC_ALL) FORCE
+	@test -f $(BUILD)/final.odb -a -f $(BUILD)/final.gds || { echo "no final.odb and final.gds in $(BUILD)"; exit 1; }
+	@mkdir -p $(VIEWS)
+	@echo "$(REV)" > $@.new
+	@sha1sum $(BUILD)/final.odb $(BUILD)/final.gds $(filter-out FORCE,$^) >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS)/kakapo_iwu.gds: $(VIEWS)/sources
+	cp $(BUILD)/final.gds $@
+
+$(VIEWS)/kakapo_iwu.lef $(VIEWS)/kakapo_iwu.v $(VIEWS)/kakapo_iwu_pg.v $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/kakapo_iwu_$(corner).spef) &: $(VIEWS)/sources
+	$(VIEW_ENV) openroad -no_init -threads $(THREADS) -exit flow/scripts/views.tcl 2>&1 | tee $(BUILD)/views_layout.log \
+	    || { rm -f $(VIEWS)/kakapo_iwu.lef $(VIEWS)/kakapo_iwu*.v $(VIEWS)/kakapo_iwu_*.spef; exit 1; }
+
+$(BUILD)/views_model.sdc: $(VIEWS)/sources
+	scripts/model_sdc $(FUNC_SDC) $@
+
+# One session for each corner.
+$(VIEWS)/kakapo_iwu_%.lib: $(VIEWS)/kakapo_iwu_%.spef $(BUILD)/views_model.sdc
+	$(VIEW_ENV) CORNER=$* MODEL_SDC=$(BUILD)/views_model.sdc openroad -no_init -threads $(THREADS) -exit \
+	    flow/scripts/timing_model.tcl 2>&1 | tee $(BUILD)/views_model_$*.log || { rm -f $@; exit 1; }
+
+$(VIEWS)/kakapo_iwu_func.sdc: $(VIEWS)/kakapo_iwu_slow.spef
+	BUILD_DIR=$(BUILD) SDC=$(FUNC_SDC) MODE=func openroad -no_init -threads $(THREADS) -exit flow/scripts/mode_sdc.tcl \
+	    2>&1 | tee $(BUILD)/views_func.log || { rm -f $@; exit 1; }
+
+$(VIEWS)/kakapo_iwu_shift.sdc: $(VIEWS)/kakapo_iwu_slow.spef
+	BUILD_DIR=$(BUILD) SDC=$(SHIFT_SDC) MODE=shift openroad -no_init -threads $(THREADS) -exit flow/scripts/mode_sdc.tcl \
+	    2>&1 | tee $(BUILD)/views_shift.log || { rm -f $@; exit 1; }
+
+# ============================================================================
 # TESTS: the README's test command, run by CI on every landing
 # ============================================================================
 # The functional checks need only the sources and run beside the flow.
@@ -189,11 +252,16 @@ cases:
 # ============================================================================
 # SIGN-OFF: outside CI, several hours
 # ============================================================================
-# The whole flow is rebuilt from nothing in a folder of its own, then the
-# sign-off command and the project's own checks judge that build. Every
-# check runs even after another has failed, and the target fails if any
-# did. check_clocks reads the command's slow-corner parasitics when they
-# are there, and extracts its own otherwise.
+# The whole flow is rebuilt from nothing in a folder of its own with its
+# hand-off views, then the sign-off command and the project's own checks
+# judge that build. Every check runs even after another has failed, and
+# the target fails if any did. check_clocks reads the command's
+# slow-corner parasitics when they are there, and extracts its own
+# otherwise.
+#
+# A failed views step leaves a mark that the checks count, because a line
+# that calls make runs even under make -n and must stay out of the block
+# of checks.
 
 SIGNOFF_BUILD    = build/signoff/kakapo_iwu
 SIGNOFF_OUT      = build/signoff/full
@@ -204,7 +272,9 @@ SIGNOFF_OPENROAD = BUILD_DIR=$(SIGNOFF_BUILD) SDC=flow/sdc/func.sdc openroad -no
 signoff:
 	rm -rf $(SIGNOFF_BUILD)
 	$(MAKE) BUILD=$(SIGNOFF_BUILD) gds
+	$(MAKE) BUILD=$(SIGNOFF_BUILD) views || touch $(SIGNOFF_BUILD)/views_failed
 	status=0; \
+	test ! -e $(SIGNOFF_BUILD)/views_failed || status=1; \
 	signoff run signoff/kakapo_iwu.toml -D build=$(SIGNOFF_BUILD) --out $(SIGNOFF_OUT) || status=1; \
 	scripts/xcheck.sh || status=1; \
 	PLACED=$(SIGNOFF_BUILD)/3_3_place.odb $(SIGNOFF_OPENROAD) scripts/check_floorplan || status=1; \
