@@ -14,15 +14,25 @@ set halo 10.0
 # the placement stage), and the loop regions begin beyond it.
 set strip 20.0
 
-# The gates between the registers and the D pins of these flops. A gate
-# that drives a wide net, such as a reset, belongs to no loop.
-proc cone {targets} {
-    set pins {}
+# The gates on the paths from the source flops to the D pins of the target
+# flops, that is the loop itself. A gate that drives a wide net, such as a
+# reset, belongs to no loop.
+proc cone {targets sources} {
+    set ends {}
     foreach inst $targets {
-        lappend pins [get_pins "[$inst getName]/D"]
+        lappend ends [get_pins "[$inst getName]/D"]
+    }
+    set starts {}
+    foreach inst $sources {
+        lappend starts [get_pins "[$inst getName]/Q"]
+    }
+    set reached {}
+    foreach cell [get_fanout -from $starts -flat -only_cells] {
+        dict set reached [get_full_name $cell] 1
     }
     set found {}
-    foreach cell [get_fanin -to $pins -flat -only_cells] {
+    foreach cell [get_fanin -to $ends -flat -only_cells] {
+        if {![dict exists $reached [get_full_name $cell]]} continue
         set inst [sta::sta_to_db_inst $cell]
         if {$inst eq "NULL"} continue
         set master [$inst getMaster]
@@ -42,14 +52,14 @@ proc cone {targets} {
 
 # CRC-32 LOOP
 set crc_flops [flops u_reasm {crc_value wr_data}]
-set crc_cells [concat $crc_flops [cone [flops u_reasm crc_value]]]
+set crc_cells [concat $crc_flops [cone [flops u_reasm crc_value] $crc_flops]]
 lassign [box_of [macro u_ctx_crc]] x0 y0 x1 y1
 lassign [box_of [macro u_buf_bank3]] - middle_low
 region crc_loop $x0 [expr {$y1 + $halo + $strip}] $x1 [expr {$middle_low - $halo}] $crc_cells
 
 # ALIGNER LOOP
 set aligner_flops [flops u_encap {q0 q1 q0_valid q1_valid residue shift data_left out_left header header_mask first_beat second_beat pre_left skip_left hold_[a-z]+ frm_[a-z]+}]
-set aligner_cells [concat $aligner_flops [cone $aligner_flops]]
+set aligner_cells [concat $aligner_flops [cone $aligner_flops $aligner_flops]]
 lassign [box_of [macro u_ctx_session]] x0 y0 x1 y1
 lassign [box_of [macro u_mac_way0]] way_x
 region aligner_loop [expr {$way_x - 600.0}] [expr {$y1 + $halo + $strip}] $way_x [expr {$middle_low - $halo}] $aligner_cells
