@@ -1,5 +1,6 @@
 # Usage: DB=build/kakapo_iwu/final.odb openroad -exit flow/scripts/b0_budgets.tcl
-# Times the port paths of a routed A0 database with the B0 budgets: the
+# Times the port paths of a routed A0 database with the B0 budgets, and
+# fails where a setup or hold slack is negative. The budgets are the
 # frame port at 4.43 ns, as the A0 constraints already hold it, and the
 # lookup port at 4.26 ns in place of A0's 3.40 ns. Parasitics are the
 # corner SPEFs that flow/scripts/report.tcl writes beside the database.
@@ -49,13 +50,25 @@ proc worst_slack {args} {
     return $slack
 }
 set rows {}
+set failed {}
 dict for {name selection} $groups {
-    lappend rows [format "%-26s %9.3f ns %9.3f ns" $name \
-        [worst_slack {*}$selection -path_delay max -scenes slow] \
-        [worst_slack {*}$selection -path_delay min -scenes fast]]
+    set setup [worst_slack {*}$selection -path_delay max -scenes slow]
+    set hold [worst_slack {*}$selection -path_delay min -scenes fast]
+    lappend rows [format "%-26s %9.3f ns %9.3f ns" $name $setup $hold]
+    if {$setup < 0 || $hold < 0} { lappend failed $name }
 }
 puts [format "%-26s %12s %12s" "ports" "setup slow" "hold fast"]
 puts [join $rows "\n"]
 report_checks -from $lkp_inputs -path_delay max -scenes slow -format full_clock_expanded
 report_checks -to $lkp_outputs -path_delay max -scenes slow -format full_clock_expanded
 report_checks -from [get_ports frm_ready] -path_delay max -scenes slow -format full_clock_expanded
+
+# VERDICT
+foreach name $failed {
+    puts "FAIL $name"
+}
+if {[llength $failed]} {
+    puts "b0_budgets: [llength $failed] failed"
+    exit 1
+}
+puts "b0_budgets: all met"
