@@ -24,7 +24,7 @@ ORFS      = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config
 OPENROAD  = BUILD_DIR=$(BUILD) SDC=flow/sdc/func.sdc openroad -no_init -threads $(THREADS) -exit
 OPENROAD_ROUTE = BUILD_DIR=$(BUILD) SDC=flow/sdc/func.sdc openroad -no_init -threads $(ROUTE_THREADS) -exit
 
-.PHONY: synth floorplan macros pins scan pdn global chains place cts grt route drt gds images flow-ci check-floorplan b0-budgets early FORCE
+.PHONY: synth floorplan macros pins scan pdn global chains place cts grt route drt gds images flow-ci early FORCE
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -137,20 +137,41 @@ $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/stamps/gds
 images: $(BUILD)/3_3_place.odb
 	QT_QPA_PLATFORM=offscreen DB=$(BUILD)/3_3_place.odb IMAGE=$(BUILD)/3_3_place.png $(OPENROAD) flow/scripts/image.tcl
 
-# CHECKS ON THE PLACED DESIGN
-check-floorplan: $(BUILD)/3_3_place.odb
-	PLACED=$(BUILD)/3_3_place.odb $(OPENROAD) scripts/check_floorplan
-
-# The routed A0 database's port paths with the B0 budgets.
-b0-budgets: $(BUILD)/final.odb
-	DB=$(BUILD)/final.odb $(OPENROAD) flow/scripts/b0_budgets.tcl 2>&1 | tee $(BUILD)/b0_budgets.log
-
 early: $(BUILD)/3_3_place.odb
 	signoff run signoff/kakapo_iwu.toml --early $(BUILD)/3_3_place.odb --out build/so_early
 
 # The flow's part of CI: through global placement and legalization, then
 # the floorplan checks and the early sign-off run.
-flow-ci: place check-floorplan early
+flow-ci: place
+	$(MAKE) check-floorplan early
+
+# ============================================================================
+# OWN CHECKS: on the files of $(BUILD), for CI, make signoff and the faults
+# ============================================================================
+# A check builds nothing and fails on a missing file, so that it can judge
+# a copied or damaged build.
+
+.PHONY: check-floorplan check-clocks check-tm2 scan-shift b0-budgets
+
+check-floorplan:
+	PLACED=$(BUILD)/3_3_place.odb $(OPENROAD) scripts/check_floorplan
+
+# The slow-corner parasitics are the flow's own unless CLOCK_SPEF names
+# others. Where none is found the script extracts its own.
+CLOCK_SPEF ?= $(BUILD)/final_slow.spef
+
+check-clocks:
+	DB=$(BUILD)/final.odb SPEF=$$(ls $(CLOCK_SPEF) 2>/dev/null | head -n 1) $(OPENROAD) scripts/check_clocks
+
+check-tm2:
+	$(PYTHON_EXE) scripts/check_tm2 $(BUILD)/final.gds
+
+scan-shift:
+	scripts/scan_shift $(BUILD)/final.v $(BUILD)/3_2_chains.log
+
+# The routed A0 database's port paths with the B0 budgets.
+b0-budgets:
+	DB=$(BUILD)/final.odb $(OPENROAD) flow/scripts/b0_budgets.tcl 2>&1 | tee $(BUILD)/b0_budgets.log
 
 # ============================================================================
 # TESTS: the README's test command, run by CI on every landing
@@ -176,27 +197,21 @@ cases:
 # SIGN-OFF: outside CI, several hours
 # ============================================================================
 # The whole flow is rebuilt from nothing in a folder of its own, then the
-# sign-off command and the project's own checks judge that build. Every
-# check runs even after another has failed, and the target fails if any
-# did. check_clocks reads the command's slow-corner parasitics when they
-# are there, and extracts its own otherwise.
+# sign-off command and the project's own checks judge that build, one
+# after the other. Every check runs even after another has failed (make
+# -k), and the target fails if any did. check_clocks reads the command's
+# slow-corner parasitics.
 
-SIGNOFF_BUILD    = build/signoff/kakapo_iwu
-SIGNOFF_OUT      = build/signoff/full
-SIGNOFF_OPENROAD = BUILD_DIR=$(SIGNOFF_BUILD) SDC=flow/sdc/func.sdc openroad -no_init -threads $(THREADS) -exit
+SIGNOFF_BUILD  = build/signoff/kakapo_iwu
+SIGNOFF_OUT    = build/signoff/full
+SIGNOFF_CHECKS = signoff-run xcheck check-floorplan check-clocks check-tm2 scan-shift b0-budgets
 
-.PHONY: signoff
+.PHONY: signoff signoff-run
 
 signoff:
 	rm -rf $(SIGNOFF_BUILD)
 	$(MAKE) BUILD=$(SIGNOFF_BUILD) gds
-	status=0; \
-	signoff run signoff/kakapo_iwu.toml -D build=$(SIGNOFF_BUILD) --out $(SIGNOFF_OUT) || status=1; \
-	scripts/xcheck.sh || status=1; \
-	PLACED=$(SIGNOFF_BUILD)/3_3_place.odb $(SIGNOFF_OPENROAD) scripts/check_floorplan || status=1; \
-	DB=$(SIGNOFF_BUILD)/final.odb SPEF=$$(ls $(SIGNOFF_OUT)/parasitics/*slow*.spef 2>/dev/null | head -n 1) \
-	    $(SIGNOFF_OPENROAD) scripts/check_clocks || status=1; \
-	$(PYTHON_EXE) scripts/check_tm2 $(SIGNOFF_BUILD)/final.gds || status=1; \
-	scripts/scan_shift $(SIGNOFF_BUILD)/final.v $(SIGNOFF_BUILD)/3_2_chains.log || status=1; \
-	DB=$(SIGNOFF_BUILD)/final.odb $(SIGNOFF_OPENROAD) flow/scripts/b0_budgets.tcl > $(SIGNOFF_BUILD)/b0_budgets.log 2>&1 || status=1; \
-	exit $$status
+	$(MAKE) -k -j1 BUILD=$(SIGNOFF_BUILD) CLOCK_SPEF='$(SIGNOFF_OUT)/parasitics/*slow*.spef' $(SIGNOFF_CHECKS)
+
+signoff-run:
+	signoff run signoff/kakapo_iwu.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)
