@@ -81,3 +81,46 @@ reason = "cell FIFO places are read only behind the synchronized write pointer, 
 what = "latch"
 names = ["scan_lockup_latch"]
 reason = "the scan lockup latch (sg13g2_dllrq_1) where one chain passes from the UTOPIA domain into the core, open while utp_clk is low"
+
+# FAULTS
+# Each of the project's own sign-off checks on a damaged copy of its input.
+[[fault]]
+name = "x_after_reset"
+build = "sh tests/faults/x_after_reset.sh"
+command = "make xcheck"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "moved_macro"
+build = "PLACED=$build/3_3_place.odb openroad -no_init -threads 4 -exit tests/faults/moved_macro.tcl"
+command = "make check-floorplan BUILD=$build"
+says = "FAIL columns"
+needs = ["$build/3_3_place.odb", "$build/2_1_floorplan.odb"]
+
+[[fault]]
+name = "slow_clock_branch"
+build = "DB=$build/final.odb openroad -no_init -threads 4 -exit tests/faults/slow_clock_branch.tcl"
+command = "make check-clocks BUILD=$build"
+says = "FAIL skew"
+needs = ["$build/final.odb", "$build/final_slow.spef"]
+
+[[fault]]
+name = "tm2_shape"
+build = "$PYTHON_EXE tests/faults/tm2_shape.py $build/final.gds"
+command = "make check-tm2 BUILD=$build"
+says = "FAIL 1 shapes on layer 134/0"
+needs = ["$build/final.gds"]
+
+[[fault]]
+name = "broken_chain"
+build = "python3 tests/faults/broken_chain.py $build/final.v $build/3_2_chains.log"
+command = "make scan-shift BUILD=$build"
+says = "FAIL chain 3"
+needs = ["$build/final.v"]
+
+[[fault]]
+name = "slow_lookup_port"
+build = "DB=$build/final.odb openroad -no_init -threads 4 -exit tests/faults/slow_lookup_port.tcl"
+command = "make b0-budgets BUILD=$build"
+says = "FAIL lookup outputs"
+needs = ["$build/final.odb", "$build/final_slow.spef", "$build/final_fast.spef"]
