@@ -1,9 +1,11 @@
 # Usage: DB=build/kakapo_iwu/final.odb openroad -exit flow/scripts/b0_budgets.tcl
 # Times the port paths of a routed A0 database with the B0 budgets, and
 # fails where a setup or hold slack is negative. The budgets are the
-# frame port at 4.43 ns, as the A0 constraints already hold it, and the
-# lookup port at 4.26 ns in place of A0's 3.40 ns. Parasitics are the
-# corner SPEFs that flow/scripts/report.tcl writes beside the database.
+# frame port at 4.43 ns, which the A0 constraints already hold, and the
+# lookup port at 4.26 ns in place of A0's 3.40 ns. Both are set here, so
+# a frame budget relaxed in the SDC is still timed at 4.43 ns. Parasitics
+# are the corner SPEFs that flow/scripts/report.tcl writes beside the
+# database.
 source flow/scripts/setup.tcl
 read_db $::env(DB)
 set prefix [file rootname $::env(DB)]
@@ -16,8 +18,14 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc flow/sdc/func.sdc
 
-# B0 LOOKUP BUDGET
+# B0 BUDGETS
 set outside [at_mean_arrival core_clk]
+set frm_inputs [get_ports frm_ready]
+set frm_outputs [get_ports {frm_valid frm_data[*] frm_sop frm_eop frm_bytes[*]}]
+set_input_delay {*}$outside -max 4.43 $frm_inputs
+set_input_delay {*}$outside -min 0.0 $frm_inputs
+set_output_delay {*}$outside -max 4.43 $frm_outputs
+set_output_delay {*}$outside -min 0.0 $frm_outputs
 set lkp_inputs [get_ports {lkp_req_valid lkp_req_mac[*]}]
 set lkp_outputs [get_ports {lkp_req_ready lkp_rsp_valid lkp_rsp_hit lkp_rsp_vc[*]}]
 set_input_delay {*}$outside -max 4.26 $lkp_inputs
@@ -27,8 +35,8 @@ set_output_delay {*}$outside -min 0.0 $lkp_outputs
 
 # PORT PATHS
 set groups [dict create \
-    "frame inputs (4.43 ns)"   [list -from [get_ports frm_ready]] \
-    "frame outputs (4.43 ns)"  [list -to [get_ports {frm_valid frm_data[*] frm_sop frm_eop frm_bytes[*]}]] \
+    "frame inputs (4.43 ns)"   [list -from $frm_inputs] \
+    "frame outputs (4.43 ns)"  [list -to $frm_outputs] \
     "lookup inputs (4.26 ns)"  [list -from $lkp_inputs] \
     "lookup outputs (4.26 ns)" [list -to $lkp_outputs]]
 # Each group's worst path at slow for setup and at fast for hold, read
@@ -61,7 +69,7 @@ puts [format "%-26s %12s %12s" "ports" "setup slow" "hold fast"]
 puts [join $rows "\n"]
 report_checks -from $lkp_inputs -path_delay max -scenes slow -format full_clock_expanded
 report_checks -to $lkp_outputs -path_delay max -scenes slow -format full_clock_expanded
-report_checks -from [get_ports frm_ready] -path_delay max -scenes slow -format full_clock_expanded
+report_checks -from $frm_inputs -path_delay max -scenes slow -format full_clock_expanded
 
 # VERDICT
 foreach name $failed {
