@@ -338,20 +338,39 @@ Sign-off
 ``make signoff`` builds the block from a clean checkout to GDS in a folder
 of its own and judges it with ``signoff run signoff/kakapo_iwu.toml``, in
 both modes (``func`` and ``shift``) at the slow, typical and fast corners,
-with DRC and LVS. The project's own checks then run on the same build:
+with DRC and LVS. The project's own checks then run on the same build,
+each as a make target that takes ``BUILD=`` and builds nothing. Every
+check runs even when another has failed. Each has a ``[[fault]]`` entry in
+``signoff/kakapo_iwu.toml``, in which a script under ``tests/faults``
+damages a copy of the build and the target must fail:
 
-- ``scripts/xcheck.sh``, the four-state reset check above.
-- ``scripts/check_floorplan`` on the placed database: utilization at the
-  floorplan, outline, macro rows, gaps, halos, pin sides, layers and the
-  scan chains (8 chains within 20% of each other, one lockup latch).
-- ``scripts/check_clocks`` on the final database, with the command's
-  slow-corner parasitics: skew and insertion delay of each domain, flops
-  and SRAM clock pins together. The SDC sets no clock-path slew limit, so
-  the slew part has nothing to measure and says so.
-- ``scripts/check_tm2`` on the GDS: no shape on TopMetal2.
-- ``scripts/scan_shift`` on the final netlist.
-- ``flow/scripts/b0_budgets.tcl``, which times the port paths of the
-  routed A0 with the B0 budgets and writes a report, not a verdict.
+- ``make xcheck`` (``scripts/xcheck.sh``), the four-state reset check
+  above. Its fault removes the reset of the configuration skid count, so
+  ``cfg_in_ready`` is unknown once the tables are clear.
+- ``make check-floorplan`` (``scripts/check_floorplan``) on the placed
+  database: utilization at the floorplan, outline, macro rows, gaps,
+  halos, pin sides, layers and the scan chains (8 chains within 20% of
+  each other, one lockup latch). Its fault moves bank 4 by 42 sites to the
+  east, out of its column under bank 1.
+- ``make check-clocks`` (``scripts/check_clocks``) on the final database,
+  with the command's slow-corner parasitics: skew and insertion delay of
+  each domain, flops and SRAM clock pins together. The SDC sets no
+  clock-path slew limit, so the slew part has nothing to measure and says
+  so. Its fault puts a delay cell in place of the clock buffer above the
+  leaf of ``u_mac.lkp_rsp_valid``.
+- ``make check-tm2`` (``scripts/check_tm2``) on the GDS: no shape on
+  TopMetal2. Its fault adds a 10 by 60 um TopMetal2 rectangle to the top
+  cell.
+- ``make scan-shift`` (``scripts/scan_shift``) on the final netlist. Its
+  fault ties the scan input of the first flop of chain 3 low.
+- ``make b0-budgets`` (``flow/scripts/b0_budgets.tcl``), which times the
+  port paths of the routed A0 with the B0 budgets of 4.43 ns and 4.26 ns
+  and fails where a setup or hold slack is negative. Its fault puts delay
+  cells in place of the buffers between the ``lkp_req_ready`` flop and its
+  pin.
+
+The run record Own sign-off checks on planted faults gives the line that
+each check printed on its fault.
 
 The block is one flat level with no hardened partition inside it, so
 there is no block-level timing view to hold against flat timing, and the
@@ -366,6 +385,7 @@ How to run
    signoff run signoff/kakapo_iwu.toml --only design,bench --out build/bench
    scripts/xcheck.sh
    scripts/scan_shift
+   signoff run signoff/kakapo_iwu.toml --only faults --out build/so_faults
 
 Not covered
 -----------

@@ -98,10 +98,11 @@ same command from `.ci/run`.
 
 Other targets: `make synth`, `floorplan`, `macros`, `pins`, `scan`, `pdn`,
 `global`, `chains`, `place`, `cts`, `grt`, `route`, `drt`, `gds` (one
-database each under `build/kakapo_iwu/`), `make b0-budgets` to time the
-routed database's port paths with the B0 budgets, `make cases` to
-regenerate the bench's inputs from the reference model, and `make
-signoff`, which rebuilds the design from a clean checkout to GDS and runs
+database each under `build/kakapo_iwu/`), `make check-floorplan`,
+`check-clocks`, `check-tm2`, `scan-shift` and `b0-budgets` to run one of
+the project's own checks on the files of a build (`BUILD=...`), `make
+cases` to regenerate the bench's inputs from the reference model, and
+`make signoff`, which rebuilds the design from a clean checkout to GDS and runs
 the full sign-off and the project's own checks (clock skew and
 insertion, clock slew, TopMetal2, scan shift, four-state reset,
 floorplan, B0 budgets). It took 1 h 54 min at 4 threads (8 for routing)
