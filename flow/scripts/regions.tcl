@@ -50,18 +50,28 @@ proc cone {targets sources} {
     return $found
 }
 
+# Each loop gets a box about twice its cells' area, since the placer keeps
+# other cells out of a region: in boxes as wide as channel B the placer's
+# wire length grew by half. The CRC-32 loop stands at the top of channel
+# B under the gap between banks 3 and 4, through which wr_data reaches the
+# banks, and above the CRC context. The aligner stands at the frame gap,
+# between the session context and way 0.
+
 # CRC-32 LOOP
 set crc_flops [flops u_reasm {crc_value wr_data}]
 set crc_cells [concat $crc_flops [cone [flops u_reasm crc_value] $crc_flops]]
-lassign [box_of [macro u_ctx_crc]] x0 y0 x1 y1
-lassign [box_of [macro u_buf_bank3]] - middle_low
-region crc_loop $x0 [expr {$y1 + $halo + $strip}] $x1 [expr {$middle_low - $halo}] $crc_cells
+lassign [box_of [macro u_buf_bank3]] - middle_low gap_west
+lassign [box_of [macro u_buf_bank4]] gap_east
+set gap_x [expr {($gap_west + $gap_east) / 2}]
+set top [expr {$middle_low - $halo}]
+region crc_loop [expr {$gap_x - 180.0}] [expr {$top - 150.0}] [expr {$gap_x + 180.0}] $top $crc_cells
 
 # ALIGNER LOOP
 set aligner_flops [flops u_encap {q0 q1 q0_valid q1_valid residue shift data_left out_left header header_mask first_beat second_beat pre_left skip_left hold_[a-z]+ frm_[a-z]+}]
 set aligner_cells [concat $aligner_flops [cone $aligner_flops $aligner_flops]]
-lassign [box_of [macro u_ctx_session]] x0 y0 x1 y1
+lassign [box_of [macro u_ctx_session]] - - - session_top
 lassign [box_of [macro u_mac_way0]] way_x
-region aligner_loop [expr {$way_x - 600.0}] [expr {$y1 + $halo + $strip}] $way_x [expr {$middle_low - $halo}] $aligner_cells
+set bottom [expr {$session_top + $halo + $strip}]
+region aligner_loop [expr {$way_x - 360.0}] $bottom $way_x [expr {$bottom + 260.0}] $aligner_cells
 
 write_db $build/2_6_regions.odb
