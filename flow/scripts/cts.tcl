@@ -135,9 +135,14 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-# Timed on global routes, as in the placement stage. Hold at the SRAM
-# inputs is long (about 1 ns at slow), and delay cells on those pins meet
-# it at both corners.
+# Timed on global routes: a net between channel A and channel B runs round
+# a macro row or through a gap between banks, where the placement estimate
+# draws a straight line. This is the first stage where every net can be
+# routed quickly; before the tree the clock nets have 6,504 pins, and a
+# resize next to one that the router left out stopped the resizer
+# (signal 11 in GlobalRouter::addDirtyNet). Hold at the SRAM inputs is
+# long (about 1 ns at slow), and delay cells on those pins meet it at both
+# corners.
 adjust_route_layers
 global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing

@@ -55,20 +55,6 @@ insert_buffer -net test_mode -buffer_cell sg13g2_buf_2 -buffer_name test_mode_bu
 # gather span the banks and the SRAM inputs allow only 0.6 ns of slew.
 repair_design -max_wire_length 400 -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10
-detailed_placement
-
-# REPAIR ON GLOBAL ROUTES
-# A net between channel A and channel B runs round a macro row or through
-# a gap between banks, where the placement estimate draws a straight line.
-# The repair is timed again on global routes. The clock nets, still
-# unbuffered here, are left out, or the router takes over ten minutes.
-adjust_route_layers
-global_route -congestion_iterations 30 -allow_congestion -skip_large_fanout_nets 1000
-estimate_parasitics -global_routing
-report_worst_slack -max
-repair_design -max_wire_length 400 -slew_margin 10 -cap_margin 10
-repair_timing -setup -repair_tns 100 -max_passes 10
-report_worst_slack -max
 
 # LEGALIZE
 detailed_placement
