@@ -26,26 +26,38 @@ foreach inst [$block getInsts] {
 # The middle macro row separates channel A from channel B, and a clock
 # net between them detours up to 800 um round a bank. The tree builder
 # sees straight distances, so it would feed many channel A leaves from
-# branches in channel B. Instead the sinks are split at the middle row's
-# centre line into a north and a south tree, each with its own trunk
-# buffer. The north trunk buffer stands in channel A at the mouth of the
-# gap between banks 4 and 5, so one net crosses the row, through the gap.
+# branches in channel B. Instead the sinks above the middle row, in channel
+# A, form a north tree and all others a south tree, each with its own trunk
+# buffer. The gaps between the middle banks and the ends of the row open
+# onto channel B, so their sinks join the south tree. The north trunk
+# buffer stands in channel A at the mouth of the gap between banks 4 and
+# 5, so one net crosses the row, through the gap.
 set clock_port [$block findBTerm core_clk]
 set clock_net [$clock_port getNet]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set middle_row [list [macro u_buf_bank3] [macro u_buf_bank4] [macro u_buf_bank5]]
 set middle_low [ord::dbu_to_microns [[[lindex $middle_row 0] getBBox] yMin]]
 set middle_high [ord::dbu_to_microns [[[lindex $middle_row 0] getBBox] yMax]]
-set split_y [expr {($middle_low + $middle_high) / 2}]
 set gap_x [expr {([ord::dbu_to_microns [[[lindex $middle_row 1] getBBox] xMax]] + \
     [ord::dbu_to_microns [[[lindex $middle_row 2] getBBox] xMin]]) / 2}]
 set pin_x [ord::dbu_to_microns [[$clock_port getBBox] xMin]]
 
+# A trunk buffer stands on the first row at or above y and stays there
+# (FIRM). Left to the legalizer, the north one moved 216 um from the gap,
+# and the two trees came 0.39 ns apart at global route.
 proc trunk_buffer {name x y input} {
     global block buffer_master
     set inst [odb::dbInst_create $block $buffer_master $name]
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
+    set core [$block getCoreArea]
+    set site_x [expr {[$core xMin] + round(([ord::microns_to_dbu $x] - [$core xMin]) / 480.0) * 480}]
+    set row_y [expr {[$core yMin] + int(ceil(([ord::microns_to_dbu $y] - [$core yMin]) / 3780.0)) * 3780}]
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $row_y && [[$row getBBox] xMin] <= $site_x && [[$row getBBox] xMax] > $site_x} {
+            $inst setOrient [$row getOrient]
+        }
+    }
+    $inst setLocation $site_x $row_y
+    $inst setPlacementStatus FIRM
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm A] connect $input
@@ -62,7 +74,7 @@ set south 0
 foreach iterm $sinks {
     lassign [$iterm getAvgXY] found x y
     $iterm disconnect
-    if {[ord::dbu_to_microns $y] > $split_y} {
+    if {[ord::dbu_to_microns $y] > $middle_high} {
         $iterm connect $north_net
         incr north
     } else {
@@ -70,7 +82,7 @@ foreach iterm $sinks {
         incr south
     }
 }
-puts "core_clk trunk: $north sinks north and $south south of y $split_y um, north trunk at x $gap_x um"
+puts "core_clk trunk: $north sinks north and $south south of y $middle_high um, north trunk at x $gap_x um"
 
 # TREE
 # Leaves take 7 sinks so that every leaf buffer can take one SRAM later and
