@@ -271,3 +271,63 @@ freeze).
        specified.
      - ``+test=mac``, a full learning queue with the drops counted, and
        learning after the lookups stop
+
+Findings on the first layout
+----------------------------
+
+These cases were read off the first signed-off layout (run run4). The
+fixes are in the flow, so the RTL does not move for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The CRC-32 update's gates stood on both sides of bank 3, with
+       ``wr_data`` in channel A and ``crc_value`` in channel B. Placement
+       timed the loop at +0.34 ns and detailed routing at -4.37 ns, and
+       only the repair after routing (184 nets) met setup.
+     - high
+     - The loop's flops and the gates between them are held by a
+       placement region in channel B under the gap between banks 3 and
+       4, above the CRC context. The aligner's loop is held at the frame
+       gap the same way.
+     - ``make correlation`` on the final build, the loop rows of the
+       closure record
+   * - L2
+     - A read flop of ``u_ctx_crc`` stood 280 um from its ``A_DOUT[36]``
+       pin, over the pin's capacitance limit.
+     - medium
+     - Every SRAM read flop is moved to its own pin in the placement
+       stage, in a strip beyond the halo.
+     - sign-off electrical check; the closure record counts the pins that
+       still needed a buffer
+   * - L3
+     - Placement and global route saw neither the detours round the macro
+       rows nor the real Metal5 capacitance (0.086 fF/um in the platform's
+       estimate, 0.187 fF/um extracted), so the flow's repair before
+       routing missed paths by up to 4 ns.
+     - high
+     - Layer capacitance fitted to the extraction of run run4
+       (``scripts/calibrate_rc``), and the repair of the tree stage timed
+       on global routes.
+     - ``make correlation``, before and after table in the closure record
+   * - L4
+     - The scan lockup latch stood by its core flop, 1.3 mm from the
+       UTOPIA leaf that clocks it, with a clock-pin slew of 143 ps at
+       typical against 150.
+     - medium
+     - The latch stands by the last UTOPIA flop of its chain.
+     - sign-off clocks check (clock-pin slew); goal of 135 ps in the
+       closure record
+   * - L5
+     - The project's own checks had each been seen to fail once by hand,
+       but no run showed it again.
+     - low
+     - A planted fault for each own check in the sign-off configuration.
+     - sign-off faults check, run own_check_faults

@@ -34,18 +34,26 @@ report_worst_slack -min
 # Up to four rounds, each rerouting the pads it adds, bring every leaf
 # group within 0.30 ns of the latest core_clk sink. Routing and the slow
 # corner's extraction added about 0.2 ns to the skew of the trial tree.
+# The clock nets are timed here with the platform's layer capacitance. On
+# run 4 it gave the tree 2.07 ns of insertion against 2.17 ns extracted,
+# while the values fitted to the dense signal buses read the tree about
+# 15% late and padded nearly every leaf.
 source flow/scripts/balance.tcl
+source $platform/setRC.tcl
+estimate_parasitics -global_routing
 report_core_clk "global route"
-global_route -start_incremental
 for {set round 1} {$round <= 4} {incr round} {
-    if {[pad_early_leaves 0.30 sg13g2_buf_2 clock_pad] == 0} break
-    detailed_placement
-    global_route -end_incremental
     global_route -start_incremental
+    set padded [pad_early_leaves 0.30 sg13g2_buf_2 clock_pad]
+    if {$padded} {
+        detailed_placement
+    }
+    global_route -end_incremental
+    if {$padded == 0} break
     estimate_parasitics -global_routing
     report_core_clk "balance round $round"
 }
-global_route -end_incremental
+source flow/scripts/rc.tcl
 estimate_parasitics -global_routing
 
 # INCREMENTAL REPAIR
