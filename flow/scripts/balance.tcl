@@ -66,3 +66,51 @@ proc pad_early_leaves {window cell prefix} {
     puts [format "core_clk balance: latest sink %.3f ns, %d of %d leaf groups padded" $latest $padded [dict size $groups]]
     return $padded
 }
+
+# TRUNK BALANCE
+# The north tree hangs on a long root net through the gap between banks 4
+# and 5 and arrives after the south one. Each call puts one buffer in front
+# of the earlier trunk buffer, when the median arrivals of the two trees'
+# sinks lie more than the window apart, and returns 1 if it did.
+proc median {values} {
+    set sorted [lsort -real $values]
+    lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+proc pad_early_trunk {window cell prefix} {
+    set block [ord::get_db_block]
+    set middle_high [ord::dbu_to_microns [[[macro u_buf_bank3] getBBox] yMax]]
+    set north {}
+    set south {}
+    foreach pin [core_clk_sinks] {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        if {[ord::dbu_to_microns $y] > $middle_high} {
+            lappend north [get_property $pin arrival_max_rise]
+        } else {
+            lappend south [get_property $pin arrival_max_rise]
+        }
+    }
+    set north_median [median $north]
+    set south_median [median $south]
+    puts [format "core_clk trunks: north median %.3f ns, south median %.3f ns" $north_median $south_median]
+    if {abs($north_median - $south_median) <= $window} {
+        return 0
+    }
+    set trunk [$block findInst [expr {$north_median < $south_median ? "core_clk_north" : "core_clk_south"}]]
+    set input [$trunk findITerm A]
+    set parent [$input getNet]
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${prefix}_$index]
+    set net [odb::dbNet_create $block ${prefix}_net_$index]
+    $net setSigType CLOCK
+    lassign [$trunk getLocation] x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    $input disconnect
+    [$pad findITerm A] connect $parent
+    [$pad findITerm X] connect $net
+    $input connect $net
+    puts "core_clk trunks: [$pad getName] in front of [$trunk getName]"
+    return 1
+}

@@ -42,6 +42,17 @@ source flow/scripts/balance.tcl
 source $platform/setRC.tcl
 estimate_parasitics -global_routing
 report_core_clk "global route"
+for {set round 1} {$round <= 6} {incr round} {
+    global_route -start_incremental
+    set padded [pad_early_trunk 0.05 sg13g2_buf_8 trunk_pad]
+    if {$padded} {
+        detailed_placement
+    }
+    global_route -end_incremental
+    if {$padded == 0} break
+    estimate_parasitics -global_routing
+}
+report_core_clk "trunks balanced"
 for {set round 1} {$round <= 4} {incr round} {
     global_route -start_incremental
     set padded [pad_early_leaves 0.30 sg13g2_buf_2 clock_pad]
@@ -53,7 +64,12 @@ for {set round 1} {$round <= 4} {incr round} {
     estimate_parasitics -global_routing
     report_core_clk "balance round $round"
 }
+
+# A second estimate after an incremental route stopped with EST-0104, so
+# the repair starts from a fresh global route.
 source flow/scripts/rc.tcl
+global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion
+check_overflow $congestion
 estimate_parasitics -global_routing
 
 # INCREMENTAL REPAIR
