@@ -22,7 +22,14 @@ proc report_core_clk {label} {
         [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 }
 
-proc pad_early_leaves {window cell prefix} {
+proc core_clk_latest {} {
+    lindex [lsort -real [lmap pin [core_clk_sinks] {get_property $pin arrival_max_rise}]] end
+}
+
+# With a target, groups are padded up to it rather than to the latest sink
+# of this round, so that a sink made later by a pad does not start the
+# whole balance again.
+proc pad_early_leaves {window cell prefix {target 0.0}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
     set groups [dict create]
@@ -38,6 +45,9 @@ proc pad_early_leaves {window cell prefix} {
             dict set groups $leaf $arrival
         }
         set latest [expr {max($latest, $arrival)}]
+    }
+    if {$target > 0.0} {
+        set latest $target
     }
     set floor [expr {$latest - $window}]
 

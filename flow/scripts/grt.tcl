@@ -53,9 +53,10 @@ for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -global_routing
 }
 report_core_clk "trunks balanced"
+set target [core_clk_latest]
 for {set round 1} {$round <= 4} {incr round} {
     global_route -start_incremental
-    set padded [pad_early_leaves 0.30 sg13g2_buf_2 clock_pad]
+    set padded [pad_early_leaves 0.30 sg13g2_buf_2 clock_pad $target]
     if {$padded} {
         detailed_placement
     }
