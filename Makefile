@@ -153,6 +153,54 @@ early: $(BUILD)/3_3_place.odb
 flow-ci: place check-floorplan early
 
 # ============================================================================
+# B0 ECO: a script on the routed A0 database
+# ============================================================================
+# B0 starts from B0_START, a folder that holds the routed A0 (final.odb)
+# and the corner SPEFs that the A0 report wrote beside it. The ECO writes
+# the B0 database, netlists and DEF; the report extracts the B0 corner
+# SPEFs, and the GDS is streamed as for A0.
+
+B0_START ?= $(BUILD)
+B0_BUILD ?= build/kakapo_iwu_b0
+B0_SDC    = eco/b0/func.sdc
+B0_ENV    = BUILD_DIR=$(B0_BUILD) SDC=$(B0_SDC) START_DIR=$(B0_START)
+B0_OPENROAD       = $(B0_ENV) openroad -no_init -threads $(THREADS) -exit
+B0_OPENROAD_ROUTE = $(B0_ENV) openroad -no_init -threads $(ROUTE_THREADS) -exit
+
+.PHONY: b0 signoff-b0
+
+b0: $(B0_BUILD)/final.gds $(B0_BUILD)/b0_budgets.log
+
+$(B0_BUILD)/stamps/eco: eco/b0/eco.tcl $(B0_SDC) flow/scripts/report.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(B0_BUILD)/stamps/gds: flow/scripts/gds.py FORCE ; $(stamp)
+
+$(B0_BUILD)/final.odb: $(B0_START)/final.odb $(B0_BUILD)/stamps/eco
+	$(B0_OPENROAD_ROUTE) eco/b0/eco.tcl 2>&1 | tee $(B0_BUILD)/eco.log
+	DB=$@ $(B0_OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(B0_BUILD)/final_report.log
+
+$(B0_BUILD)/final.gds: $(B0_BUILD)/final.odb $(B0_BUILD)/stamps/gds
+	BUILD_DIR=$(B0_BUILD) klayout -b -zz -r flow/scripts/gds.py 2>&1 | tee $(B0_BUILD)/final_gds.log
+
+$(B0_BUILD)/b0_budgets.log: $(B0_BUILD)/final.odb
+	DB=$< $(B0_OPENROAD) flow/scripts/b0_budgets.tcl 2>&1 | tee $@
+
+# B0 SIGN-OFF
+# The command judges the B0 build with its own configuration, then the
+# project's own checks run on it: the change against A0, the clock tree,
+# TopMetal2 and the scan shift through A0's chains, which B0 keeps.
+SIGNOFF_B0_OUT = build/signoff/b0
+
+signoff-b0:
+	status=0; \
+	signoff run signoff/kakapo_iwu_b0.toml -D build=$(B0_BUILD) -D start=$(B0_START) --out $(SIGNOFF_B0_OUT) || status=1; \
+	START_DB=$(B0_START)/final.odb DB=$(B0_BUILD)/final.odb $(B0_OPENROAD) scripts/check_eco || status=1; \
+	DB=$(B0_BUILD)/final.odb SPEF=$$(ls $(SIGNOFF_B0_OUT)/parasitics/*slow*.spef 2>/dev/null | head -n 1) \
+	    $(B0_OPENROAD) scripts/check_clocks || status=1; \
+	$(PYTHON_EXE) scripts/check_tm2 $(B0_BUILD)/final.gds || status=1; \
+	scripts/scan_shift $(B0_BUILD)/final.v $(B0_START)/3_2_chains.log || status=1; \
+	exit $$status
+
+# ============================================================================
 # TESTS: the README's test command, run by CI on every landing
 # ============================================================================
 # The functional checks need only the sources and run beside the flow.

@@ -1,8 +1,9 @@
 # Usage: DB=build/kakapo_iwu/final.odb openroad -exit flow/scripts/b0_budgets.tcl
-# Times the port paths of a routed A0 database with the B0 budgets: the
-# frame port at 4.43 ns, as the A0 constraints already hold it, and the
-# lookup port at 4.26 ns in place of A0's 3.40 ns. Parasitics are the
-# corner SPEFs that flow/scripts/report.tcl writes beside the database.
+# Times the port paths of a routed database, A0 or B0, with the B0
+# constraints: the frame port at 4.43 ns, as the A0 constraints already
+# hold it, and the lookup port at 4.26 ns in place of A0's 3.40 ns.
+# Parasitics are the corner SPEFs that flow/scripts/report.tcl writes
+# beside the database.
 source flow/scripts/setup.tcl
 read_db $::env(DB)
 set prefix [file rootname $::env(DB)]
@@ -13,18 +14,11 @@ foreach corner {slow fast} {
     read_spef -corner $corner ${prefix}_$corner.spef
 }
 set ::clock_tree_built 1
-read_sdc flow/sdc/func.sdc
-
-# B0 LOOKUP BUDGET
-set outside [at_mean_arrival core_clk]
-set lkp_inputs [get_ports {lkp_req_valid lkp_req_mac[*]}]
-set lkp_outputs [get_ports {lkp_req_ready lkp_rsp_valid lkp_rsp_hit lkp_rsp_vc[*]}]
-set_input_delay {*}$outside -max 4.26 $lkp_inputs
-set_input_delay {*}$outside -min 0.0 $lkp_inputs
-set_output_delay {*}$outside -max 4.26 $lkp_outputs
-set_output_delay {*}$outside -min 0.0 $lkp_outputs
+read_sdc eco/b0/func.sdc
 
 # PORT PATHS
+set lkp_inputs [get_ports {lkp_req_valid lkp_req_mac[*]}]
+set lkp_outputs [get_ports {lkp_req_ready lkp_rsp_valid lkp_rsp_hit lkp_rsp_vc[*]}]
 set groups [dict create \
     "frame inputs (4.43 ns)"   [list -from [get_ports frm_ready]] \
     "frame outputs (4.43 ns)"  [list -to [get_ports {frm_valid frm_data[*] frm_sop frm_eop frm_bytes[*]}]] \

@@ -50,11 +50,15 @@ set_output_delay {*}$core_outside -max $frm_budget $frm_outputs
 set_output_delay {*}$core_outside -min 0.0 $frm_outputs
 
 # MAC LOOKUP
+# A0 budget unless the B0 constraints (eco/b0/func.sdc) set their own.
+if {![info exists lkp_budget]} {
+    set lkp_budget 3.40
+}
 set lkp_inputs [get_ports {lkp_req_valid lkp_req_mac[*]}]
 set lkp_outputs [get_ports {lkp_req_ready lkp_rsp_valid lkp_rsp_hit lkp_rsp_vc[*]}]
-set_input_delay {*}$core_outside -max 3.40 $lkp_inputs
+set_input_delay {*}$core_outside -max $lkp_budget $lkp_inputs
 set_input_delay {*}$core_outside -min 0.0 $lkp_inputs
-set_output_delay {*}$core_outside -max 3.40 $lkp_outputs
+set_output_delay {*}$core_outside -max $lkp_budget $lkp_outputs
 set_output_delay {*}$core_outside -min 0.0 $lkp_outputs
 
 # RESETS
