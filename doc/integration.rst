@@ -104,13 +104,15 @@ Pins
    * - south, east end (A0)
      - the MAC lookup port
    * - east (B0)
-     - the MAC lookup port, in the same order
+     - the MAC lookup port, in bus order from south to north
    * - west
      - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
 
 Signal pins are on Metal2 on the north and south edges and on Metal3 on
-the east and west edges. The outline, the pin order and every other pin
-are the same in A0 and B0.
+the east and west edges. The outline and every pin but the lookup pins
+are the same in A0 and B0. In B0 the lookup pins stand 0.84 um apart on
+the east edge, ``lkp_req_valid`` lowest and ``lkp_rsp_vc[7]`` highest,
+just north of the south MAC way.
 
 Supply and top layers
 ---------------------

@@ -1058,7 +1058,7 @@ Regions and pins
   frame output pins in the frame gap east of the middle with their
   registers at the pins below the exit of channel A, and the A0 lookup
   pins in the lookup gap at the east end.
-- East edge. The B0 lookup pins, in the same order, a few hundred microns
+- East edge. The B0 lookup pins, in bus order, a few hundred microns
   from the same registers.
 
 Macro placement, pin placement, halos and the grid are scripts that find
@@ -1442,25 +1442,81 @@ When the response is compared, these bits are masked:
 B0 revision
 -----------
 
-B0 is a script on the routed A0 database. It changes three things.
+B0 is a script on the routed A0 database, ``eco/b0/eco.tcl``, built by
+``make b0`` from the A0 folder (``B0_START``, by default the A0 build)
+into ``build/kakapo_iwu_b0``. The RTL, the A0 scripts and the synthesized
+netlist stay as they are, so ``make`` still builds A0 exactly as before.
+B0 changes the lookup port and nothing else.
 
-- The ``lkp_*`` pins (60 in all) move from the lookup gap on the south edge
-  to the east short edge, in the same order, near the lookup registers in
-  the south-east corner.
-- The budgets become 4.43 ns for the frame output stream and its ready,
-  and 4.26 ns for the lookup port. Pin to flop this leaves 3.8 ns for
-  ``frm_ready`` and 4.0 ns for the lookup inputs.
-- Only the ``lkp_*`` nets are rebuffered and resized, and they are routed
-  again incrementally.
+- The 60 ``lkp_*`` pins move from the lookup gap on the south edge to the
+  east short edge. They stand in bus order from south to north:
+  ``lkp_req_valid``, ``lkp_req_mac[0]`` to ``[47]``, ``lkp_req_ready``,
+  ``lkp_rsp_valid``, ``lkp_rsp_hit``, ``lkp_rsp_vc[0]`` to ``[7]``.
+- They are on Metal3 with the size and the two-track pitch (0.84 um) of
+  the west edge's pins. The stack is centred on the mean height of the
+  60 lookup registers and kept inside the gap between the two MAC ways,
+  10 um clear of each. In the A0 of run 4 this puts it at y 220.5 to
+  270.1 um, just above ``u_mac_way0``.
+- Each pin's own buffer and hold cells move with it, with the diodes on
+  their nets. A cell of the buffer chain from a pin moves while it lies
+  nearer the old pin than the register at the chain's far end, so a
+  repeater that stands near the register stays.
+- Buffers and resized cells are allowed on the lookup nets only, where
+  slew, capacitance or timing ask for them. The script holds every other
+  net and cell with ``dont_touch`` during its repair.
+- Only the moved cells are legalized, with every other cell locked, and
+  only their nets and the pin nets are routed again, incrementally.
 
-Everything else stays as in A0: the RTL (no added flop and no logic
-change), the clock tree cells, every flop, the SRAM placement, the
-outline and every other pin. The lookup response still follows an
-uncontended request by four cycles, inside the 5-cycle bound. At most 4%
-of the standard-cell instances may be added, resized or moved, about
-1,300 at 32,000 cells. The frame port does not move, so A0 is built to
-meet the 4.43 ns budget already, and A0 is checked with the B0 constraints
-before RTL freeze. The A0 constraints give the frame port that budget, so
-every A0 run is held to it. B0 is proved equivalent to the frozen RTL and signed
-off with its own configuration, whose budgets file is included ahead of
-the locked base limits, so the tighter B0 budgets bind.
+Everything else stays as in A0: the clock tree cells, every flop and
+latch, the SRAM placement, the outline and every other pin. No flop is
+added and the logic is unchanged, so the lookup response still follows an
+uncontended request by four cycles, inside the 5-cycle bound. B0 is proved
+equivalent to the A0 synthesis and to the RTL, and signed off with its own
+configuration (``signoff/kakapo_iwu_b0.toml``).
+
+Budgets
+~~~~~~~
+
+Only the lookup port's budget differs from A0. The frame port is held to
+its B0 budget in A0 already, because B0 may not touch its pins or
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - A0 in and out
+     - B0 in and out
+   * - ``lkp_*``
+     - 3.40 ns
+     - 4.26 ns
+   * - ``frm_*``
+     - 4.43 ns (3.40 ns in the limits)
+     - 4.43 ns
+   * - all others
+     - as in A0
+     - as in A0
+
+``flow/sdc/func.sdc`` takes the lookup budget from ``lkp_budget``, which
+is 3.40 ns unless it is set before the file is read.
+``eco/b0/func.sdc`` sets it to 4.26 ns and reads ``func.sdc``. The shift
+constraints are the same in both revisions. The B0 limits file
+(``signoff/kakapo_iwu_b0.limits.toml``) holds the lookup and frame
+budgets in ``func`` and is included ahead of the locked base limits, so
+its entries bind. Pin to flop the B0 budgets leave 4.0 ns for the lookup
+inputs and 3.8 ns for ``frm_ready``.
+
+Change count
+~~~~~~~~~~~~
+
+At most 4% of the standard cells may be added, resized or moved. The base
+is every standard-cell instance of the A0 database except filler cells
+(``sg13g2_fill_*``) and antenna diodes (``sg13g2_antennanp``), which are
+placed and removed by the flow around any change. SRAMs are not standard
+cells. Ties, delay cells, clock-tree cells and flops are in the base. A
+cell counts once, whether it is added, resized or moved. Diodes that
+move with their nets, or that the antenna repair adds, are not counted,
+and the ECO log gives their number. In the A0 of run 4 the base is 55,568 cells, so the limit is
+2,222. ``scripts/check_eco`` counts the change against it and checks that
+no register or SRAM moved or was resized and that the clock tree is the
+same cell for cell.

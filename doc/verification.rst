@@ -353,6 +353,21 @@ with DRC and LVS. The project's own checks then run on the same build:
 - ``flow/scripts/b0_budgets.tcl``, which times the port paths of the
   routed A0 with the B0 budgets and writes a report, not a verdict.
 
+``make signoff-b0`` judges the B0 build with ``signoff run
+signoff/kakapo_iwu_b0.toml``, whose frozen table compares the B0 layout
+with the A0 database that it started from (ports, logic, clock tree,
+outline, pins and pin order, the lookup pins excepted). The gate
+simulation of the B0 netlist measures the lookup latency again. Then
+``scripts/check_eco`` compares the two databases for what the frozen
+table does not name: no flop, latch or SRAM moved, resized or removed,
+every clock-tree cell (each cell between a clock port and the register
+and SRAM clock pins) of the same cell type, place and orientation, and
+at most 4% of the A0 standard cells added, resized or moved. It prints
+the figures. We saw it fail on a copy of the B0 database in which one
+lookup input flop was moved by one site. ``scripts/check_clocks``,
+``scripts/check_tm2`` and ``scripts/scan_shift`` then run on the B0 build
+as on A0, the last with A0's chain log, since B0 keeps the chains.
+
 The block is one flat level with no hardened partition inside it, so
 there is no block-level timing view to hold against flat timing, and the
 command's check of levels has nothing to judge.

@@ -1,5 +1,6 @@
 # Usage: IMAGE=runs/NAME.png DB=build/kakapo_iwu/3_3_place.odb openroad -exit flow/scripts/image.tcl
-# The GUI runs headless (QT_QPA_PLATFORM=offscreen).
+# The GUI runs headless (QT_QPA_PLATFORM=offscreen). AREA="x0 y0 x1 y1"
+# in microns draws that part of the die only.
 read_db $::env(DB)
 
 # PICTURE
@@ -11,5 +12,5 @@ gui::show "
     gui::set_display_controls {Misc/Scale bar} visible true
     gui::set_display_controls {Instances/Physical/*} visible true
     gui::fit
-    save_image -width 1600 $::env(IMAGE)
+    save_image -width 1600 [expr {[info exists ::env(AREA)] ? "-area {$::env(AREA)}" : ""}] $::env(IMAGE)
 " false

@@ -30,8 +30,18 @@ The A0 is **signed off**: the whole run ended in `SIGNOFF PASS
 kakapo_iwu: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
 nothing is pending, and every own check passed. The block is flat, so
 the check of levels has nothing to judge. Layer density was not checked,
-since the block has no fill of its own and leaves it to the chip. The B0
-revision is not built yet.
+since the block has no fill of its own and leaves it to the chip.
+
+The B0 revision is built by `make b0` as a script on the routed A0
+database (run b0_eco, from the run 4 A0). It moves the 60 lookup pins to
+the east edge in bus order, with their port buffers and hold cells: 88
+standard cells moved (0.16% of A0's 55,568), none added or resized, and
+no flop, SRAM, clock-tree cell or other pin touched. The
+B0 sign-off run ended in `SIGNOFF PASS kakapo_iwu-b0: 30 passed; not
+applicable: rebuilt, levels, faults, record` (record wrote its first
+figures), and the own checks passed on the B0 build, so B0 is **signed
+off** too. Its frozen check compares it with the A0 database that it
+started from.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,6 +49,9 @@ revision is not built yet.
 | Hold, fast and slow corners | 50 ps uncertainty | +0.05 ns in the flow's view | run4_final |
 | Port budgets | UTOPIA 9.0 ns, cfg 3.83 ns, frm 3.40 ns (B0 4.43 ns), lkp 3.40 ns | met; the frame port is held to 4.43 ns in A0 too | run4_final |
 | B0 budgets on the routed A0 | frm 4.43 ns, lkp 4.26 ns | frame +0.466 ns setup, +0.109 ns hold; lookup +1.708 ns, +0.068 ns | run4 |
+| B0 budgets on the B0 layout | frm 4.43 ns, lkp 4.26 ns, lookup pins on the east edge | lookup inputs +2.371 ns setup, +0.073 ns hold; outputs +1.707 ns, +0.208 ns; frame as A0 | b0_eco |
+| B0 change | at most 4% of standard cells added, resized or moved | 88 moved (0.16%), 0 added or resized; registers, SRAMs and clock tree unchanged | b0_eco |
+| B0 lookup latency | at most 5 cycles | 4 on the B0 netlist (gate simulation) | b0_eco |
 | Skew | 0.6 ns per domain | core_clk 0.282 ns, utp_clk 0.266 ns | run4_final |
 | Insertion delay | at most 3.0 ns | core_clk 2.167 ns, utp_clk 1.480 ns | run4_final |
 | Routing | no overflow, no marker | 0 overflow, 0 router markers, 0 antenna faults | run4_final |
@@ -99,7 +112,10 @@ same command from `.ci/run`.
 Other targets: `make synth`, `floorplan`, `macros`, `pins`, `scan`, `pdn`,
 `global`, `chains`, `place`, `cts`, `grt`, `route`, `drt`, `gds` (one
 database each under `build/kakapo_iwu/`), `make b0-budgets` to time the
-routed database's port paths with the B0 budgets, `make cases` to
+routed database's port paths with the B0 budgets, `make b0` to build the
+B0 revision from the routed A0 into `build/kakapo_iwu_b0/` (about 12
+minutes; `B0_START` names another A0 folder), `make signoff-b0` to run
+the B0 sign-off and the own checks on that build, `make cases` to
 regenerate the bench's inputs from the reference model, and `make
 signoff`, which rebuilds the design from a clean checkout to GDS and runs
 the full sign-off and the project's own checks (clock skew and
