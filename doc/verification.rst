@@ -355,8 +355,8 @@ with DRC and LVS. The project's own checks then run on the same build:
 
 ``make signoff-b0`` judges the B0 build with ``signoff run
 signoff/kakapo_iwu_b0.toml``, whose frozen table compares the B0 layout
-with the A0 database that it started from (ports, logic, clock tree,
-outline, pins and pin order, the lookup pins excepted). The gate
+with the A0 database that it started from (netlist, ports, logic, clock
+tree, outline, pins and pin order, the lookup pins excepted). The gate
 simulation of the B0 netlist measures the lookup latency again. Then
 ``scripts/check_eco`` compares the two databases for what the frozen
 table does not name: no flop, latch or SRAM moved, resized or removed,

@@ -164,7 +164,9 @@ at 2,983 s) and ended::
 with them. The frozen check reads ``cells_added`` 0, ``cells_resized`` 0,
 ``cells_moved`` 88 and ``nets_rerouted`` 179, and every item (ports,
 logic, clock tree, outline, pins, pin order) has no change beyond the 60
-lookup pins. The gate simulation of the B0 netlist gives
+lookup pins. The netlist item was added to the frozen table after this
+run, once ``--only frozen`` had shown it to hold (``pass netlist: 0
+changes``); the diodes count as layout there. The gate simulation of the B0 netlist gives
 ``FIGURE lkp_latency_cycles 4`` from each of its four starts.
 
 .. list-table::

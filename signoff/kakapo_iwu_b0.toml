@@ -14,9 +14,11 @@ synth = "$start/synth.v"
 odb = "$build/final.odb"
 gds = "$build/final.gds"
 
+# The netlist holds as well, since the ECO only moves cells and pins. A
+# buffer on a lookup net would break it, and netlist must then go.
 [frozen]
 start = "$start/final.odb"
-keep = ["ports", "logic", "clock_tree", "outline", "pins", "pin_order"]
+keep = ["netlist", "ports", "logic", "clock_tree", "outline", "pins", "pin_order"]
 except = ["lkp_*"]
 reason = "B0 moves every lookup pin to the east edge, in bus order (Kakapo-IWU specification, B0 revision)"
 
