@@ -1464,8 +1464,9 @@ B0 changes the lookup port and nothing else.
 - Buffers and resized cells are allowed on the lookup nets only, where
   slew, capacitance or timing ask for them. The script holds every other
   net and cell with ``dont_touch`` during its repair.
-- Only the moved cells are legalized, with every other cell locked, and
-  only their nets and the pin nets are routed again, incrementally.
+- Only the moved, added and resized cells are legalized, with every
+  other cell locked, and only their nets and the pin nets are routed
+  again, incrementally.
 
 Everything else stays as in A0: the clock tree cells, every flop and
 latch, the SRAM placement, the outline and every other pin. No flop is
@@ -1516,7 +1517,7 @@ placed and removed by the flow around any change. SRAMs are not standard
 cells. Ties, delay cells, clock-tree cells and flops are in the base. A
 cell counts once, whether it is added, resized or moved. Diodes that
 move with their nets, or that the antenna repair adds, are not counted,
-and the ECO log gives their number. In the A0 of run 4 the base is 55,568 cells, so the limit is
-2,222. ``scripts/check_eco`` counts the change against it and checks that
-no register or SRAM moved or was resized and that the clock tree is the
-same cell for cell.
+and the ECO log gives their number. In the A0 of run 4 the base is
+55,568 cells, so the limit is 2,222. ``scripts/check_eco`` counts the
+change against it and checks that no register or SRAM moved or was
+resized and that the clock tree is the same cell for cell.

@@ -166,8 +166,9 @@ with them. The frozen check reads ``cells_added`` 0, ``cells_resized`` 0,
 logic, clock tree, outline, pins, pin order) has no change beyond the 60
 lookup pins. The netlist item was added to the frozen table after this
 run, once ``--only frozen`` had shown it to hold (``pass netlist: 0
-changes``); the diodes count as layout there. The gate simulation of the B0 netlist gives
-``FIGURE lkp_latency_cycles 4`` from each of its four starts.
+changes``), the five added diodes not counting as a change there. The
+gate simulation of the B0 netlist gives ``FIGURE lkp_latency_cycles 4``
+from each of its four starts.
 
 .. list-table::
    :header-rows: 1
@@ -219,6 +220,12 @@ them::
   PASS no shape on TopMetal2 or TopVia2 in build/kakapo_iwu_b0/final.gds (kakapo_iwu)
   SCAN PASS
 
+After the netlist item was added, ``make signoff-b0 B0_START=build/a0``
+ran the whole sign-off without ``--record`` and the own checks in 50 min
+57 s. It ended ``SIGNOFF PASS kakapo_iwu-b0: 31 passed; not applicable:
+rebuilt, levels, faults``, with ``frozen`` at 8 of 8 items and ``record``
+at 18 of 18 against the rows written above, and every own check passed.
+
 Failures on the way
 -------------------
 
@@ -252,12 +259,6 @@ failed::
 
 Not covered here
 ----------------
-
-- ``make signoff-b0`` was not run as one command. Its parts were run one
-  after the other on the same build: the sign-off command (with
-  ``--record``, which the target leaves out), ``scripts/check_eco``,
-  ``scripts/check_clocks`` with the sign-off's slow parasitics,
-  ``scripts/check_tm2`` and ``scripts/scan_shift`` with A0's chain log.
 
 - The B0 was built from a copy of the run 4 A0, not from a ``make
   signoff`` rebuild of A0. The script finds its objects by name and

@@ -19,4 +19,4 @@ run4_repair1,RTL,5_3_repair,0.53,0.00,-0.05,0,0,4609781,944960,58,buf_8 on 184 l
 run4_final,RTL,final,0.48,0.00,0.05,0,0,4609781,945277,58,core_clk skew 0.282 ns and insertion 2.167 ns with sign-off's slow parasitics; B0 budgets met on the frame and lookup ports
 first_full_pass,RTL,final,0.466,0.00,0.048,0,0,4609781,945277,57.9,make signoff build (netlist identical to run4_final); sign-off's own slack figures; SIGNOFF PASS with 30 checks passed
 b0_eco,RTL,final,0.48,0.00,0.05,not run,0,4609781,945304,58,B0 ECO on the run 4 A0: 60 lookup pins to the east edge; 88 cells moved (0.16%) and 148 nets rerouted; lookup +2.371 ns in and +1.707 ns out at 4.26 ns
-b0_signoff,RTL,final,0.466,0.00,0.048,not run,0,4609781,945304,57.9,B0 sign-off with its own configuration; frozen and own checks pass; SIGNOFF PASS with 30 checks passed
+b0_signoff,RTL,final,0.466,0.00,0.048,not run,0,4609781,945304,57.9,make signoff-b0 on the b0_eco build; frozen (netlist included) and own checks pass; SIGNOFF PASS with 31 checks passed

@@ -37,10 +37,9 @@ database (run b0_eco, from the run 4 A0). It moves the 60 lookup pins to
 the east edge in bus order, with their port buffers and hold cells: 88
 standard cells moved (0.16% of A0's 55,568), none added or resized, and
 no flop, SRAM, clock-tree cell or other pin touched. The
-B0 sign-off run ended in `SIGNOFF PASS kakapo_iwu-b0: 30 passed; not
-applicable: rebuilt, levels, faults, record` (record wrote its first
-figures), and the own checks passed on the B0 build, so B0 is **signed
-off** too. Its frozen check compares it with the A0 database that it
+B0 sign-off (`make signoff-b0`) ended in `SIGNOFF PASS kakapo_iwu-b0: 31
+passed; not applicable: rebuilt, levels, faults`, and the own checks
+passed on the B0 build, so B0 is **signed off** too. Its frozen check compares it with the A0 database that it
 started from.
 
 | Target | Specification | Measured | Run |
