@@ -39,10 +39,19 @@ The A0 is **signed off**: the whole run ended in `SIGNOFF PASS
 kakapo_iwu: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
 nothing is pending, and every own check passed. The block is flat, so
 the check of levels has nothing to judge. Layer density was not checked,
-since the block has no fill of its own and leaves it to the chip. The B0
-revision is not built yet. The A0 abstract and timing models have since
-been committed under `views/a0`, and the `rebuilt` check holds them to
-the views of each build (run views_a0).
+since the block has no fill of its own and leaves it to the chip.
+
+The B0 revision is built by `make b0` as a script on the routed A0
+database (run b0_eco, from the run 4 A0). It moves the 60 lookup pins to
+the east edge in bus order, with their port buffers and hold cells: 88
+standard cells moved (0.16% of A0's 55,568), none added or resized, and
+no flop, SRAM, clock-tree cell or other pin touched. The
+B0 sign-off (`make signoff-b0`) ended in `SIGNOFF PASS kakapo_iwu-b0: 31
+passed; not applicable: rebuilt, levels, faults`, and the own checks
+passed on the B0 build, so B0 is **signed off** too. Its frozen check compares it with the A0 database that it
+started from. The A0 abstract and timing models have been committed under
+`views/a0`, and the `rebuilt` check holds them to the views of each build
+(run views_a0).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -50,6 +59,9 @@ the views of each build (run views_a0).
 | Hold, fast and slow corners | 50 ps uncertainty | +0.05 ns in the flow's view | run4_final |
 | Port budgets | UTOPIA 9.0 ns, cfg 3.83 ns, frm 3.40 ns (B0 4.43 ns), lkp 3.40 ns | met; the frame port is held to 4.43 ns in A0 too | run4_final |
 | B0 budgets on the routed A0 | frm 4.43 ns, lkp 4.26 ns | frame +0.466 ns setup, +0.109 ns hold; lookup +1.708 ns, +0.068 ns | run4 |
+| B0 budgets on the B0 layout | frm 4.43 ns, lkp 4.26 ns, lookup pins on the east edge | lookup inputs +2.371 ns setup, +0.073 ns hold; outputs +1.707 ns, +0.208 ns; frame as A0 | b0_eco |
+| B0 change | at most 4% of standard cells added, resized or moved | 88 moved (0.16%), 0 added or resized; registers, SRAMs and clock tree unchanged | b0_eco |
+| B0 lookup latency | at most 5 cycles | 4 on the B0 netlist (gate simulation) | b0_eco |
 | Skew | 0.6 ns per domain | core_clk 0.282 ns, utp_clk 0.266 ns | run4_final |
 | Insertion delay | at most 3.0 ns | core_clk 2.167 ns, utp_clk 1.480 ns | run4_final |
 | Routing | no overflow, no marker | 0 overflow, 0 router markers, 0 antenna faults | run4_final |
@@ -122,7 +134,10 @@ database each under `build/kakapo_iwu/`), `make check-floorplan`,
 the project's own checks on the files of a build (`BUILD=...`), `make
 views` to write the hand-off views of a routed build (GDS, LEF, Liberty at
 three corners, netlists, SPEF, SDC of each mode; about 6 minutes, see
-`doc/integration.rst`), `make correlation` to compare the setup slack of
+`doc/integration.rst`), `make b0` to build the B0 revision from the routed A0 into
+`build/kakapo_iwu_b0/` (about 12 minutes; `B0_START` names another A0
+folder), `make signoff-b0` to run the B0 sign-off and the own checks on
+that build, `make correlation` to compare the setup slack of
 the worst endpoints and of the one-cycle loops at placement, global route
 and detailed route, `make cases` to regenerate the bench's inputs from
 the reference model, and `make signoff`, which rebuilds the design from a
