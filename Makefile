@@ -24,7 +24,7 @@ ORFS      = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config
 OPENROAD  = BUILD_DIR=$(BUILD) SDC=flow/sdc/func.sdc openroad -no_init -threads $(THREADS) -exit
 OPENROAD_ROUTE = BUILD_DIR=$(BUILD) SDC=flow/sdc/func.sdc openroad -no_init -threads $(ROUTE_THREADS) -exit
 
-.PHONY: synth floorplan macros pins scan pdn regions global chains place cts grt route drt gds images flow-ci correlation early FORCE
+.PHONY: synth floorplan macros pins scan pdn regions global chains place cts balance grt route drt gds images flow-ci correlation early FORCE
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -37,6 +37,7 @@ global:    $(BUILD)/3_1_global.odb
 chains:    $(BUILD)/3_2_chains.odb
 place:     $(BUILD)/3_3_place.odb
 cts:       $(BUILD)/4_1_cts.odb
+balance:   $(BUILD)/4_2_balance.odb
 grt:       $(BUILD)/5_1_grt.odb
 route:     $(BUILD)/5_2_route.odb
 drt:       $(BUILD)/final.odb
@@ -63,7 +64,8 @@ $(BUILD)/stamps/global: flow/scripts/global.tcl $(SETUP) $(SDC_ALL) FORCE ; $(st
 $(BUILD)/stamps/chains: flow/scripts/chains.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/place: flow/scripts/place.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/cts: flow/scripts/cts.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
-$(BUILD)/stamps/grt: flow/scripts/grt.tcl flow/scripts/balance.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(BUILD)/stamps/balance: flow/scripts/clock_balance.tcl flow/scripts/balance.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(BUILD)/stamps/grt: flow/scripts/grt.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/drt: flow/scripts/drt.tcl flow/scripts/report.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/route_repair: flow/scripts/route_repair.tcl flow/scripts/balance.tcl flow/scripts/report.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/gds: flow/scripts/gds.py FORCE ; $(stamp)
@@ -112,7 +114,10 @@ $(BUILD)/4_1_cts.odb: $(BUILD)/3_3_place.odb $(BUILD)/stamps/cts
 	$(OPENROAD) flow/scripts/cts.tcl 2>&1 | tee $(BUILD)/4_1_cts.log
 	DB=$@ $(OPENROAD) flow/scripts/report.tcl 2>&1 | tee $(BUILD)/4_1_cts_report.log
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_1_cts.odb $(BUILD)/stamps/grt
+$(BUILD)/4_2_balance.odb: $(BUILD)/4_1_cts.odb $(BUILD)/stamps/balance
+	$(OPENROAD) flow/scripts/clock_balance.tcl 2>&1 | tee $(BUILD)/4_2_balance.log
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_2_balance.odb $(BUILD)/stamps/grt
 	$(OPENROAD) flow/scripts/grt.tcl 2>&1 | tee $(BUILD)/5_1_grt.log
 
 # Detailed routing is the long stage and gets twice the threads. The

@@ -1,5 +1,5 @@
 source flow/scripts/setup.tcl
-read_db $build/4_1_cts.odb
+read_db $build/4_2_balance.odb
 set ::flow_scan_free 1
 set ::clock_tree_built 1
 read_constraints $sdc
@@ -29,49 +29,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
-
-# CLOCK BALANCE
-# Up to four rounds, each rerouting the pads it adds, bring every leaf
-# group within 0.30 ns of the latest core_clk sink. Routing and the slow
-# corner's extraction added about 0.2 ns to the skew of the trial tree.
-# The clock nets are timed here with the platform's layer capacitance. On
-# run 4 it gave the tree 2.07 ns of insertion against 2.17 ns extracted,
-# while the values fitted to the dense signal buses read the tree about
-# 15% late and padded nearly every leaf.
-source flow/scripts/balance.tcl
-source $platform/setRC.tcl
-estimate_parasitics -global_routing
-report_core_clk "global route"
-for {set round 1} {$round <= 6} {incr round} {
-    global_route -start_incremental
-    set padded [pad_early_trunk 0.05 sg13g2_buf_8 trunk_pad]
-    if {$padded} {
-        detailed_placement
-    }
-    global_route -end_incremental
-    if {$padded == 0} break
-    estimate_parasitics -global_routing
-}
-report_core_clk "trunks balanced"
-set target [core_clk_latest]
-for {set round 1} {$round <= 4} {incr round} {
-    global_route -start_incremental
-    set padded [pad_early_leaves 0.30 sg13g2_buf_2 clock_pad $target]
-    if {$padded} {
-        detailed_placement
-    }
-    global_route -end_incremental
-    if {$padded == 0} break
-    estimate_parasitics -global_routing
-    report_core_clk "balance round $round"
-}
-
-# A second estimate after an incremental route stopped with EST-0104, so
-# the repair starts from a fresh global route.
-source flow/scripts/rc.tcl
-global_route -congestion_iterations 50 -congestion_report_file $congestion -allow_congestion
-check_overflow $congestion
-estimate_parasitics -global_routing
 
 # INCREMENTAL REPAIR
 # Wire parasitics from the routes replace the placement estimate.
