@@ -295,7 +295,7 @@ SIGNOFF_B0_OUT = build/signoff/b0
 
 signoff-b0:
 	status=0; \
-	signoff run signoff/kakapo_iwu_b0.toml -D build=$(B0_BUILD) -D start=$(B0_START) --out $(SIGNOFF_B0_OUT) || status=1; \
+	signoff run signoff/kakapo_iwu_b0.toml -D build=$(B0_BUILD) -D start=$(B0_START) --out $(SIGNOFF_B0_OUT) $(RECORD) || status=1; \
 	START_DB=$(B0_START)/final.odb DB=$(B0_BUILD)/final.odb $(B0_OPENROAD) scripts/check_eco || status=1; \
 	DB=$(B0_BUILD)/final.odb SPEF=$$(ls $(SIGNOFF_B0_OUT)/parasitics/*slow*.spef 2>/dev/null | head -n 1) \
 	    $(B0_OPENROAD) scripts/check_clocks || status=1; \
@@ -326,22 +326,33 @@ cases:
 # ============================================================================
 # SIGN-OFF: outside CI, several hours
 # ============================================================================
-# The whole flow is rebuilt from nothing in a folder of its own with its
-# hand-off views, then the sign-off command and the project's own checks
-# judge that build, one after the other. Every check runs even after
-# another has failed (make -k), and the target fails if any did.
-# check_clocks reads the command's slow-corner parasitics.
+# The whole A0 flow is rebuilt from nothing in a folder of its own. Then two
+# chains run side by side: A0's hand-off views, sign-off run and own checks,
+# one after the other, and the B0 ECO on that A0 with its own sign-off run
+# and checks. Every check runs even after another has failed (make -k), and
+# the target fails if any did. check_clocks reads the command's slow-corner
+# parasitics. After a change that moves the main figures, RECORD=--record
+# renews runs/signoff.csv from the run.
 
-SIGNOFF_BUILD  = build/signoff/kakapo_iwu
-SIGNOFF_OUT    = build/signoff/full
-SIGNOFF_CHECKS = views signoff-run xcheck check-floorplan check-clocks check-tm2 scan-shift b0-budgets
+SIGNOFF_BUILD    = build/signoff/kakapo_iwu
+SIGNOFF_B0_BUILD = build/signoff/kakapo_iwu_b0
+SIGNOFF_OUT      = build/signoff/full
+SIGNOFF_CHECKS   = views signoff-run xcheck check-floorplan check-clocks check-tm2 scan-shift b0-budgets
+RECORD          ?=
 
-.PHONY: signoff signoff-run
+.PHONY: signoff signoff-run signoff-a0-chain signoff-b0-chain
 
 signoff:
-	rm -rf $(SIGNOFF_BUILD)
+	rm -rf $(SIGNOFF_BUILD) $(SIGNOFF_B0_BUILD)
 	$(MAKE) BUILD=$(SIGNOFF_BUILD) gds
+	$(MAKE) -k -j2 signoff-a0-chain signoff-b0-chain
+
+signoff-a0-chain:
 	$(MAKE) -k -j1 BUILD=$(SIGNOFF_BUILD) CLOCK_SPEF='$(SIGNOFF_OUT)/parasitics/*slow*.spef' $(SIGNOFF_CHECKS)
 
+signoff-b0-chain:
+	$(MAKE) B0_START=$(SIGNOFF_BUILD) B0_BUILD=$(SIGNOFF_B0_BUILD) b0
+	$(MAKE) B0_START=$(SIGNOFF_BUILD) B0_BUILD=$(SIGNOFF_B0_BUILD) signoff-b0
+
 signoff-run:
-	signoff run signoff/kakapo_iwu.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)
+	signoff run signoff/kakapo_iwu.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(RECORD)
