@@ -1359,15 +1359,38 @@ Placement grid and routing
   so the kit's TopMetal2 spacing rule for wide lines (TM2.bR) has nothing
   to apply to.
 
+Placement of the loops and read flops
+-------------------------------------
+
+Two one-cycle loops would run round a macro row if their cells were
+spread over both channels, so each is placed in a region for global
+placement, and the region is removed before legalization.
+
+- The CRC-32 feedback (``crc_value``, its data register ``wr_data`` and
+  the gates between them) takes a 360 x 150 um box at the top of channel
+  B, centred under the gap between banks 3 and 4, above the CRC context.
+  ``wr_data`` reaches the banks through that gap.
+- The aligner (input buffer, residue, counts, header and output stage)
+  takes a 360 x 260 um box at the frame gap, between the session context
+  and way 0, next to the frame pins.
+- A loop's gates are those in both the fan-out of its flops and the
+  fan-in of its flops, so logic that only feeds a loop, such as the
+  output FIFO's read multiplexer, stays outside. Each box is about twice
+  its cells' area, because the placer keeps other cells out of a region.
+
+Each SRAM wrapper registers its read data, and every read flop is placed
+at its own output pin in a strip 20 um deep beyond the macro's halo.
+
 Clock tree
 ----------
 
 ``core_clk`` enters at the south edge in the configuration gap, near the
 middle of the block. A root buffer at the pin drives two trunk buffers.
-The sinks are split at the centre line of the middle macro row. The south
-trunk buffer stands in channel B above the pin and feeds every sink below
-the line, and the north trunk buffer stands in channel A at the mouth of
-the gap between banks 4 and 5 and feeds every sink above it. Only the net
+The sinks in channel A, above the middle macro row, form the north tree
+and all others the south tree, since the gaps and ends of the middle row
+open onto channel B. The south trunk buffer stands in channel B above the
+pin, and the north trunk buffer stands in channel A at the mouth of the
+gap between banks 4 and 5. Both stand fixed on their rows. Only the net
 between the root and the north trunk buffer crosses the middle row, and it
 does so through that gap. Below each trunk buffer the tree builder makes
 its own tree, with leaf clusters of 7 sinks at most and a buffer every
@@ -1379,10 +1402,14 @@ a bank, up to 800 um further than the straight distance that the tree
 builder balances on. Built as one tree (run trial3), branches in channel B
 fed leaves in channel A, and routed skew reached 0.93 ns.
 
-After global routing, and again in each repair round after detailed
-routing, every leaf group whose earliest sink runs more than 0.30 ns ahead
-of the latest ``core_clk`` sink gets a buffer (``sg13g2_buf_2``) ahead of
-its leaf buffer, with arrivals from parasitics that follow the routes.
+A balance stage after the tree times the clock on global routes with the
+platform's layer values, which matched the extracted insertion of run
+run4 within 5%. It first pads the earlier trunk until the median arrivals
+of the two trees lie within 0.05 ns, then gives every leaf group whose
+earliest sink runs more than 0.30 ns ahead of the latest ``core_clk``
+sink a buffer (``sg13g2_buf_2``) ahead of its leaf buffer. Each repair
+round after detailed routing pads leaf groups the same way, with
+extracted arrivals.
 
 - Fanout is 8 at most, the Liberty default.
 - The SRAM clock pins are leaves of the same tree, at the same depth as
