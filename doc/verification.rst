@@ -412,7 +412,9 @@ damages a copy of the build and the target must fail:
 The run record Own sign-off checks on planted faults gives the line that
 each check printed on its fault.
 
-``make signoff-b0`` judges the B0 build with ``signoff run
+``make signoff`` then builds B0 on that A0 with ``make b0`` and runs
+``make signoff-b0`` beside the A0 checks. ``make signoff-b0`` judges the
+B0 build with ``signoff run
 signoff/kakapo_iwu_b0.toml``, whose frozen table compares the B0 layout
 with the A0 database that it started from (netlist, ports, logic, clock
 tree, outline, pins and pin order, the lookup pins excepted). The gate

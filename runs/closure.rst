@@ -160,3 +160,46 @@ Not met here
   more than a handful.
 - Placement reads the CRC-32 loop 0.48 ns better than detailed routing,
   outside the 0.3 ns asked for.
+
+Sign-off
+--------
+
+``signoff run signoff/kakapo_iwu.toml --record`` on this build::
+
+  FAIL  slack        41 of 42 items passed, 146 s
+          fail setup/func/slow_1p08V_125C: -0.012207 ns (at least 0), u_buf.rd_left[3]$_DFFE_PN0P_/Q to u_reasm.wr_data[58]$_DFFE_PN0P_/D; 1 of 16556 endpoints miss, by 0.01221 ns in all
+  FAIL  clocks       14 of 16 items passed, 311 s
+          fail slew/func/typ_1p20V_25C: 405.09 ps (at most 150), u_rx.u_level_sync.stage2[0]$_DFF_PN0_/CLK; 15 of 7814 pins over
+  PASS  rebuilt      4 of 4 items passed, 0 s
+  PASS  drc          3 of 3 items passed, 3031 s
+  PASS  lvs          13 of 13 items passed, 872 s
+  FAIL  faults       5 of 6 items passed, 193 s
+          fail slow_clock_branch: the command exited with 0 and did not print 'FAIL skew'
+  SIGNOFF FAIL kakapo_iwu (not signed off): 28 passed; failed: slack, clocks, faults; not applicable: frozen, levels, record
+
+Figures: setup +4.096 ns in shift, hold +0.049 ns at fast in both modes,
+power 63.6 mW, static drop 0.21% (2.53 mV), cell area 978,459 um2 (58.6%
+with the SRAMs). The own checks on the same build all passed::
+
+  XCHECK PASS
+  check_floorplan: all passed
+  PASS skew       core_clk 0.405 ns (limit 0.6)
+  PASS insertion  core_clk 2.807 ns (limit 3.0)
+  PASS skew       utp_clk 0.370 ns (limit 0.6)
+  PASS insertion  utp_clk 1.622 ns (limit 3.0)
+  PASS no shape on TopMetal2 or TopVia2
+  PASS chain 0 to 7: 300 bits through 976 or 977 flops
+  b0_budgets: all met
+
+The slew miss is new in this build. The UTOPIA-domain synchronizers of
+``u_rx.u_level_sync`` and ``u_core_reset_utp`` stand in channel B below
+bank 3 (``u_rx.u_level_sync.stage2[0]`` at 899, 498 um), and their
+``utp_clk`` leaf buffer ``clkbuf_4_8__f_utp_clk_regs`` stands in channel A
+at 906, 721 um, so the leaf net runs round the bank. Only ``core_clk`` is
+split by channel. The scan lockup latch, which read 143 ps in run4, now
+stays under the 133 ps of the next worst pin.
+
+The fault ``slow_clock_branch`` turned a clock pad buffer that the
+balance after routing had added (``clock_pad_1810``) into a delay cell,
+and on this tree that took ``core_clk`` skew to 0.598 ns, just inside the
+0.6 ns limit, so the check passed. The fault needs to plant more delay.

@@ -21,3 +21,5 @@ first_full_pass,RTL,final,0.466,0.00,0.048,0,0,4609781,945277,57.9,make signoff 
 views_a0,RTL,views,0.466,0.00,0.048,0,not run,4609781,945277,58,make views on the run4 database (6 min 17 s); written SDCs read back with the sign-off figures; rebuilt check passes
 b0_eco,RTL,final,0.48,0.00,0.05,not run,0,4609781,945304,58,B0 ECO on the run 4 A0: 60 lookup pins to the east edge; 88 cells moved (0.16%) and 148 nets rerouted; lookup +2.371 ns in and +1.707 ns out at 4.26 ns
 b0_signoff,RTL,final,0.466,0.00,0.048,not run,0,4609781,945304,57.9,make signoff-b0 on the b0_eco build; frozen (netlist included) and own checks pass; SIGNOFF PASS with 31 checks passed
+closure_route,RTL,5_2_route,-0.25,-0.55,-0.12,0,0,4609781,961193,58,frozen RTL 1de6bc5; loop regions and read flops at pins; repair on global routes at the tree stage; CRC-32 loop +1.159 ns and aligner +0.246 ns before the repair after routing
+closure,RTL,final,-0.012,-0.012,0.049,0,0,4609781,978459,58.6,sign-off figures; SIGNOFF FAIL on slack (1 endpoint) and clock-pin slew (405 ps at 15 UTOPIA flops) and one weak fault; own checks pass; core_clk skew 0.405 ns and insertion 2.807 ns

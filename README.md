@@ -10,81 +10,88 @@ MAC lookups from the upstream segmenter in four cycles. It is one flat
 level, `kakapo_iwu`, in IHP SG13G2 at 117.5 MHz with 13 kit SRAMs, and is
 delivered as two revisions, A0 and the B0 ECO.
 
-<img src="runs/run4_final.png" width="640" alt="Routed A0 layout">
+<img src="runs/closure_final.png" width="640" alt="Routed A0 layout">
 
-Routed A0 (run run4_final): three macro rows with channel A between the
+Routed A0 (run closure): three macro rows with channel A between the
 north and middle rows and channel B below, UTOPIA at the north-west, and
-configuration, frame output and lookup on the south edge.
+configuration, frame output and lookup on the south edge. B0 moves the
+lookup pins to the east edge (`runs/b0_eco_east.png`, run b0_eco).
 
 ## Status
 
-The RTL is frozen at commit `1de6bc5`, which bounds `VC_CLOSE` after
-`e3b8dff` changed the UTOPIA PHY selection, with `RX_FIFO_CELLS` = 3. It was first frozen at commit `537e5c4`, with
-the outline, which stays: die 4294.08 x 1073.52 um (4.6098 mm2), core
-4255.68 x 1035.72 um, 51.86% at the floorplan. The RTL then changed for
-two review findings (run rtl_fairness): PHYs are now served round robin,
-so one busy PHY no longer holds off the others, and `VC_CLOSE` gets table
-cycles from a lookup stream that takes every cycle, so its time is
-bounded.
+The RTL is frozen at commit `1de6bc5`, with `RX_FIFO_CELLS` = 3. It was
+first frozen at commit `537e5c4` with the outline, which stays: die
+4294.08 x 1073.52 um (4.6098 mm2), core 4255.68 x 1035.72 um, 51.86% at
+the floorplan. The RTL then changed for two review findings (run
+rtl_fairness): PHYs are served round robin (`e3b8dff`), so one busy PHY
+no longer holds off the others, and `VC_CLOSE` gets table cycles from a
+lookup stream that takes every cycle (`1de6bc5`), so its time is bounded.
 
-The A0 has been built from a clean checkout to a filled GDS by `make
-signoff` and judged by the whole sign-off run and the project's own
-checks (runs run4 and first_full_pass, flow of commit `1dab051`). That
-build is of the first freeze. The changed RTL passes the functional
-checks and synthesizes (run rtl_fairness), but has not been through the
-flow yet, so the layout figures below are of the first freeze. Figures
-below are from that build unless the run says otherwise.
+The A0 of the frozen RTL was rebuilt with the closure flow (run closure;
+flow of commit `022ba18`, views and checks at `76ccee5`) and judged by
+the whole sign-off run and the own checks. The run ended in `SIGNOFF FAIL kakapo_iwu: 28
+passed; failed: slack, clocks, faults; not applicable: frozen, levels,
+record`, so the A0 of the frozen RTL is **not signed off**. The three
+misses stand in `signoff/pending` with their figures: setup -0.012 ns at
+one write-data register, a clock-pin slew of 405 ps at 15 UTOPIA
+synchronizer flops, and a planted clock fault that added too little
+delay on the new tree. Every own check passed on the same build. The A0
+of the first freeze was signed off in run first_full_pass.
 
-The A0 is **signed off**: the whole run ended in `SIGNOFF PASS
-kakapo_iwu: 30 passed; not applicable: frozen, rebuilt, levels, faults`,
-nothing is pending, and every own check passed. The block is flat, so
-the check of levels has nothing to judge. Layer density was not checked,
-since the block has no fill of its own and leaves it to the chip.
+The closure flow fixes at their causes the misses that run run4 mended
+late. The CRC-32 and aligner loops are held in placement regions and meet
+setup before any repair after routing (+1.159 ns and +0.246 ns, where
+run4 read -4.373 and -0.075 ns). Every SRAM read flop stands at its pin.
+Layer capacitance is fitted to extraction, and the tree stage repairs on
+global routes, so global route now reads the loops within 0.16 ns of
+detailed routing. The scan lockup latch stands by its UTOPIA flop. The
+clock tree of this placement is the open problem: after routing it
+spreads over 0.657 ns before the balance pads it (run closure).
 
-The B0 revision is built by `make b0` as a script on the routed A0
-database (run b0_eco, from the run 4 A0). It moves the 60 lookup pins to
-the east edge in bus order, with their port buffers and hold cells: 88
-standard cells moved (0.16% of A0's 55,568), none added or resized, and
-no flop, SRAM, clock-tree cell or other pin touched. The
-B0 sign-off (`make signoff-b0`) ended in `SIGNOFF PASS kakapo_iwu-b0: 31
-passed; not applicable: rebuilt, levels, faults`, and the own checks
-passed on the B0 build, so B0 is **signed off** too. Its frozen check compares it with the A0 database that it
-started from. The A0 abstract and timing models have been committed under
-`views/a0`, and the `rebuilt` check holds them to the views of each build
-(run views_a0).
+The B0 revision is built by `make b0` as a script on the routed A0 and
+judged by its own configuration (run b0_closure). SIGNOFF_VERDICT_B0
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at slow corner (func) | 8.51 ns | +0.48 ns in the flow's view, TNS 0 | run4_final |
-| Hold, fast and slow corners | 50 ps uncertainty | +0.05 ns in the flow's view | run4_final |
-| Port budgets | UTOPIA 9.0 ns, cfg 3.83 ns, frm 3.40 ns (B0 4.43 ns), lkp 3.40 ns | met; the frame port is held to 4.43 ns in A0 too | run4_final |
-| B0 budgets on the routed A0 | frm 4.43 ns, lkp 4.26 ns | frame +0.466 ns setup, +0.109 ns hold; lookup +1.708 ns, +0.068 ns | run4 |
-| B0 budgets on the B0 layout | frm 4.43 ns, lkp 4.26 ns, lookup pins on the east edge | lookup inputs +2.371 ns setup, +0.073 ns hold; outputs +1.707 ns, +0.208 ns; frame as A0 | b0_eco |
-| B0 change | at most 4% of standard cells added, resized or moved | 88 moved (0.16%), 0 added or resized; registers, SRAMs and clock tree unchanged | b0_eco |
-| B0 lookup latency | at most 5 cycles | 4 on the B0 netlist (gate simulation) | b0_eco |
-| Skew | 0.6 ns per domain | core_clk 0.282 ns, utp_clk 0.266 ns | run4_final |
-| Insertion delay | at most 3.0 ns | core_clk 2.167 ns, utp_clk 1.480 ns | run4_final |
-| Routing | no overflow, no marker | 0 overflow, 0 router markers, 0 antenna faults | run4_final |
-| Layers | signals Metal1 to Metal5, TopMetal2 empty | as set; no TopMetal2 shape in the GDS | run4_final |
-| Cells (logic, buffers and ties aside) | about 32,000 planned | 35,861 at `RX_FIFO_CELLS` = 3; planned size corrected to 36,000 | fifo_depth |
-| Outline | 4:1 at 52% | die 4294.08 x 1073.52 um, 51.86% at floorplan (frozen) | run4 |
-| Cell area after routing | | 945,277 um2 of cells, 58% with the SRAMs | run4_final |
+| Core clock, setup at slow corner (func) | 8.51 ns, margin +0.25 ns | -0.012 ns at slow in sign-off, 1 of 16,556 endpoints (listed); loops see below | closure |
+| Hold at fast, both modes | 50 ps uncertainty, margin +0.03 ns | func +0.049 ns, shift +0.049 ns | closure |
+| Shift mode setup and hold | 40 ns | setup +4.096 ns at slow, hold +0.049 ns at fast | closure |
+| Loops before the repair after routing | meet setup | CRC-32 +1.159 ns, aligner +0.246 ns | closure |
+| Port budgets | UTOPIA 9.0 ns, cfg 3.83 ns, frm 3.40 ns (B0 4.43 ns), lkp 3.40 ns (B0 4.26 ns) | met; the frame port is held to 4.43 ns in A0 too, and the B0 budgets on the routed A0 are met (`b0_budgets: all met`) | closure |
+| B0 budgets on the B0 layout | frm 4.43 ns, lkp 4.26 ns on the east edge | B0_PORTS | b0_closure |
+| B0 change | at most 4% of standard cells | B0_CHANGE | b0_closure |
+| Skew | 0.6 ns per domain | core_clk 0.405 ns, utp_clk 0.370 ns (`check_clocks`, sign-off slow parasitics) | closure |
+| Insertion delay | at most 3.0 ns | core_clk 2.807 ns, utp_clk 1.622 ns | closure |
+| Clock-pin slew | 150 ps at typical, margin 135 ps | 405 ps at 15 UTOPIA synchronizer flops (listed), 133 ps or less at the other 7,799 pins | closure |
+| Routing | no overflow, no marker | 0 overflow, 0 router markers, 0 antenna faults | closure |
+| Layers | signals Metal1 to Metal5, TopMetal2 empty | as set; no TopMetal2 shape in the GDS (`check_tm2`) | closure |
+| Cells (logic, buffers and ties aside) | about 32,000 planned | 35,933 at `RX_FIFO_CELLS` = 3 | rtl_fairness |
+| Outline | frozen | die 4294.08 x 1073.52 um (`die_area_um2` goal 4,609,781) | closure |
+| Cell area after routing | | 978,459 um2 of cells, 59% with the SRAMs | closure |
+| Static IR drop | 2% per rail | 0.21% (2.53 mV) at 63.6 mW | closure |
+| DRC | no marker | 0 markers, main and extra rules (density not checked) | closure |
+| LVS | clean | 13 of 13 items; SRAMs as the kit's black boxes | closure |
 | Cell rate | 27 UTOPIA cycles per cell | 27 (`FIGURE rx_cycles_per_cell`) | bench `+test=workload` |
 | PHY fairness | at most N-1 cells of others with N enabled PHYs | 3 with four busy PHYs (`FIGURE phy_wait_cells`) | bench `+test=fairness` |
 | `VC_CLOSE` time | at most 10,100 core cycles | 2,618 in the workload, 3,607 with a lookup in every cycle (`FIGURE vc_close_cycles`) | bench `+test=workload`, `+test=mac` |
 | Bubbles inside a frame | 0 | 0 (`FIGURE tx_bubbles`) | bench `+test=workload` |
-| Lookup latency | at most 5 cycles | 4 (`FIGURE lkp_latency_cycles`) | bench `+test=workload` |
-| Scan | 25 MHz shift, 8 chains, within 20% | 8 chains of 976 or 977 flops, one lockup latch; all 8 flush on the final netlist | run4 |
-| Sign-off setup and hold | not negative in every mode and corner | func: +0.466 ns setup at slow, +0.048 ns hold at fast; shift: +4.778 ns and +0.048 ns | first_full_pass |
-| Clock-pin slew | 150 ps at typical | 143 ps | first_full_pass |
-| Static IR drop | 2% per rail | 0.12% (1.45 mV) at 58.2 mW | first_full_pass |
-| DRC | no marker | 0 markers, main and extra rules (density not checked) | first_full_pass |
-| LVS | clean | 13 of 13 items; SRAMs as the kit's black boxes | first_full_pass |
-| Mutants | 26 of 30, 14 of 20 | 93.3% and 95% caught | rtl_fairness |
-| Coverage | 90% lines and branches | 98.7% of lines, 98.2% of branches | rtl_fairness |
+| Lookup latency | at most 5 cycles | 4 (`FIGURE lkp_latency_cycles`), B0 netlist B0_LATENCY | bench `+test=workload`, b0_closure |
+| Scan | 25 MHz shift, 8 chains, within 20% | 8 chains of 976 or 977 flops, one lockup latch; all 8 flush on the final netlist | closure |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 | rtl_fairness |
+| Coverage | 90% lines and branches | 98.73% of lines, 98.16% of branches | rtl_fairness |
 
-Known weaknesses of the design as it stands:
+Known weaknesses and open items:
 
+- The closure build misses the margins asked for at the final layout:
+  setup in func at slow ends at -0.01 ns in the flow's view (margin
+  +0.25 ns), and the repair after routing still buffers 180 long nets,
+  adds 99 hold buffers and pads 1,225 clock leaf groups (run closure).
+- After routing the core_clk tree of the closure placement spreads over
+  0.657 ns at slow, against the 0.306 ns that the balance stage's global
+  route estimate read, so most of the clock balance is done after routing.
+- Placement reads the CRC-32 loop 0.48 ns better than detailed routing,
+  and the write-data registers 1.5 to 1.8 ns better; global route is
+  within 0.16 and 0.35 ns.
 - PHYs that take turns on the UTOPIA port get one cell every 28 cycles,
   because each change of PHY costs a selection cycle. With N enabled
   PHYs a PHY waits for at most N-1 cells of others. One busy PHY gets
@@ -93,19 +100,12 @@ Known weaknesses of the design as it stands:
   configuration request. Learning requests beyond the queue of four are
   dropped and counted.
 - `VC_CLOSE` replies within 10,100 core cycles at any lookup rate, not
-  counting cycles in which `frm_ready` holds back a beat, and takes
-  about 2,600 without lookups or queued frames. The bound needs
+  counting cycles in which `frm_ready` holds back a beat. The bound needs
   `MAC_AGE` 0 or at least 1,024. Below 10 aging can keep the table busy
   and a flush may never end.
-- The placer does not see that a net between channel A and channel B
-  goes round a macro row. The CRC-32 update lands on both sides of bank 3
-  and misses setup by 4.37 ns after detailed routing, until the repair
-  after routing buffers 184 such nets at their drivers (run4).
-- The clock-pin slew is 143 ps against sign-off's 150 ps at the typical
-  corner, which leaves 7 ps for a later change to the tree.
-- Some SRAM read flops stand far from their pins (the flop of `u_ctx_crc`
-  `A_DOUT[36]` 280 um away). A buffer at the pin keeps the SRAM output
-  within its capacitance limit, but the flop's placement is not steered.
+- The timing models leave out the SDC's 5% derates, so they are
+  optimistic at the ports by up to 0.285 ns of setup and 0.175 ns of hold
+  (run views_a0). B0's views are not made yet.
 
 ## Tools
 
@@ -144,8 +144,9 @@ the reference model, and `make signoff`, which rebuilds the design from a
 clean checkout to GDS and runs
 the full sign-off and the project's own checks (clock skew and
 insertion, clock slew, TopMetal2, scan shift, four-state reset,
-floorplan, B0 budgets). It took 1 h 54 min at 4 threads (8 for routing)
-and runs outside CI. `runs/signoff.csv` is written by `signoff run
+floorplan, B0 budgets) on A0, and builds B0 on that A0 and runs its
+sign-off and checks beside them. It takes about two and a half hours at
+4 threads (8 for routing) and runs outside CI. `runs/signoff.csv` is written by `signoff run
 signoff/kakapo_iwu.toml --record` and holds the figures that the next
 run is compared with.
 
