@@ -23,3 +23,4 @@ b0_eco,RTL,final,0.48,0.00,0.05,not run,0,4609781,945304,58,B0 ECO on the run 4 
 b0_signoff,RTL,final,0.466,0.00,0.048,not run,0,4609781,945304,57.9,make signoff-b0 on the b0_eco build; frozen (netlist included) and own checks pass; SIGNOFF PASS with 31 checks passed
 closure_route,RTL,5_2_route,-0.25,-0.55,-0.12,0,0,4609781,961193,58,frozen RTL 1de6bc5; loop regions and read flops at pins; repair on global routes at the tree stage; CRC-32 loop +1.159 ns and aligner +0.246 ns before the repair after routing
 closure,RTL,final,-0.012,-0.012,0.049,0,0,4609781,978459,58.6,sign-off figures; SIGNOFF FAIL on slack (1 endpoint) and clock-pin slew (405 ps at 15 UTOPIA flops) and one weak fault; own checks pass; core_clk skew 0.405 ns and insertion 2.807 ns
+b0_closure,RTL,final,-0.012,-0.012,0.049,0,0,4609781,978590,58.6,B0 ECO on the closure A0: 89 cells moved (0.15%) and 207 nets rerouted; SIGNOFF FAIL on the A0's two misses (slack and clock slew); own checks and check_eco pass

@@ -49,7 +49,11 @@ clock tree of this placement is the open problem: after routing it
 spreads over 0.657 ns before the balance pads it (run closure).
 
 The B0 revision is built by `make b0` as a script on the routed A0 and
-judged by its own configuration (run b0_closure). SIGNOFF_VERDICT_B0
+judged by its own configuration (run b0_closure, on the closure A0). The ECO moved 89 of 58,377 standard cells
+(0.15%) and added or resized none, and `check_eco` and the frozen check
+passed. The run ended in `SIGNOFF FAIL kakapo_iwu-b0: 28 passed; failed:
+slack, clocks`, the same two misses as the A0 that it starts from, so B0
+is **not signed off** either. The own checks passed on the B0 build.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -58,8 +62,8 @@ judged by its own configuration (run b0_closure). SIGNOFF_VERDICT_B0
 | Shift mode setup and hold | 40 ns | setup +4.096 ns at slow, hold +0.049 ns at fast | closure |
 | Loops before the repair after routing | meet setup | CRC-32 +1.159 ns, aligner +0.246 ns | closure |
 | Port budgets | UTOPIA 9.0 ns, cfg 3.83 ns, frm 3.40 ns (B0 4.43 ns), lkp 3.40 ns (B0 4.26 ns) | met; the frame port is held to 4.43 ns in A0 too, and the B0 budgets on the routed A0 are met (`b0_budgets: all met`) | closure |
-| B0 budgets on the B0 layout | frm 4.43 ns, lkp 4.26 ns on the east edge | B0_PORTS | b0_closure |
-| B0 change | at most 4% of standard cells | B0_CHANGE | b0_closure |
+| B0 budgets on the B0 layout | frm 4.43 ns, lkp 4.26 ns on the east edge | lookup inputs +2.171 ns setup, +0.093 ns hold; outputs +2.431 ns, +0.215 ns; frame inputs +0.210 ns, +0.105 ns | b0_closure |
+| B0 change | at most 4% of standard cells | 89 moved of 58,377 (0.15%), 0 added or resized, 207 nets rerouted; registers, SRAMs and clock tree unchanged | b0_closure |
 | Skew | 0.6 ns per domain | core_clk 0.405 ns, utp_clk 0.370 ns (`check_clocks`, sign-off slow parasitics) | closure |
 | Insertion delay | at most 3.0 ns | core_clk 2.807 ns, utp_clk 1.622 ns | closure |
 | Clock-pin slew | 150 ps at typical, margin 135 ps | 405 ps at 15 UTOPIA synchronizer flops (listed), 133 ps or less at the other 7,799 pins | closure |
@@ -75,7 +79,7 @@ judged by its own configuration (run b0_closure). SIGNOFF_VERDICT_B0
 | PHY fairness | at most N-1 cells of others with N enabled PHYs | 3 with four busy PHYs (`FIGURE phy_wait_cells`) | bench `+test=fairness` |
 | `VC_CLOSE` time | at most 10,100 core cycles | 2,618 in the workload, 3,607 with a lookup in every cycle (`FIGURE vc_close_cycles`) | bench `+test=workload`, `+test=mac` |
 | Bubbles inside a frame | 0 | 0 (`FIGURE tx_bubbles`) | bench `+test=workload` |
-| Lookup latency | at most 5 cycles | 4 (`FIGURE lkp_latency_cycles`), B0 netlist B0_LATENCY | bench `+test=workload`, b0_closure |
+| Lookup latency | at most 5 cycles | 4 (`FIGURE lkp_latency_cycles`), B0 netlist 4 | bench `+test=workload`, b0_closure |
 | Scan | 25 MHz shift, 8 chains, within 20% | 8 chains of 976 or 977 flops, one lockup latch; all 8 flush on the final netlist | closure |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 | rtl_fairness |
 | Coverage | 90% lines and branches | 98.73% of lines, 98.16% of branches | rtl_fairness |
