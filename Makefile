@@ -328,8 +328,8 @@ cases:
 # ============================================================================
 # The whole A0 flow is rebuilt from nothing in a folder of its own. Then two
 # chains run side by side: A0's hand-off views, sign-off run and own checks,
-# one after the other, and the B0 ECO on that A0 with its own sign-off run
-# and checks. Every check runs even after another has failed (make -k), and
+# one after the other, and the B0 ECO on that A0 with its hand-off views,
+# its own sign-off run and checks. Every check runs even after another has failed (make -k), and
 # the target fails if any did. check_clocks reads the command's slow-corner
 # parasitics. After a change that moves the main figures, RECORD=--record
 # renews runs/signoff.csv from the run.
@@ -352,6 +352,7 @@ signoff-a0-chain:
 
 signoff-b0-chain:
 	$(MAKE) B0_START=$(SIGNOFF_BUILD) B0_BUILD=$(SIGNOFF_B0_BUILD) b0
+	$(MAKE) B0_BUILD=$(SIGNOFF_B0_BUILD) views-b0
 	$(MAKE) B0_START=$(SIGNOFF_BUILD) B0_BUILD=$(SIGNOFF_B0_BUILD) signoff-b0
 
 signoff-run:

@@ -331,3 +331,40 @@ fixes are in the flow, so the RTL does not move for them.
      - low
      - A planted fault for each own check in the sign-off configuration.
      - sign-off faults check, run own_check_faults
+   * - L6
+     - The enable multiplexer of ``wr_data`` stood outside the CRC-32
+       region, near the cell words at the west end of channel A. The
+       write grant ran from the buffer manager in channel B to it and
+       back, across the middle row three times, and missed setup by
+       0.012 ns after the repair after routing (run closure).
+     - high
+     - The multiplexer is a loop of its own (``wr_data`` held while the
+       write waits) and now stands in the CRC-32 region with its
+       registers.
+     - sign-off slack check; ``make correlation`` on the final build
+   * - L7
+     - One ``utp_clk`` leaf held three synchronizer flops below bank 3
+       and three flops above it, so its net ran round the bank and their
+       clock pins slewed 405 ps at typical against 150 (run closure).
+     - high
+     - After the tree is built, a leaf with sinks on both sides of the
+       middle row gets a second buffer for its farther group.
+     - sign-off clocks check (clock-pin slew) and the margin of 135 ps
+   * - L8
+     - The repair after routing buffered 172 nets that slewed over 1 ns
+       once extracted; 130 of them had read over 0.9 ns at global route,
+       where the repair knew only the Liberty's 2.5 ns limit.
+     - medium
+     - The tree and global-route stages hold every net to a slew of
+       1 ns.
+     - the count of nets that the repair after routing buffers, in the
+       final build's record
+   * - L9
+     - The planted clock fault replaced a balance pad with a delay cell
+       and added too little delay: ``check_clocks`` read 0.598 ns of skew
+       against 0.6 and passed (run closure).
+     - medium
+     - The fault replaces the leaf buffer and the tree buffer above it,
+       passing over pads; on the closure build ``check_clocks`` then read
+       1.532 ns of skew and failed.
+     - sign-off faults check

@@ -1369,7 +1369,12 @@ placement, and the region is removed before legalization.
 - The CRC-32 feedback (``crc_value``, its data register ``wr_data`` and
   the gates between them) takes a 360 x 150 um box at the top of channel
   B, centred under the gap between banks 3 and 4, above the CRC context.
-  ``wr_data`` reaches the banks through that gap.
+  ``wr_data`` reaches the banks through that gap. The box also holds the
+  enable multiplexer of ``wr_data``, which is a loop of its own: it holds
+  the word while the write waits for the buffer's grant. Left outside
+  (run closure), it stood near the cell words at the west end of
+  channel A, and the grant ran from channel B to it and back, across the
+  middle row three times.
 - The aligner (input buffer, residue, counts, header and output stage)
   takes a 360 x 260 um box at the frame gap, between the session context
   and way 0, next to the frame pins.
@@ -1380,6 +1385,21 @@ placement, and the region is removed before legalization.
 
 Each SRAM wrapper registers its read data, and every read flop is placed
 at its own output pin in a strip 20 um deep beyond the macro's halo.
+
+Timing repair
+-------------
+
+The resizer repairs at four points: after placement on the placement
+estimate, in the tree stage and in the global-route stage on global
+routes, and after detailed routing on extracted parasitics. The Liberty
+allows a slew of 2.5 ns, but a net between the channels that slews over
+1 ns costs the path behind it far more than its driver's delay, so the
+tree and global-route stages hold every net to a flow goal of 1 ns,
+while the routes are still global. The repair after routing runs twice.
+Each round buffers at its driver any net that still slews over 1 ns or
+over a pin's limit, mends hold with an aim of +0.08 ns, balances the
+clock (below), and repairs setup up to the margin of +0.25 ns that the
+final layout must keep.
 
 Clock tree
 ----------
@@ -1409,7 +1429,13 @@ of the two trees lie within 0.05 ns, then gives every leaf group whose
 earliest sink runs more than 0.30 ns ahead of the latest ``core_clk``
 sink a buffer (``sg13g2_buf_2``) ahead of its leaf buffer. Each repair
 round after detailed routing pads leaf groups the same way, with
-extracted arrivals.
+extracted arrivals. Before it does, it reads the two trees' median
+arrivals from the extraction, and while one runs more than 0.06 ns after
+the other, it takes out that trunk's pad next to the trunk buffer, the
+first pad on the root's net excepted. In the closure2 trials the global
+route estimate had padded the north trunk three times, the extracted
+north median then ran 0.46 ns after the south one, and the latest sink
+reached 3.07 ns against the 3.0 ns limit.
 
 - Fanout is 8 at most, the Liberty default.
 - The SRAM clock pins are leaves of the same tree, at the same depth as
@@ -1422,6 +1448,15 @@ extracted arrivals.
   hop), so the insertion delay is about 2.3 ns against the 3.0 ns limit.
 - Skew is at most 0.6 ns at the slow corner. The tree is built for a slew
   of about 0.2 ns at the clock pins.
+- The tree builder clusters sinks by straight distance, so a leaf can
+  hold sinks on both sides of the middle row, and its net then runs round
+  a bank. After the tree is built, every leaf with sinks both above and
+  below the middle row, within the row's length, gets a second buffer of
+  the same size for its farther group, at that group's centre and fed
+  from the leaf's input. A leaf buffer that stands across the row from
+  all its sinks moves to their centre. In run closure one ``utp_clk``
+  leaf fed three synchronizer flops below bank 3 from above it, and their
+  clock pins slewed 405 ps at typical.
 
 ``utp_clk`` enters at the north edge among the UTOPIA pins and has a small
 local tree in the west region (about 1,350 sinks at depth 3, 4 levels,

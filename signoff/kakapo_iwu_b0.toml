@@ -22,6 +22,18 @@ keep = ["netlist", "ports", "logic", "clock_tree", "outline", "pins", "pin_order
 except = ["lkp_*"]
 reason = "B0 moves every lookup pin to the east edge, in bus order (Kakapo-IWU specification, B0 revision)"
 
+# HAND-OFF VIEWS
+# The B0 abstract and timing models, committed as make views-commit REV=b0
+# wrote them from a B0 build of the same flow, against those that make
+# views-b0 writes from this build.
+[[rebuilt]]
+committed = "views/b0/kakapo_iwu.lef"
+built = "$build/views/kakapo_iwu.lef"
+
+[[rebuilt]]
+committed = "views/b0/kakapo_iwu_*.lib"
+built = "$build/views/kakapo_iwu_*.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]

@@ -100,6 +100,132 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_8 sg1
     -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter 80 \
     -distance_between_buffers 300 -repair_clock_nets
 
+# LEAVES ACROSS THE MIDDLE ROW
+# The core_clk trees are split by channel above, but the builder clusters
+# the UTOPIA clock's sinks by straight distance. In the closure build one
+# utp_clk leaf held three synchronizer flops below bank 3 and three flops
+# above it; its net ran round the bank and those clock pins slewed 405 ps
+# at typical. A leaf with sinks both above and below the middle row, within
+# the row's length, gets a second buffer of its own master for the group
+# farther from it, at that group's centre. The new buffer is fed from the
+# leaf's input, or from the leaf's output where the input already drives
+# eight pins (the Liberty fanout limit). In the closure2 trials another
+# utp_clk leaf buffer stood in channel A over six flops that all stood in
+# channel B, and their clock pins slewed 184 ps: such a buffer moves to
+# its sinks.
+set row_left [ord::dbu_to_microns [[[lindex $middle_row 0] getBBox] xMin]]
+set row_right [ord::dbu_to_microns [[[lindex $middle_row 2] getBBox] xMax]]
+
+proc group_centre {group} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+        lassign $entry iterm x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+}
+
+proc place_on_row {inst x y} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set site_x [expr {[$core xMin] + round(([ord::microns_to_dbu $x] - [$core xMin]) / 480.0) * 480}]
+    set row_y [expr {[$core yMin] + round(([ord::microns_to_dbu $y] - [$core yMin]) / 3780.0) * 3780}]
+    foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $row_y} {
+            $inst setOrient [$row getOrient]
+        }
+    }
+    $inst setLocation $site_x $row_y
+    $inst setPlacementStatus PLACED
+}
+
+set leaf_splits 0
+set leaf_moves 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set north {}
+    set south {}
+    set north_in_row 0
+    set south_in_row 0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 0
+            break
+        }
+        lassign [$iterm getAvgXY] found x y
+        set x [ord::dbu_to_microns $x]
+        set y [ord::dbu_to_microns $y]
+        set in_row [expr {$x > $row_left && $x < $row_right}]
+        if {$y > $middle_high} {
+            lappend north [list $iterm $x $y]
+            if {$in_row} { set north_in_row 1 }
+        } else {
+            lappend south [list $iterm $x $y]
+            if {$in_row && $y < $middle_low} { set south_in_row 1 }
+        }
+    }
+    if {!$leaf} continue
+    lassign [$inst getLocation] buffer_x buffer_y
+    set buffer_x [ord::dbu_to_microns $buffer_x]
+    set buffer_y [ord::dbu_to_microns $buffer_y]
+
+    # A leaf buffer that stands across the row from all its sinks moves to
+    # their centre, and its input net takes the way round the bank.
+    set across ""
+    if {[llength $north] == 0 && $south_in_row && $buffer_y > $middle_high} {
+        set across $south
+    } elseif {[llength $south] == 0 && $north_in_row && $buffer_y < $middle_low} {
+        set across $north
+    }
+    if {$across ne ""} {
+        lassign [group_centre $across] x y
+        place_on_row $inst $x $y
+        puts [format "leaf %s moved across the row: %d sinks, buffer from %.0f, %.0f to %.0f, %.0f um" \
+            [$net getName] [llength $across] $buffer_x $buffer_y $x $y]
+        incr leaf_moves
+        continue
+    }
+    if {!$north_in_row || !$south_in_row} continue
+    set far ""
+    set far_distance -1.0
+    foreach group [list $north $south] {
+        lassign [group_centre $group] x y
+        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        if {$distance > $far_distance} {
+            set far $group
+            set far_distance $distance
+        }
+    }
+    set feed [[$inst findITerm A] getNet]
+    if {[llength [$feed getITerms]] > 8} {
+        set feed $net
+    }
+    set name clkbuf_split_$leaf_splits
+    set split [odb::dbInst_create $block [$inst getMaster] $name]
+    lassign [group_centre $far] x y
+    place_on_row $split $x $y
+    set split_net [odb::dbNet_create $block clknet_split_$leaf_splits]
+    $split_net setSigType CLOCK
+    [$split findITerm A] connect $feed
+    [$split findITerm X] connect $split_net
+    foreach entry $far {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $split_net
+    }
+    puts [format "leaf %s split: %d of %d sinks on %s at %.0f, %.0f um, fed from %s" [$net getName] \
+        [llength $far] [expr {[llength $north] + [llength $south]}] $name $x $y [$feed getName]]
+    incr leaf_splits
+}
+puts "$leaf_splits clock leaves split across the middle row, $leaf_moves leaf buffers moved across it"
+
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin joins the nearest leaf net of its own clock, so it
 # sits at the depth of the flops.
@@ -155,11 +281,18 @@ report_worst_slack -min
 # (signal 11 in GlobalRouter::addDirtyNet). Hold at the SRAM inputs is
 # long (about 1 ns at slow), and delay cells on those pins meet it at both
 # corners.
+#
+# The Liberty's slew limit is 2.5 ns. A net between the channels that
+# slews 1 to 7 ns at global route stays under it or close, and in the
+# closure build the repair after routing had to buffer 172 such nets, 130
+# of which had read over 0.9 ns here. The flow's own goal of 1 ns buffers
+# them while the routes are still global.
 adjust_route_layers
 global_route -congestion_iterations 30 -allow_congestion
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+set_max_transition 1.0 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 15

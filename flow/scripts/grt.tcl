@@ -31,7 +31,9 @@ report_tns -max
 report_worst_slack -min
 
 # INCREMENTAL REPAIR
-# Wire parasitics from the routes replace the placement estimate.
+# Wire parasitics from the routes replace the placement estimate. The
+# flow's slew goal of 1 ns holds here as in the tree stage.
+set_max_transition 1.0 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin 0.03

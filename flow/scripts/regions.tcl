@@ -58,8 +58,16 @@ proc cone {targets sources} {
 # between the session context and way 0.
 
 # CRC-32 LOOP
+# The write-data registers' enable mux is a loop of its own (wr_data back
+# to wr_data while the write waits). In the closure build it stood outside
+# the region, pulled towards the cell words at the west end of channel A,
+# and the write grant from the buffer manager in channel B ran there and
+# back to reach it: the worst setup path, crossing the middle row three
+# times. It now stands with its registers.
 set crc_flops [flops u_reasm {crc_value wr_data}]
-set crc_cells [concat $crc_flops [cone [flops u_reasm crc_value] $crc_flops]]
+set data_flops [flops u_reasm wr_data]
+set crc_cells [lsort -unique [concat $crc_flops [cone [flops u_reasm crc_value] $crc_flops] \
+    [cone $data_flops $data_flops]]]
 lassign [box_of [macro u_buf_bank3]] - middle_low gap_west
 lassign [box_of [macro u_buf_bank4]] gap_east
 set gap_x [expr {($gap_west + $gap_east) / 2}]

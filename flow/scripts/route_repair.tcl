@@ -31,9 +31,113 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# TRUNKS ON THE EXTRACTED TREE
+# The balance stage pads the earlier trunk on global-route estimates with
+# the platform's layer values. In the closure2 trials the extracted north
+# tree then ran later than the south one, and its latest sink passed the
+# 3.0 ns insertion limit. While one tree's median sink runs more than
+# 0.06 ns (half a pad) after the other's, the pad of that tree's trunk
+# next to its trunk buffer is taken out again, and its input net is
+# rerouted. The leaf pads below then balance the rest.
+source flow/scripts/balance.tcl
+set ::trunk_nets {}
+
+proc trunk_members {trunk} {
+    set members [dict create]
+    set todo [list [[[ord::get_db_block] findInst $trunk] findITerm X]]
+    while {[llength $todo] > 0} {
+        set todo [lassign $todo output]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set next [[$iterm getInst] findITerm X]
+            if {$next ne "NULL"} {
+                dict set members [[$iterm getInst] getName] 1
+                lappend todo $next
+            }
+        }
+    }
+    return $members
+}
+
+proc trunk_medians {} {
+    set north [trunk_members core_clk_north]
+    set south [trunk_members core_clk_south]
+    set north_arrivals {}
+    set south_arrivals {}
+    foreach pin [core_clk_sinks] {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} continue
+        set name [get_full_name [get_cells -of_objects $driver]]
+        if {[dict exists $north $name]} {
+            lappend north_arrivals [get_property $pin arrival_max_rise]
+        } elseif {[dict exists $south $name]} {
+            lappend south_arrivals [get_property $pin arrival_max_rise]
+        }
+    }
+    list [median $north_arrivals] [median $south_arrivals]
+}
+
+# The pad that drives the trunk buffer, if another pad drives that pad.
+# The first pad, on the root's long net, stays: without it the net would
+# need new parasitics before the next median is read, and the pad-to-pad
+# nets are about 12 um, so their parasitics stand as they are.
+proc trunk_driver {inst} {
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc trunk_last_pad {trunk} {
+    set pad [trunk_driver [[ord::get_db_block] findInst $trunk]]
+    if {$pad eq "" || ![string match trunk_pad_* [$pad getName]]} {
+        return ""
+    }
+    set before [trunk_driver $pad]
+    if {$before eq "" || ![string match trunk_pad_* [$before getName]]} {
+        return ""
+    }
+    return $pad
+}
+
+proc remove_trunk_pad {pad} {
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm X] getNet]
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    puts "trunk pad [$pad getName] taken out, [llength $loads] load(s) moved to [$input getName]"
+    odb::dbInst_destroy $pad
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+    lappend ::trunk_nets [$input getName]
+}
+
+for {set round 0} {$round < 4} {incr round} {
+    lassign [trunk_medians] north_median south_median
+    puts [format "trunk medians: north %.3f ns, south %.3f ns" $north_median $south_median]
+    if {$north_median - $south_median > 0.06} {
+        set later core_clk_north
+    } elseif {$south_median - $north_median > 0.06} {
+        set later core_clk_south
+    } else {
+        break
+    }
+    set pad [trunk_last_pad $later]
+    if {$pad eq ""} break
+    remove_trunk_pad $pad
+}
+
 # CLOCK BALANCE
 # One round of pads on the extracted tree, as in the global route stage.
-source flow/scripts/balance.tcl
 report_core_clk "extracted"
 pad_early_leaves 0.30 sg13g2_buf_2 clock_pad
 
@@ -45,7 +149,10 @@ repair_design -slew_margin 10 -cap_margin 10
 # (RSZ-0075). Every such net whose driver slews over 1 ns at slow gets a
 # strong buffer at the driver's pin. So does every pin over its
 # capacitance limit, which the repair leaves alone where an SRAM output
-# drives a read flop placed far from it.
+# drives a read flop placed far from it. So does the driver of every net
+# that slews over a pin's limit once extracted: in the closure2 trials
+# single inverters drove the write data of a MAC way 230 um to its pins,
+# which the resizer left at 0.69 ns against the SRAM's 0.595 ns.
 set long_pins {}
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
     if {[get_property $pin slew_max] > 1.0 && ![sta::is_clock $pin]} {
@@ -66,6 +173,26 @@ foreach line [split $capacitance_report "\n"] {
         }
     }
 }
+utl::teeStringBegin
+report_check_types -violators -max_slew
+set slew_report [utl::teeStringEnd]
+foreach line [split $slew_report "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+        set pin [get_pins -quiet $name]
+        if {[llength $pin] != 1} {
+            utl::error FLW 32 "slew report names $name, which is not one pin"
+        }
+        if {[sta::is_clock $pin]} continue
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            puts "slew at $name: its net has no driver pin to buffer"
+            continue
+        }
+        if {$driver ni $long_pins} {
+            lappend long_pins $driver
+        }
+    }
+}
 set count 0
 foreach pin $long_pins {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
@@ -76,11 +203,16 @@ foreach pin $long_pins {
     incr count
 }
 puts "buffered $count long nets"
-repair_timing -hold -hold_margin 0.05
+# Hold aims 0.08 ns over zero: in the closure2 trials an aim of 0.05 ns in
+# both rounds ended at +0.018 ns at sign-off, after the second round's
+# rerouting.
+repair_timing -hold -hold_margin 0.08
 
-# The setup repair can stop on a net whose routes it cannot rebuild
+# The setup repair aims at the margin of +0.25 ns that the specification
+# asks at the final layout; the extracted parasitics make that aim
+# reliable. It can stop on a net whose routes it cannot rebuild
 # (RSZ-0074). What it changed until then stays, and the flow goes on.
-if {[catch {repair_timing -setup -repair_tns 100 -max_passes 5} message]} {
+if {[catch {repair_timing -setup -setup_margin 0.25 -repair_tns 100 -max_passes 5} message]} {
     puts "setup repair stopped: $message"
 }
 
@@ -95,6 +227,14 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} {
             dict set touched [$net getName] $net
         }
+    }
+}
+
+# So is a trunk net that lost a pad, unless a later removal took it too.
+foreach name $::trunk_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set touched $name $net
     }
 }
 

@@ -1,5 +1,7 @@
-# deliberate test bug: a delay cell in place of the clock buffer that
-# drives the leaf buffer of the flop behind lkp_rsp_valid
+# deliberate test bug: delay cells in place of the clock buffers above the
+# flop behind lkp_rsp_valid, the leaf buffer and the tree buffer that
+# drives it. Pads of the balance stage (sg13g2_buf_2) on the way are
+# passed over, since a delay cell in place of a pad adds too little.
 read_db $::env(DB)
 set block [ord::get_db_block]
 
@@ -13,19 +15,30 @@ if {$flop eq ""} {
     error "no flop u_mac.lkp_rsp_valid in $::env(DB)"
 }
 
-# CLOCK BUFFERS
-# Up two levels from the flop's clock pin.
-set pin [$flop findITerm CLK]
-foreach level {leaf branch} {
-    set driver ""
+proc driver_of {pin} {
     foreach iterm [[$pin getNet] getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
+    return ""
+}
+
+# CLOCK BUFFERS
+# Up the tree from the flop's clock pin until two tree buffers are found.
+set delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+set pin [$flop findITerm CLK]
+set swapped 0
+for {set level 0} {$level < 6 && $swapped < 2} {incr level} {
+    set driver [driver_of $pin]
     if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-        error "no $level buffer above [$flop getName]"
+        error "no clock buffer above [$flop getName] at level $level"
     }
     set pin [$driver findITerm A]
+    if {[[$driver getMaster] getName] eq "sg13g2_buf_2"} continue
+    puts "[$driver getName]: [[$driver getMaster] getName] made sg13g2_dlygate4sd3_1"
+    $driver swapMaster $delay
+    incr swapped
 }
-puts "[$driver getName]: [[$driver getMaster] getName] made sg13g2_dlygate4sd3_1"
-$driver swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+if {$swapped < 2} {
+    error "fewer than two tree buffers above [$flop getName]"
+}
 write_db $::env(DB)
