@@ -24,3 +24,6 @@ b0_signoff,RTL,final,0.466,0.00,0.048,not run,0,4609781,945304,57.9,make signoff
 closure_route,RTL,5_2_route,-0.25,-0.55,-0.12,0,0,4609781,961193,58,frozen RTL 1de6bc5; loop regions and read flops at pins; repair on global routes at the tree stage; CRC-32 loop +1.159 ns and aligner +0.246 ns before the repair after routing
 closure,RTL,final,-0.012,-0.012,0.049,0,0,4609781,978459,58.6,sign-off figures; SIGNOFF FAIL on slack (1 endpoint) and clock-pin slew (405 ps at 15 UTOPIA flops) and one weak fault; own checks pass; core_clk skew 0.405 ns and insertion 2.807 ns
 b0_closure,RTL,final,-0.012,-0.012,0.049,0,0,4609781,978590,58.6,B0 ECO on the closure A0: 89 cells moved (0.15%) and 207 nets rerouted; SIGNOFF FAIL on the A0's two misses (slack and clock slew); own checks and check_eco pass
+exp1,RTL,final,-0.07,-0.32,-0.04,0,not run,4609781,not read,59,closure2 trial: wr_data enable mux in the CRC-32 region and clock leaf split; global-route stage -1.50 ns before repair (closure -4.00); routed +0.19 ns before repair; latest core_clk sink 3.075 ns extracted
+exp2,RTL,final,-0.03,-0.07,-0.04,0,not run,4609781,not read,59,closure2 trial: flow slew goal of 1 ns before routing; 14 long nets buffered after routing (exp1 163); latest core_clk sink 3.067 ns
+exp3,RTL,final,0.282,0.00,0.018,0,not run,4609781,not read,59,closure2 trial: trunk pads judged on extraction (latest sink 2.862 ns); sign-off slack and clocks and electrical only: setup +0.282 ns; SRAM A_DIN slew 0.69 ns and utp_clk pin slew 184 ps fail
