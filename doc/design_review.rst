@@ -348,7 +348,9 @@ fixes are in the flow, so the RTL does not move for them.
        clock pins slewed 405 ps at typical against 150 (run closure).
      - high
      - After the tree is built, a leaf with sinks on both sides of the
-       middle row gets a second buffer for its farther group.
+       middle row gets a second buffer for its farther group, and a leaf
+       buffer that stands across the row from all its sinks moves to
+       them (a second leaf in the closure2 trials, 184 ps).
      - sign-off clocks check (clock-pin slew) and the margin of 135 ps
    * - L8
      - The repair after routing buffered 172 nets that slewed over 1 ns
@@ -368,3 +370,32 @@ fixes are in the flow, so the RTL does not move for them.
        passing over pads; on the closure build ``check_clocks`` then read
        1.532 ns of skew and failed.
      - sign-off faults check
+   * - L10
+     - The balance stage judged the two ``core_clk`` trunks on global
+       routes with the platform's layer values and padded the north
+       trunk three times. Extracted, the north median ran 0.46 ns after
+       the south one, the latest sink reached 3.07 ns against the 3.0 ns
+       insertion limit, and padding every leaf towards it lost setup and
+       hold (closure2 trials, exp1 and exp2).
+     - high
+     - Each round of the repair after routing reads the trees' medians
+       from the extraction and takes trunk pads out again while they
+       differ by more than 0.06 ns.
+     - own clock check (``check_clocks``, insertion and skew); the
+       closure2 trials record
+   * - L11
+     - Single inverters drove the write data of MAC way 1 230 um to its
+       pins and slewed 0.69 ns against the SRAM's 0.595 ns once
+       extracted; the repair after routing buffered only nets over 1 ns
+       or over a capacitance limit (closure2 trials, exp3).
+     - medium
+     - The repair after routing buffers at its driver every net over a
+       pin's slew limit.
+     - sign-off electrical check
+   * - L12
+     - Hold ended at +0.018 ns at sign-off against the +0.03 ns margin,
+       after the repair had aimed at 0.05 ns in both rounds (closure2
+       trials, exp3).
+     - medium
+     - The repair after routing aims hold at 0.08 ns.
+     - sign-off slack check (hold at fast)

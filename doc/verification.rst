@@ -396,8 +396,11 @@ damages a copy of the build and the target must fail:
   with the command's slow-corner parasitics: skew and insertion delay of
   each domain, flops and SRAM clock pins together. The SDC sets no
   clock-path slew limit, so the slew part has nothing to measure and says
-  so. Its fault puts a delay cell in place of the clock buffer above the
-  leaf of ``u_mac.lkp_rsp_valid``.
+  so. Its fault puts delay cells in place of the leaf buffer of
+  ``u_mac.lkp_rsp_valid`` and the tree buffer above it, passing over the
+  balance pads; on the closure build the check then read 1.532 ns of
+  skew. An earlier version that replaced a pad added too little delay
+  and passed (run closure).
 - ``make check-tm2`` (``scripts/check_tm2``) on the GDS: no shape on
   TopMetal2. Its fault adds a 10 by 60 um TopMetal2 rectangle to the top
   cell.
@@ -412,8 +415,10 @@ damages a copy of the build and the target must fail:
 The run record Own sign-off checks on planted faults gives the line that
 each check printed on its fault.
 
-``make signoff`` then builds B0 on that A0 with ``make b0`` and runs
-``make signoff-b0`` beside the A0 checks. ``make signoff-b0`` judges the
+``make signoff`` then builds B0 on that A0 with ``make b0``, writes B0's
+hand-off views with ``make views-b0``, and runs ``make signoff-b0``
+beside the A0 checks. The B0 configuration compares the committed
+``views/b0`` abstract and timing models with those views (``rebuilt``). ``make signoff-b0`` judges the
 B0 build with ``signoff run
 signoff/kakapo_iwu_b0.toml``, whose frozen table compares the B0 layout
 with the A0 database that it started from (netlist, ports, logic, clock

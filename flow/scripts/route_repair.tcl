@@ -20,6 +20,15 @@ read_spef -corner fast $build/${source}_fast.spef
 report_worst_slack -max
 report_worst_slack -min
 
+# SLEW VIOLATORS
+# Read before any repair: repair_design estimates afresh the nets that it
+# visits, and afterwards the timer no longer sees their extracted slew.
+# In the closure2 trials it visited the three nets over their pins' limit,
+# changed nothing and left them.
+utl::teeStringBegin
+report_check_types -violators -max_slew
+set slew_report [utl::teeStringEnd]
+
 # REPAIR
 # Fill comes out first to make room and goes back at the end. Only new
 # cells and the cells that legalization moves lose their wires.
@@ -173,9 +182,6 @@ foreach line [split $capacitance_report "\n"] {
         }
     }
 }
-utl::teeStringBegin
-report_check_types -violators -max_slew
-set slew_report [utl::teeStringEnd]
 foreach line [split $slew_report "\n"] {
     if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
         set pin [get_pins -quiet $name]
