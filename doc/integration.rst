@@ -62,10 +62,11 @@ at every timed port, and requires the clock-to-output of every output to
 fall from slow to typical to fast.
 
 The LEF and the Liberty files are generated, and their first lines say so.
-Copies are committed under ``views/a0`` (``make views-commit``), and B0's
-will go under ``views/b0`` once B0 is built. The sign-off's ``rebuilt``
-check compares the committed copies with those of the build that it
-judges. GDS, netlists, SPEF and SDC are built and never committed.
+Copies are committed under ``views/a0`` (``make views-commit``) and
+``views/b0`` (``make views-commit REV=b0 BUILD=build/kakapo_iwu_b0
+FUNC_SDC=eco/b0/func.sdc``), both from the release build. The sign-off's
+``rebuilt`` check of each revision compares the committed copies with
+those of the build that it judges. GDS, netlists, SPEF and SDC are built and never committed.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -267,10 +268,12 @@ Data and valid are registered at the pins in both directions. On
 in which it is sampled, so ``frm_ready`` and ``cfg_out_ready`` drive load
 enables through a buffer tree. The lookup response has no ready.
 
-Measured on the A0 (run first_full_pass, sign-off's own extraction): the
-worst function setup slack is +0.466 ns at slow and the worst hold slack
-+0.048 ns at fast, over all ports and registers. The run4 database timed
-with the B0 budgets (``make b0-budgets``, run run4) gives:
+Measured on the A0 of the release build (run release, sign-off's own
+extraction): the worst function setup slack is +0.294 ns at slow, at
+``frm_ready`` into the aligner's hold register, and the worst hold slack
++0.079 ns at fast, over all ports and registers. The B0 layout of the same
+run, timed with the B0 budgets and the flow's extraction (``make b0``,
+``flow/scripts/b0_budgets.tcl`` on the B0 database), gives:
 
 .. list-table::
    :header-rows: 1
@@ -279,28 +282,30 @@ with the B0 budgets (``make b0-budgets``, run run4) gives:
      - Setup at slow
      - Hold at fast
    * - frame inputs (4.43 ns)
-     - +0.466 ns
-     - +0.109 ns
+     - +0.285 ns
+     - +0.097 ns
    * - frame outputs (4.43 ns)
-     - +2.707 ns
-     - +0.145 ns
-   * - lookup inputs (4.26 ns), from the A0 pins
-     - +2.493 ns
-     - +0.068 ns
-   * - lookup outputs (4.26 ns), from the A0 pins
-     - +1.708 ns
-     - +0.223 ns
+     - +2.474 ns
+     - +0.174 ns
+   * - lookup inputs (4.26 ns), from the east edge
+     - +2.183 ns
+     - +0.066 ns
+   * - lookup outputs (4.26 ns), from the east edge
+     - +2.487 ns
+     - +0.233 ns
 
-The B0 figures from its own pins on the east edge are to be measured,
-since B0 is not built yet.
+The sign-off's sdc check of the B0 run names the budget that binds each
+lookup port; its figures are in the release record.
 
 Pins
 ----
 
 Signal pins stand on Metal2 on the north and south edges and on Metal3 on
-the east and west edges, 0.96 um apart (two tracks) inside each group.
-The tables below come from ``scripts/pin_map`` on the run4 database, which
-the A0 abstract describes. Bits of a bus are listed in their order along
+the east and west edges, two tracks apart inside each group: 0.96 um on
+the north and south edges and 0.84 um on the east and west edges.
+The tables below come from ``scripts/pin_map`` on the run4 database, and
+the release build's A0 gives the same tables; the A0 abstract describes
+them. Bits of a bus are listed in their order along
 the edge, west to east on the north and south edges and south to north on
 the east and west edges. Positions are the pin centres along the edge,
 from the die's south-west corner. The pin placer ordered the bits inside
@@ -592,10 +597,59 @@ MAC lookup in B0
 ~~~~~~~~~~~~~~~~
 
 In B0 the 60 ``lkp_*`` pins leave the south edge and stand on the east
-short edge on Metal3, in the same order as in A0, near the lookup
-registers in the south-east corner. Their positions are to be measured
-on the B0 database with ``scripts/pin_map`` once B0 is built. Every other
-pin stays where the tables above put it.
+short edge on Metal3, in bus order, just north of ``u_mac_way0`` and near
+the lookup registers in the south-east corner. Every other pin stays
+where the tables above put it. From ``scripts/pin_map`` on the B0
+database of the release build (positions from the die's south edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer
+     - From (um)
+     - To (um)
+     - Bits in order
+   * - ``lkp_req_valid``
+     - east
+     - Metal3
+     - 220.50
+     - 220.50
+     -
+   * - ``lkp_req_mac[47:0]``
+     - east
+     - Metal3
+     - 221.34
+     - 260.82
+     - 0 to 47 in index order
+   * - ``lkp_req_ready``
+     - east
+     - Metal3
+     - 261.66
+     - 261.66
+     -
+   * - ``lkp_rsp_valid``
+     - east
+     - Metal3
+     - 262.50
+     - 262.50
+     -
+   * - ``lkp_rsp_hit``
+     - east
+     - Metal3
+     - 263.34
+     - 263.34
+     -
+   * - ``lkp_rsp_vc[7:0]``
+     - east
+     - Metal3
+     - 264.18
+     - 270.06
+     - 0 to 7 in index order
+
+The pins stand 0.84 um apart, the pitch of the other east and west edge
+pins.
 
 Supply pins and grid
 --------------------
@@ -733,10 +787,10 @@ A0 and B0
      - ``build/kakapo_iwu_b0``
    * - committed views
      - ``views/a0``
-     - ``views/b0``, to be added once B0 is built
+     - ``views/b0``
    * - sign-off configuration
      - ``signoff/kakapo_iwu.toml``
-     - ``signoff/kakapo_iwu_b0.toml``, to be added with B0
+     - ``signoff/kakapo_iwu_b0.toml``
    * - measured figures
-     - runs run4 and first_full_pass
-     - to be measured
+     - run release
+     - run release
