@@ -27,3 +27,5 @@ b0_closure,RTL,final,-0.012,-0.012,0.049,0,0,4609781,978590,58.6,B0 ECO on the c
 exp1,RTL,final,-0.07,-0.32,-0.04,0,not run,4609781,not read,59,closure2 trial: wr_data enable mux in the CRC-32 region and clock leaf split; global-route stage -1.50 ns before repair (closure -4.00); routed +0.19 ns before repair; latest core_clk sink 3.075 ns extracted
 exp2,RTL,final,-0.03,-0.07,-0.04,0,not run,4609781,not read,59,closure2 trial: flow slew goal of 1 ns before routing; 14 long nets buffered after routing (exp1 163); latest core_clk sink 3.067 ns
 exp3,RTL,final,0.282,0.00,0.018,0,not run,4609781,not read,59,closure2 trial: trunk pads judged on extraction (latest sink 2.862 ns); sign-off slack and clocks and electrical only: setup +0.282 ns; SRAM A_DIN slew 0.69 ns and utp_clk pin slew 184 ps fail
+release,RTL,final,0.294,0.00,0.079,0,0,4609781,980680,58.7,release build of the frozen RTL with the flow of 90aac51 and 0985e1d; make signoff: SIGNOFF PASS kakapo_iwu (31 passed) and every own check; loops +1.461 and +0.157 ns before the repair after routing; core_clk skew 0.390 ns and insertion 2.753 ns; clock-pin slew 112 ps
+release_b0,RTL,final,0.294,0.00,0.075,0,0,4609781,980778,58.7,B0 ECO on the release A0: 94 standard cells moved (0.16%) and none added or resized; SIGNOFF PASS kakapo_iwu-b0 (31 passed); check_eco and own checks pass; views/b0 rebuilt 4 of 4
