@@ -146,3 +146,147 @@ the closure build buffered 180. It still pads most clock leaf groups in
 both rounds, because the extracted tree spreads over 0.5 to 0.6 ns where
 the balance stage's global-route estimate reads 0.3 ns; that is not the
 handful asked for, and stays open.
+
+Sign-off
+--------
+
+``signoff run signoff/kakapo_iwu.toml --record`` and ``signoff run
+signoff/kakapo_iwu_b0.toml --record`` on this build, side by side, each
+check's line from the run's ``report.json``::
+
+  kakapo_iwu:
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        15 of 15 items passed, 12 s
+    PASS  coverage     3 of 3 items passed, 131 s
+    PASS  mutants      2 of 2 items passed, 239 s
+    PASS  gatesim      22 of 22 items passed, 205 s
+    PASS  size         2 of 2 items passed, 10 s
+    PASS  equiv        6 of 6 items passed, 130 s
+    PASS  rtl          6 of 6 items passed, 834 s
+    PASS  structure    7 of 7 items passed, 40 s
+    PASS  crossings    8 of 8 items passed, 127 s
+    N/A   frozen       0 of 0 items passed, 0 s
+    PASS  placement    3 of 3 items passed, 43 s
+    PASS  macros       19 of 19 items passed, 174 s
+    PASS  grid         7 of 7 items passed, 115 s
+    PASS  routing      6 of 6 items passed, 666 s
+    PASS  antenna      1 of 1 items passed, 93 s
+    PASS  power        4 of 4 items passed, 421 s
+    PASS  ir           2 of 2 items passed, 652 s
+    PASS  drc          3 of 3 items passed, 3456 s
+    PASS  lvs          13 of 13 items passed, 974 s
+    PASS  corners      12 of 12 items passed, 149 s
+    PASS  parasitics   3 of 3 items passed, 142 s
+    PASS  slack        42 of 42 items passed, 148 s
+    PASS  clocks       16 of 16 items passed, 279 s
+    PASS  electrical   19 of 19 items passed, 143 s
+    PASS  sdc          23 of 23 items passed, 280 s
+    PASS  constrained  19 of 19 items passed, 279 s
+    PASS  exceptions   3 of 3 items passed, 279 s
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    N/A   levels       0 of 0 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       6 of 6 items passed, 274 s
+    N/A   record       0 of 0 items passed, 0 s
+
+  kakapo_iwu-b0:
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        15 of 15 items passed, 12 s
+    PASS  coverage     3 of 3 items passed, 157 s
+    PASS  mutants      2 of 2 items passed, 212 s
+    PASS  gatesim      22 of 22 items passed, 212 s
+    PASS  size         2 of 2 items passed, 10 s
+    PASS  equiv        6 of 6 items passed, 144 s
+    PASS  rtl          6 of 6 items passed, 864 s
+    PASS  structure    7 of 7 items passed, 40 s
+    PASS  crossings    8 of 8 items passed, 146 s
+    PASS  frozen       8 of 8 items passed, 234 s
+    PASS  placement    3 of 3 items passed, 53 s
+    PASS  macros       19 of 19 items passed, 197 s
+    PASS  grid         7 of 7 items passed, 88 s
+    PASS  routing      6 of 6 items passed, 703 s
+    PASS  antenna      1 of 1 items passed, 62 s
+    PASS  power        4 of 4 items passed, 265 s
+    PASS  ir           2 of 2 items passed, 510 s
+    PASS  drc          3 of 3 items passed, 3500 s
+    PASS  lvs          13 of 13 items passed, 996 s
+    PASS  corners      12 of 12 items passed, 169 s
+    PASS  parasitics   3 of 3 items passed, 162 s
+    PASS  slack        42 of 42 items passed, 166 s
+    PASS  clocks       16 of 16 items passed, 301 s
+    PASS  electrical   19 of 19 items passed, 165 s
+    PASS  sdc          23 of 23 items passed, 302 s
+    PASS  constrained  19 of 19 items passed, 301 s
+    PASS  exceptions   3 of 3 items passed, 301 s
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    N/A   levels       0 of 0 items passed, 0 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       0 of 0 items passed, 0 s
+    N/A   record       0 of 0 items passed, 0 s
+
+  SIGNOFF PASS kakapo_iwu: 31 passed; not applicable: frozen, levels, record
+  SIGNOFF PASS kakapo_iwu-b0: 31 passed; not applicable: levels, faults, record
+
+Figures of the A0 run: setup +0.294 ns at slow in func (``frm_ready`` to
+``u_encap.hold_data[58]``), +3.543 ns in shift; hold +0.079 ns at fast in
+both modes (``lkp_req_mac[21]`` to ``u_mac.lkp_in_mac[21]``); clock-pin
+slew 112.35 ps at typical; port skew 0.081 ns (core_clk) and 0.093 ns
+(utp_clk) at slow; power 62.98 mW at typical on the workload (clock
+26.88 mW); static drop 0.19% (2.28 mV) on VDD and 0.18% on VSS; cell
+area 980,680 um2 (58.67% with the SRAMs); 0 DRC markers from 862 rules;
+LVS 13 of 13; the A0 views rebuilt 4 of 4; the six planted faults each
+caught. The B0 run: setup +0.294 ns, hold +0.075 ns (``lkp_req_mac[41]``
+to ``u_mac.lkp_in_mac[41]``), the frozen check 8 of 8 with 94 cells moved
+and 190 nets rerouted, the B0 views rebuilt 4 of 4, and the lookup
+latency 4 cycles in the gate simulation of the B0 netlist
+(``FIGURE lkp_latency_cycles 4`` in each of its 8 runs). Its effective
+SDC holds the lookup ports at 4.26 ns, the B0 budget.
+
+The own checks of the same recipe on both builds::
+
+  XCHECK PASS
+  check_floorplan: all passed
+  PASS skew       core_clk 0.390 ns (limit 0.6)
+  PASS insertion  core_clk 2.753 ns (limit 3.0)
+  PASS skew       utp_clk 0.543 ns (limit 0.6)
+  PASS insertion  utp_clk 1.872 ns (limit 3.0)
+  PASS no shape on TopMetal2 or TopVia2 in build/signoff/kakapo_iwu/final.gds (kakapo_iwu)
+  SCAN PASS
+  b0_budgets: all met
+
+and on B0::
+
+  PASS registers    no flop, latch or SRAM moved, resized or removed (0 changed)
+  PASS clock tree   3404 cells in A0, 3404 in B0, 0 changed
+  PASS change share 94 of 58465 standard cells added, resized or moved, 0.16% (limit 4%)
+  check_eco: passed
+  PASS skew       core_clk 0.390 ns (limit 0.6)
+  PASS insertion  core_clk 2.753 ns (limit 3.0)
+  PASS skew       utp_clk 0.544 ns (limit 0.6)
+  PASS insertion  utp_clk 1.873 ns (limit 3.0)
+  PASS no shape on TopMetal2 or TopVia2 in build/signoff/kakapo_iwu_b0/final.gds (kakapo_iwu)
+  PASS chain 0 to 7: 300 bits through 976 or 977 flops
+
+The utp_clk skew of 0.543 ns leaves 0.057 ns to the 0.6 ns limit; in run
+closure it was 0.370 ns. The latest utp_clk sink is now
+``u_rx.u_level_sync.stage2[4]`` at 1.873 ns (run closure: 1.622 ns at
+``u_rx.u_level_sync.stage2[0]``), a synchronizer flop below bank 3 whose
+leaf buffer the tree stage moved there; the path to it was not traced
+further in this run.
+
+Margins asked for at the final layout, all met: setup +0.294 ns against
++0.25, hold +0.075 ns (B0) and +0.079 ns (A0) against +0.03, clock-pin
+slew 112 ps against 135.
+
+.. image:: release_a0.png
+   :width: 640
+   :alt: Routed A0 layout of the release build
+
+.. image:: release_b0_east.png
+   :width: 640
+   :alt: East end of the routed B0 layout of the release build
+
+The release bars (``signoff run --release``) on both configurations at
+commit ``2667937`` are recorded below once they end.
