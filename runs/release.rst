@@ -288,5 +288,21 @@ slew 112 ps against 135.
    :width: 640
    :alt: East end of the routed B0 layout of the release build
 
-The release bars (``signoff run --release``) on both configurations at
-commit ``2667937`` are recorded below once they end.
+Release bars
+------------
+
+With the renewed ``runs/signoff.csv`` committed (``2667937``), the clone
+was brought to that commit and ``signoff run --release`` ran on both
+configurations side by side, on the same build folders, each with its
+own ``--out``::
+
+  signoff run signoff/kakapo_iwu.toml -D build=build/signoff/kakapo_iwu --release --out build/signoff/release_a0
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS kakapo_iwu: 32 passed; not applicable: frozen, levels
+
+  signoff run signoff/kakapo_iwu_b0.toml -D build=build/signoff/kakapo_iwu_b0 -D start=build/signoff/kakapo_iwu --release --out build/signoff/release_b0
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS kakapo_iwu-b0: 32 passed; not applicable: levels, faults
+
+Every other check passed as in the record run above. Release 1.0 is
+commit ``2667937``.

@@ -24,8 +24,8 @@ B0 moves there from the south edge.
 
 ## Release 1.0
 
-Release 1.0 is the frozen RTL with the flow at commit `d86824c`, signed
-off in run release. At that commit's build
+Release 1.0 is the frozen RTL with the flow and views of commit
+`d86824c`, signed off in run release. At that commit's build
 `make signoff` ended in `SIGNOFF PASS kakapo_iwu: 31 passed; not
 applicable: frozen, levels, record` and `SIGNOFF PASS kakapo_iwu-b0: 31
 passed; not applicable: levels, faults, record`, and every own check
@@ -33,9 +33,12 @@ passed on both revisions. Both revisions are **signed off**, at the
 frozen outline, with the margins of the specification met: setup
 +0.294 ns at slow (margin +0.25 ns), hold +0.075 ns at fast (margin
 +0.03 ns), clock-pin slew 112 ps at typical (margin 135 ps). The list of
-pending items is empty. The release bars (`signoff run --release`) were
-started on both configurations at commit `2667937`, which adds the
-run's record; their result is not in this file yet.
+pending items is empty. With the run's record committed (`2667937`),
+`signoff run --release` on both configurations ended in `SIGNOFF PASS
+kakapo_iwu: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS
+kakapo_iwu-b0: 32 passed; not applicable: levels, faults`, the record
+check (21 figures within 2%) included. Release 1.0 is commit `2667937`;
+the commits after it change only this README and the run records.
 
 The RTL is frozen at commit `1de6bc5`, with `RX_FIFO_CELLS` = 3. It was
 first frozen at commit `537e5c4` with the outline, which stays: die
