@@ -304,5 +304,6 @@ own ``--out``::
   PASS  record       21 of 21 items passed, 0 s
   SIGNOFF PASS kakapo_iwu-b0: 32 passed; not applicable: levels, faults
 
-Every other check passed as in the record run above. Release 1.0 is
-commit ``2667937``.
+Every other check passed as in the record run above. The commits after
+``2667937`` change only the README and the run records, so these runs
+stand for release 1.0.

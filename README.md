@@ -37,8 +37,11 @@ pending items is empty. With the run's record committed (`2667937`),
 `signoff run --release` on both configurations ended in `SIGNOFF PASS
 kakapo_iwu: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS
 kakapo_iwu-b0: 32 passed; not applicable: levels, faults`, the record
-check (21 figures within 2%) included. Release 1.0 is commit `2667937`;
-the commits after it change only this README and the run records.
+check (21 figures within 2%) included. Release 1.0 is the commit that
+carries this README. Its design, flow, constraints, views, sign-off
+configurations and record are those of `2667937`, at which the sign-off
+runs were made; the commits after it change only this README and the run
+records.
 
 The RTL is frozen at commit `1de6bc5`, with `RX_FIFO_CELLS` = 3. It was
 first frozen at commit `537e5c4` with the outline, which stays: die
