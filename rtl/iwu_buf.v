@@ -2,6 +2,7 @@
 module iwu_buf (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     output reg         init_done,
 
     // SLOTS AND WRITE WALKS
@@ -61,21 +62,31 @@ module iwu_buf (
 
     integer e;      // loop indices, one per block
     integer h;
-    integer n;
     integer b;
 
     // INITIALISATION
     reg  [9:0]   init_count;
+    wire         init_count_clk;
+
+    iwu_clock_gate u_gate_init_count (
+        .clk         (clk),
+        .enable      (~init_done),
+        .test_enable (scan_en),
+        .gated_clk   (init_count_clk)
+    );
+
+    always @(posedge init_count_clk or negedge rst_n) begin
+        if (!rst_n)
+            init_count <= 10'd0;
+        else
+            init_count <= init_count + 10'd1;
+    end
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            init_count <= 10'd0;
-            init_done  <= 1'b0;
-        end else if (!init_done) begin
-            init_count <= init_count + 10'd1;
-            if (init_count == 10'd511)
-                init_done <= 1'b1;
-        end
+        if (!rst_n)
+            init_done <= 1'b0;
+        else if (!init_done && init_count == 10'd511)
+            init_done <= 1'b1;
     end
 
     // DESCRIPTOR QUEUE
@@ -118,20 +129,33 @@ module iwu_buf (
     assign fr_len     = q_len[q_rd];
     assign fr_mode    = q_mode[q_rd];
 
-    always @(posedge clk) begin
-        if (desc_push && !desc_full) begin
-            q_vc[q_wr]    <= desc_vc;
-            q_head[q_wr]  <= desc_head;
-            q_tail[q_wr]  <= desc_tail;
-            q_cells[q_wr] <= desc_cells;
-            q_len[q_wr]   <= desc_len;
-            q_mode[q_wr]  <= desc_mode;
+    wire        q_push = desc_push & ~desc_full;
+
+    genvar t;
+    generate
+        for (t = 0; t < 16; t = t + 1) begin : g_q_entry
+            wire q_entry_clk;
+
+            iwu_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (q_push & (q_wr == t)),
+                .test_enable (scan_en),
+                .gated_clk   (q_entry_clk)
+            );
+
+            always @(posedge q_entry_clk) begin
+                q_vc[t]    <= desc_vc;
+                q_head[t]  <= desc_head;
+                q_tail[t]  <= desc_tail;
+                q_cells[t] <= desc_cells;
+                q_len[t]   <= desc_len;
+                q_mode[t]  <= desc_mode;
+            end
         end
-    end
+    endgenerate
 
     // A close marks every queued frame of its VC, and one pushed in the
     // same cycle, to be freed without reading.
-    wire        q_push = desc_push & ~desc_full;
     wire        q_pop  = fr_take | drop_go;
     reg  [15:0] close_hit;
 
@@ -175,16 +199,29 @@ module iwu_buf (
             held_hit[h] = q_used[h] & (q_vc[h] == close_vc_held);
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    wire        close_vc_held_clk;
+
+    iwu_clock_gate u_gate_close_vc_held (
+        .clk         (clk),
+        .enable      (close_req),
+        .test_enable (scan_en),
+        .gated_clk   (close_vc_held_clk)
+    );
+
+    always @(posedge close_vc_held_clk or negedge rst_n) begin
+        if (!rst_n)
             close_vc_held <= 8'd0;
-            close_pending <= 1'b0;
-        end else if (close_req) begin
+        else
             close_vc_held <= close_vc;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            close_pending <= 1'b0;
+        else if (close_req)
             close_pending <= 1'b1;
-        end else begin
+        else
             close_pending <= close_pending & (held_any | (out_busy & (out_vc == close_vc_held)));
-        end
     end
 
     // WALK ARBITER AND BANK PIPELINE
@@ -217,70 +254,100 @@ module iwu_buf (
         end
     end
 
-    always @(posedge clk) begin
-        stage_addr[0] <= rd_start ? rd_slot : wr_slot;
-        stage_left[0] <= rd_start ? (rd_words - 3'd1) : 3'd5;
-        for (n = 1; n < 6; n = n + 1) begin
-            stage_addr[n] <= stage_addr[n-1];
-            stage_left[n] <= stage_left[n-1] - 3'd1;
+    // A stage's address and count are used only while the stage is valid,
+    // so each stage loads only behind a valid stage. Stage 0 loads on any
+    // cycle that may start a walk, which leaves the room compare out of the
+    // gate's enable.
+    wire [5:0]   stage_load;
+
+    assign stage_load = {stage_valid[4:0], (rd_active & rd_slot_ok & (rd_gap == 3'd0)) | wr_req};
+
+    generate
+        for (m = 0; m < 6; m = m + 1) begin : g_stage
+            wire stage_clk;
+
+            iwu_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (stage_load[m]),
+                .test_enable (scan_en),
+                .gated_clk   (stage_clk)
+            );
+
+            if (m == 0) begin : g_first
+                always @(posedge stage_clk) begin
+                    stage_addr[0] <= rd_start ? rd_slot : wr_slot;
+                    stage_left[0] <= rd_start ? (rd_words - 3'd1) : 3'd5;
+                end
+            end else begin : g_next
+                always @(posedge stage_clk) begin
+                    stage_addr[m] <= stage_addr[m-1];
+                    stage_left[m] <= stage_left[m-1] - 3'd1;
+                end
+            end
         end
-    end
+    endgenerate
 
     // BANKS
     wire [63:0] bank_rdata [0:5];
 
     iwu_sram_512x64 u_buf_bank0 (
-        .clk   (clk),
-        .req   (stage_valid[0]),
-        .we    (stage_write[0]),
-        .addr  (stage_addr[0]),
-        .wdata (wr_data),
-        .rdata (bank_rdata[0])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .req     (stage_valid[0]),
+        .we      (stage_write[0]),
+        .addr    (stage_addr[0]),
+        .wdata   (wr_data),
+        .rdata   (bank_rdata[0])
     );
 
     iwu_sram_512x64 u_buf_bank1 (
-        .clk   (clk),
-        .req   (stage_valid[1]),
-        .we    (stage_write[1]),
-        .addr  (stage_addr[1]),
-        .wdata (wr_data),
-        .rdata (bank_rdata[1])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .req     (stage_valid[1]),
+        .we      (stage_write[1]),
+        .addr    (stage_addr[1]),
+        .wdata   (wr_data),
+        .rdata   (bank_rdata[1])
     );
 
     iwu_sram_512x64 u_buf_bank2 (
-        .clk   (clk),
-        .req   (stage_valid[2]),
-        .we    (stage_write[2]),
-        .addr  (stage_addr[2]),
-        .wdata (wr_data),
-        .rdata (bank_rdata[2])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .req     (stage_valid[2]),
+        .we      (stage_write[2]),
+        .addr    (stage_addr[2]),
+        .wdata   (wr_data),
+        .rdata   (bank_rdata[2])
     );
 
     iwu_sram_512x64 u_buf_bank3 (
-        .clk   (clk),
-        .req   (stage_valid[3]),
-        .we    (stage_write[3]),
-        .addr  (stage_addr[3]),
-        .wdata (wr_data),
-        .rdata (bank_rdata[3])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .req     (stage_valid[3]),
+        .we      (stage_write[3]),
+        .addr    (stage_addr[3]),
+        .wdata   (wr_data),
+        .rdata   (bank_rdata[3])
     );
 
     iwu_sram_512x64 u_buf_bank4 (
-        .clk   (clk),
-        .req   (stage_valid[4]),
-        .we    (stage_write[4]),
-        .addr  (stage_addr[4]),
-        .wdata (wr_data),
-        .rdata (bank_rdata[4])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .req     (stage_valid[4]),
+        .we      (stage_write[4]),
+        .addr    (stage_addr[4]),
+        .wdata   (wr_data),
+        .rdata   (bank_rdata[4])
     );
 
     iwu_sram_512x64 u_buf_bank5 (
-        .clk   (clk),
-        .req   (stage_valid[5]),
-        .we    (stage_write[5]),
-        .addr  (stage_addr[5]),
-        .wdata (wr_data),
-        .rdata (bank_rdata[5])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .req     (stage_valid[5]),
+        .we      (stage_write[5]),
+        .addr    (stage_addr[5]),
+        .wdata   (wr_data),
+        .rdata   (bank_rdata[5])
     );
 
     // GATHER
@@ -310,7 +377,17 @@ module iwu_buf (
         end
     end
 
-    always @(posedge clk) begin
+    // The gather register is read only in the cycle after a select.
+    wire        gather_data_clk;
+
+    iwu_clock_gate u_gate_gather_data (
+        .clk         (clk),
+        .enable      (|gather_sel),
+        .test_enable (scan_en),
+        .gated_clk   (gather_data_clk)
+    );
+
+    always @(posedge gather_data_clk) begin
         gather_data <= gather_next;
     end
 
@@ -323,10 +400,23 @@ module iwu_buf (
     assign of_valid = (of_count != 5'd0);
     assign of_data  = of_mem[of_rd];
 
-    always @(posedge clk) begin
-        if (gather_valid)
-            of_mem[of_wr] <= gather_data;
-    end
+    genvar w;
+    generate
+        for (w = 0; w < OF_DEPTH; w = w + 1) begin : g_of_mem
+            wire of_mem_clk;
+
+            iwu_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (gather_valid & (of_wr == w)),
+                .test_enable (scan_en),
+                .gated_clk   (of_mem_clk)
+            );
+
+            always @(posedge of_mem_clk) begin
+                of_mem[w] <= gather_data;
+            end
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -361,32 +451,42 @@ module iwu_buf (
     assign drop_go   = append_load & ~free_pend & head_drop;
     assign chain_ack = append_load & ~free_pend & ~head_drop & chain_req;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire        append_clk;
+
+    iwu_clock_gate u_gate_append (
+        .clk         (clk),
+        .enable      (free_load | drop_go | chain_ack),
+        .test_enable (scan_en),
+        .gated_clk   (append_clk)
+    );
+
+    always @(posedge append_clk or negedge rst_n) begin
         if (!rst_n) begin
-            append_valid <= 1'b0;
             append_head  <= 9'd0;
             append_tail  <= 9'd0;
             append_cells <= 6'd0;
+        end else if (free_pend) begin
+            append_head  <= free_head;
+            append_tail  <= free_tail;
+            append_cells <= free_cells;
+        end else if (head_drop) begin
+            append_head  <= q_head[q_rd];
+            append_tail  <= q_tail[q_rd];
+            append_cells <= q_cells[q_rd];
         end else begin
-            if (free_load) begin
-                append_valid <= 1'b1;
-                append_head  <= free_head;
-                append_tail  <= free_tail;
-                append_cells <= free_cells;
-            end else if (drop_go) begin
-                append_valid <= 1'b1;
-                append_head  <= q_head[q_rd];
-                append_tail  <= q_tail[q_rd];
-                append_cells <= q_cells[q_rd];
-            end else if (chain_ack) begin
-                append_valid <= 1'b1;
-                append_head  <= chain_head;
-                append_tail  <= chain_tail;
-                append_cells <= chain_cells;
-            end else if (append_go) begin
-                append_valid <= 1'b0;
-            end
+            append_head  <= chain_head;
+            append_tail  <= chain_tail;
+            append_cells <= chain_cells;
         end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            append_valid <= 1'b0;
+        else if (free_load || drop_go || chain_ack)
+            append_valid <= 1'b1;
+        else if (append_go)
+            append_valid <= 1'b0;
     end
 
     // LINK LIST PORT
@@ -423,12 +523,13 @@ module iwu_buf (
                                  link_go    ? link_to : append_head;
 
     iwu_sram_512x16 u_link (
-        .clk   (clk),
-        .req   (link_sram_req),
-        .we    (link_sram_we),
-        .addr  (link_sram_addr),
-        .wdata ({7'd0, link_sram_data}),
-        .rdata (link_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .req     (link_sram_req),
+        .we      (link_sram_we),
+        .addr    (link_sram_addr),
+        .wdata   ({7'd0, link_sram_data}),
+        .rdata   (link_rdata)
     );
 
     always @(posedge clk or negedge rst_n) begin
@@ -446,18 +547,48 @@ module iwu_buf (
     end
 
     // FREE LIST
+    wire        slot_free_clk;
+    wire        fl_tail_clk;
+
+    iwu_clock_gate u_gate_slot_free (
+        .clk         (clk),
+        .enable      (refill_go),
+        .test_enable (scan_en),
+        .gated_clk   (slot_free_clk)
+    );
+
+    always @(posedge slot_free_clk or negedge rst_n) begin
+        if (!rst_n)
+            slot_free <= 9'd0;
+        else
+            slot_free <= fl_head;
+    end
+
+    iwu_clock_gate u_gate_fl_tail (
+        .clk         (clk),
+        .enable      (~init_done | append_go),
+        .test_enable (scan_en),
+        .gated_clk   (fl_tail_clk)
+    );
+
+    always @(posedge fl_tail_clk or negedge rst_n) begin
+        if (!rst_n)
+            fl_tail <= 9'd0;
+        else if (!init_done)
+            fl_tail <= 9'd511;
+        else
+            fl_tail <= append_tail;
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fl_head      <= 9'd0;
-            fl_tail      <= 9'd0;
             fl_count     <= 10'd0;
             fl_head_pend <= 1'b0;
             slot_avail   <= 1'b0;
-            slot_free    <= 9'd0;
             free_count   <= 10'd0;
         end else if (!init_done) begin
             fl_head    <= 9'd0;
-            fl_tail    <= 9'd511;
             fl_count   <= 10'd512;
             free_count <= 10'd512;
         end else begin
@@ -465,8 +596,6 @@ module iwu_buf (
                 slot_avail <= 1'b0;
             else if (refill_go)
                 slot_avail <= 1'b1;
-            if (refill_go)
-                slot_free <= fl_head;
 
             if (refill_read)
                 fl_head_pend <= 1'b1;
@@ -477,8 +606,6 @@ module iwu_buf (
             else if (append_go && fl_count == 10'd0)
                 fl_head <= append_head;
 
-            if (append_go)
-                fl_tail <= append_tail;
             if (refill_go)
                 fl_count <= fl_count - 10'd1;
             else if (append_go)
@@ -494,18 +621,52 @@ module iwu_buf (
     end
 
     // READER
+    wire        rd_slot_clk;
+    wire        free_chain_clk;
+
+    iwu_clock_gate u_gate_rd_slot (
+        .clk         (clk),
+        .enable      (fr_take | tag_reader_d2),
+        .test_enable (scan_en),
+        .gated_clk   (rd_slot_clk)
+    );
+
+    always @(posedge rd_slot_clk or negedge rst_n) begin
+        if (!rst_n)
+            rd_slot <= 9'd0;
+        else if (tag_reader_d2)
+            rd_slot <= link_rdata[8:0];
+        else
+            rd_slot <= q_head[q_rd];
+    end
+
+    iwu_clock_gate u_gate_free_chain (
+        .clk         (clk),
+        .enable      (fr_take),
+        .test_enable (scan_en),
+        .gated_clk   (free_chain_clk)
+    );
+
+    always @(posedge free_chain_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            free_head  <= 9'd0;
+            free_tail  <= 9'd0;
+            free_cells <= 6'd0;
+        end else begin
+            free_head  <= q_head[q_rd];
+            free_tail  <= q_tail[q_rd];
+            free_cells <= q_cells[q_rd];
+        end
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             rd_active    <= 1'b0;
             rd_slot_ok   <= 1'b0;
             rd_link_need <= 1'b0;
-            rd_slot      <= 9'd0;
             rd_left      <= 9'd0;
             rd_gap       <= 3'd0;
             free_pend    <= 1'b0;
-            free_head    <= 9'd0;
-            free_tail    <= 9'd0;
-            free_cells   <= 6'd0;
             cnt_closed   <= 1'b0;
         end else begin
             cnt_closed <= drop_go;
@@ -513,11 +674,7 @@ module iwu_buf (
             if (fr_take) begin
                 rd_active  <= 1'b1;
                 rd_slot_ok <= 1'b1;
-                rd_slot    <= q_head[q_rd];
                 rd_left    <= {1'b0, fr_len[10:3]} + {8'd0, (fr_len[2:0] != 3'd0)};
-                free_head  <= q_head[q_rd];
-                free_tail  <= q_tail[q_rd];
-                free_cells <= q_cells[q_rd];
             end
 
             if (rd_start) begin
@@ -536,10 +693,8 @@ module iwu_buf (
 
             if (reader_go)
                 rd_link_need <= 1'b0;
-            if (tag_reader_d2) begin
-                rd_slot    <= link_rdata[8:0];
+            if (tag_reader_d2)
                 rd_slot_ok <= 1'b1;
-            end
 
             if (free_load)
                 free_pend <= 1'b0;

@@ -3,6 +3,7 @@ module iwu_cfg (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        port_rst_n,
+    input  wire        scan_en,
 
     // PINS
     input  wire        cfg_in_valid,

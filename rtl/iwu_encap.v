@@ -3,6 +3,7 @@ module iwu_encap (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        port_rst_n,
+    input  wire        scan_en,
     output reg         init_done,
 
     // REGISTER FIELDS

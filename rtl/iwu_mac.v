@@ -3,6 +3,7 @@ module iwu_mac (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        port_rst_n,
+    input  wire        scan_en,
     input  wire        tables_ready,
     output reg         init_done,
 

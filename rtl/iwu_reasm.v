@@ -2,6 +2,7 @@
 module iwu_reasm (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     // CELL FIFO
     input  wire        cell_valid,
@@ -196,34 +197,37 @@ module iwu_reasm (
     wire [63:0] crc_rdata;
 
     iwu_sram_512x32 u_vcc_hash (
-        .clk   (clk),
-        .req   (hash_req),
-        .we    (hash_we),
-        .addr  (hash_addr),
-        .wdata (hash_wdata),
-        .rdata (hash_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .req     (hash_req),
+        .we      (hash_we),
+        .addr    (hash_addr),
+        .wdata   (hash_wdata),
+        .rdata   (hash_rdata)
     );
 
     // Both contexts share one address, since every access reads or
     // writes one VC.
     iwu_sram_256x64 u_ctx_reasm (
-        .clk   (clk),
-        .req   (reasm_req),
-        .we    (reasm_we),
-        .addr  (reasm_addr),
-        .wdata (reasm_wdata),
-        .wmask (reasm_wmask),
-        .rdata (reasm_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .req     (reasm_req),
+        .we      (reasm_we),
+        .addr    (reasm_addr),
+        .wdata   (reasm_wdata),
+        .wmask   (reasm_wmask),
+        .rdata   (reasm_rdata)
     );
 
     iwu_sram_256x64 u_ctx_crc (
-        .clk   (clk),
-        .req   (crc_req),
-        .we    (crc_we),
-        .addr  (reasm_addr),
-        .wdata (crc_wdata),
-        .wmask (crc_wmask),
-        .rdata (crc_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .req     (crc_req),
+        .we      (crc_we),
+        .addr    (reasm_addr),
+        .wdata   (crc_wdata),
+        .wmask   (crc_wmask),
+        .rdata   (crc_rdata)
     );
 
     // PROBE
@@ -257,9 +261,6 @@ module iwu_reasm (
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            probe_vpi   <= 8'd0;
-            probe_vci   <= 16'd0;
-            probe_base  <= 9'd0;
             probe_issue <= 3'd4;
             probe_tag0  <= 3'd0;
             probe_tag1  <= 3'd0;
@@ -267,19 +268,13 @@ module iwu_reasm (
             probe_done  <= 1'b0;
             probe_busy  <= 1'b0;
             found       <= 1'b0;
-            found_place <= 9'd0;
-            found_vc    <= 8'd0;
             empty_found <= 1'b0;
-            empty_place <= 9'd0;
         end else begin
             probe_tag1 <= probe_tag0;
             probe_tag2 <= probe_tag1;
             probe_done <= probe_tag2[2] && (probe_tag2[1:0] == 2'd3);
 
             if (probe_start) begin
-                probe_vpi   <= probe_key_vpi;
-                probe_vci   <= probe_key_vci;
-                probe_base  <= probe_key_hash;
                 probe_issue <= 3'd1;
                 probe_tag0  <= 3'b100;
                 probe_busy  <= 1'b1;
@@ -296,17 +291,72 @@ module iwu_reasm (
                 probe_busy <= 1'b0;
 
             if (probe_tag2[2]) begin
-                if (entry_match && !found) begin
-                    found       <= 1'b1;
-                    found_place <= entry_place;
-                    found_vc    <= hash_rdata[7:0];
-                end
-                if (entry_empty && !empty_found) begin
+                if (entry_match && !found)
+                    found <= 1'b1;
+                if (entry_empty && !empty_found)
                     empty_found <= 1'b1;
-                    empty_place <= entry_place;
-                end
             end
         end
+    end
+
+    // PROBE KEY
+    wire probe_key_clk;
+
+    iwu_clock_gate u_gate_probe_key (
+        .clk         (clk),
+        .enable      (probe_start),
+        .test_enable (scan_en),
+        .gated_clk   (probe_key_clk)
+    );
+
+    always @(posedge probe_key_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            probe_vpi  <= 8'd0;
+            probe_vci  <= 16'd0;
+            probe_base <= 9'd0;
+        end else begin
+            probe_vpi  <= probe_key_vpi;
+            probe_vci  <= probe_key_vci;
+            probe_base <= probe_key_hash;
+        end
+    end
+
+    // PROBE RESULTS
+    // The entry compare is late, so each result loads on every entry until
+    // its flag is set. The entry that sets the flag is the last one loaded,
+    // and a result is read only with its flag set.
+    wire found_clk;
+    wire empty_clk;
+
+    iwu_clock_gate u_gate_found (
+        .clk         (clk),
+        .enable      (probe_tag2[2] & ~found),
+        .test_enable (scan_en),
+        .gated_clk   (found_clk)
+    );
+
+    always @(posedge found_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            found_place <= 9'd0;
+            found_vc    <= 8'd0;
+        end else begin
+            found_place <= entry_place;
+            found_vc    <= hash_rdata[7:0];
+        end
+    end
+
+    iwu_clock_gate u_gate_empty (
+        .clk         (clk),
+        .enable      (probe_tag2[2] & ~empty_found),
+        .test_enable (scan_en),
+        .gated_clk   (empty_clk)
+    );
+
+    always @(posedge empty_clk or negedge rst_n) begin
+        if (!rst_n)
+            empty_place <= 9'd0;
+        else
+            empty_place <= entry_place;
     end
 
     // CONTEXT READ DATA
@@ -335,20 +385,27 @@ module iwu_reasm (
         end
     end
 
-    always @(posedge clk) begin
-        if (ctx_tag2) begin
-            ctx_open    <= reasm_rdata[63];
-            ctx_frame   <= reasm_rdata[62];
-            ctx_discard <= reasm_rdata[61];
-            ctx_head    <= reasm_rdata[60:52];
-            ctx_tail    <= reasm_rdata[51:43];
-            ctx_cells   <= reasm_rdata[42:37];
-            ctx_stamp   <= reasm_rdata[36:21];
-            ctx_crc     <= crc_rdata[63:32];
-            ctx_vpi     <= crc_rdata[31:24];
-            ctx_vci     <= crc_rdata[23:8];
-            ctx_mode    <= crc_rdata[2:0];
-        end
+    wire ctx_clk;
+
+    iwu_clock_gate u_gate_ctx (
+        .clk         (clk),
+        .enable      (ctx_tag2),
+        .test_enable (scan_en),
+        .gated_clk   (ctx_clk)
+    );
+
+    always @(posedge ctx_clk) begin
+        ctx_open    <= reasm_rdata[63];
+        ctx_frame   <= reasm_rdata[62];
+        ctx_discard <= reasm_rdata[61];
+        ctx_head    <= reasm_rdata[60:52];
+        ctx_tail    <= reasm_rdata[51:43];
+        ctx_cells   <= reasm_rdata[42:37];
+        ctx_stamp   <= reasm_rdata[36:21];
+        ctx_crc     <= crc_rdata[63:32];
+        ctx_vpi     <= crc_rdata[31:24];
+        ctx_vci     <= crc_rdata[23:8];
+        ctx_mode    <= crc_rdata[2:0];
     end
 
     // CELL WORKING VALUES
@@ -425,58 +482,26 @@ module iwu_reasm (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state         <= S_INIT;
-            init_count    <= 9'd0;
             init_done     <= 1'b0;
             config_used   <= 1'b0;
             timeout_used  <= 1'b0;
-            scan_vc       <= 8'd0;
-            hdr           <= 25'd0;
-            hdr_last      <= 1'b0;
-            hdr_perr      <= 1'b0;
-            cell_vc       <= 8'd0;
-            cell_slot     <= 9'd0;
             walk_count    <= 3'd0;
             crc_enable    <= 1'b0;
-            crc_value     <= CRC_INIT;
-            frame_length  <= 16'd0;
             hash_req      <= 1'b0;
             hash_we       <= 1'b0;
-            hash_addr     <= 9'd0;
-            hash_wdata    <= 32'd0;
             reasm_req     <= 1'b0;
             reasm_we      <= 1'b0;
-            reasm_addr    <= 8'd0;
-            reasm_wdata   <= 64'd0;
-            reasm_wmask   <= MASK_ALL;
             crc_req       <= 1'b0;
             crc_we        <= 1'b0;
-            crc_wdata     <= 64'd0;
-            crc_wmask     <= MASK_ALL;
             cell_word_sel <= 3'd0;
             cell_pop      <= 1'b0;
             slot_take     <= 1'b0;
             wr_req        <= 1'b0;
-            wr_slot       <= 9'd0;
-            wr_data       <= 64'd0;
             link_req      <= 1'b0;
-            link_from     <= 9'd0;
-            link_to       <= 9'd0;
             chain_req     <= 1'b0;
-            chain_head    <= 9'd0;
-            chain_tail    <= 9'd0;
-            chain_cells   <= 6'd0;
             desc_push     <= 1'b0;
-            desc_vc       <= 8'd0;
-            desc_head     <= 9'd0;
-            desc_tail     <= 9'd0;
-            desc_cells    <= 6'd0;
-            desc_len      <= 11'd0;
-            desc_mode     <= 3'd0;
             close_req     <= 1'b0;
-            close_vc      <= 8'd0;
             seq_done      <= 1'b0;
-            seq_status    <= 4'd0;
-            seq_rdata     <= 64'd0;
             cnt_cells     <= 1'b0;
             cnt_parity    <= 1'b0;
             cnt_idle      <= 1'b0;
@@ -517,39 +542,24 @@ module iwu_reasm (
                 chain_req <= 1'b0;
 
             // Probe reads
-            if (probe_start) begin
-                hash_req  <= 1'b1;
-                hash_we   <= 1'b0;
-                hash_addr <= probe_key_hash;
-            end else if (probe_issue != 3'd4) begin
-                hash_req  <= 1'b1;
-                hash_we   <= 1'b0;
-                hash_addr <= probe_base + {6'd0, probe_issue};
+            if (probe_start || probe_issue != 3'd4) begin
+                hash_req <= 1'b1;
+                hash_we  <= 1'b0;
             end
 
             // Write walk: word k is selected in cycle g+k and driven from
             // wr_data in cycle g+1+k.
             crc_enable <= 1'b0;
-            if (crc_enable)
-                crc_value <= crc_next;
 
             case (state)
                 // TABLE CLEAR
                 S_INIT: begin
-                    hash_req    <= 1'b1;
-                    hash_we     <= 1'b1;
-                    hash_addr   <= init_count;
-                    hash_wdata  <= 32'd0;
-                    reasm_req   <= 1'b1;
-                    reasm_we    <= 1'b1;
-                    reasm_addr  <= init_count[7:0];
-                    reasm_wdata <= 64'd0;
-                    reasm_wmask <= MASK_ALL;
-                    crc_req     <= 1'b1;
-                    crc_we      <= 1'b1;
-                    crc_wdata   <= 64'd0;
-                    crc_wmask   <= MASK_ALL;
-                    init_count  <= init_count + 9'd1;
+                    hash_req  <= 1'b1;
+                    hash_we   <= 1'b1;
+                    reasm_req <= 1'b1;
+                    reasm_we  <= 1'b1;
+                    crc_req   <= 1'b1;
+                    crc_we    <= 1'b1;
                     if (init_count == 9'd511) begin
                         init_done <= 1'b1;
                         state     <= S_IDLE;
@@ -566,7 +576,6 @@ module iwu_reasm (
                         config_used <= 1'b1;
                         reasm_req   <= 1'b1;
                         reasm_we    <= 1'b0;
-                        reasm_addr  <= seq_vc;
                         crc_req     <= 1'b1;
                         crc_we      <= 1'b0;
                         case (seq_op)
@@ -578,14 +587,10 @@ module iwu_reasm (
                         timeout_used <= 1'b1;
                         reasm_req    <= 1'b1;
                         reasm_we     <= 1'b0;
-                        reasm_addr   <= scan_vc;
                         state        <= S_TMO_CTX;
                     end else begin
                         config_used  <= 1'b0;
                         timeout_used <= 1'b0;
-                        hdr          <= cell_hdr[27:3];
-                        hdr_last     <= cell_hdr[1];
-                        hdr_perr     <= cell_perr;
                         state        <= S_HDR;
                     end
                 end
@@ -617,13 +622,11 @@ module iwu_reasm (
                 // probes are still in flight.
                 S_LOOKUP: begin
                     if (found) begin
-                        cell_vc    <= found_vc;
-                        reasm_req  <= 1'b1;
-                        reasm_we   <= 1'b0;
-                        reasm_addr <= found_vc;
-                        crc_req    <= 1'b1;
-                        crc_we     <= 1'b0;
-                        state      <= S_CELL_CTX;
+                        reasm_req <= 1'b1;
+                        reasm_we  <= 1'b0;
+                        crc_req   <= 1'b1;
+                        crc_we    <= 1'b0;
+                        state     <= S_CELL_CTX;
                     end else if (probe_done) begin
                         cnt_miss <= 1'b1;
                         cell_pop <= 1'b1;
@@ -642,33 +645,22 @@ module iwu_reasm (
                 // The buffer is full only when it counts no free slot. A
                 // slot that is still being fetched is waited for.
                 S_DECIDE: begin
-                    reasm_addr <= cell_vc;
                     if (!ctx_discard && !slot_avail && (free_count != 10'd0)) begin
                         state <= S_DECIDE;
                     end else if (ctx_discard || !slot_avail || oversize) begin
-                        cell_pop    <= 1'b1;
-                        reasm_req   <= 1'b1;
-                        reasm_we    <= 1'b1;
-                        reasm_wdata <= frame_clear;
-                        reasm_wmask <= MASK_FRAME;
+                        cell_pop  <= 1'b1;
+                        reasm_req <= 1'b1;
+                        reasm_we  <= 1'b1;
                         if (!ctx_discard) begin
                             cnt_buf_full <= !slot_avail;
                             cnt_oversize <= slot_avail;
                             chain_req    <= ctx_frame;
-                            chain_head   <= ctx_head;
-                            chain_tail   <= ctx_tail;
-                            chain_cells  <= ctx_cells;
                         end
                         state <= S_CHAIN;
                     end else begin
                         slot_take  <= 1'b1;
-                        cell_slot  <= slot_free;
                         wr_req     <= 1'b1;
-                        wr_slot    <= slot_free;
                         link_req   <= ctx_frame;
-                        link_from  <= ctx_tail;
-                        link_to    <= slot_free;
-                        crc_value  <= ctx_frame ? ctx_crc : CRC_INIT;
                         walk_count <= 3'd0;
                         state      <= S_WALK;
                     end
@@ -678,19 +670,16 @@ module iwu_reasm (
                     if (walk_count == 3'd0) begin
                         if (wr_go) begin
                             wr_req        <= 1'b0;
-                            wr_data       <= cell_word;
                             crc_enable    <= 1'b1;
                             cell_word_sel <= 3'd1;
                             walk_count    <= 3'd1;
                         end
                     end else if (walk_count != 3'd6) begin
-                        wr_data       <= cell_word;
                         crc_enable    <= 1'b1;
                         walk_count    <= walk_count + 3'd1;
                         if (walk_count == 3'd5) begin
                             cell_word_sel <= 3'd0;
                             cell_pop      <= 1'b1;
-                            frame_length  <= cell_word[47:32];
                         end else begin
                             cell_word_sel <= cell_word_sel + 3'd1;
                         end
@@ -701,21 +690,13 @@ module iwu_reasm (
 
                 // FRAME CHECKS AFTER THE WRITE
                 S_CHECK: begin
-                    reasm_req  <= 1'b1;
-                    reasm_we   <= 1'b1;
-                    reasm_wmask <= MASK_FRAME;
+                    reasm_req <= 1'b1;
+                    reasm_we  <= 1'b1;
                     if (!hdr_last) begin
-                        reasm_wdata <= frame_open;
-                        crc_req     <= 1'b1;
-                        crc_we      <= 1'b1;
-                        crc_wdata   <= {crc_value, 32'd0};
-                        crc_wmask   <= MASK_CRC;
-                        state       <= S_END;
+                        crc_req <= 1'b1;
+                        crc_we  <= 1'b1;
+                        state   <= S_END;
                     end else begin
-                        reasm_wdata <= frame_done;
-                        chain_head  <= head_next;
-                        chain_tail  <= cell_slot;
-                        chain_cells <= cells_next;
                         if (!crc_ok) begin
                             cnt_crc   <= 1'b1;
                             chain_req <= 1'b1;
@@ -726,13 +707,7 @@ module iwu_reasm (
                             cnt_desc_full <= 1'b1;
                             chain_req     <= 1'b1;
                         end else begin
-                            desc_push  <= 1'b1;
-                            desc_vc    <= cell_vc;
-                            desc_head  <= head_next;
-                            desc_tail  <= cell_slot;
-                            desc_cells <= cells_next;
-                            desc_len   <= frame_length[10:0];
-                            desc_mode  <= ctx_mode;
+                            desc_push <= 1'b1;
                         end
                         state <= S_CHAIN;
                     end
@@ -750,29 +725,14 @@ module iwu_reasm (
                 end
 
                 S_OPEN_DECIDE: begin
-                    seq_done  <= 1'b1;
-                    seq_rdata <= 64'd0;
-                    if (ctx_open) begin
-                        seq_status <= STATUS_VC_STATE;
-                    end else if (found) begin
-                        seq_status <= STATUS_IN_USE;
-                    end else if (!empty_found) begin
-                        seq_status <= STATUS_FULL;
-                    end else begin
-                        seq_status  <= STATUS_DONE;
-                        hash_req    <= 1'b1;
-                        hash_we     <= 1'b1;
-                        hash_addr   <= empty_place;
-                        hash_wdata  <= {seq_vpi, seq_vci, seq_vc};
-                        reasm_req   <= 1'b1;
-                        reasm_we    <= 1'b1;
-                        reasm_addr  <= seq_vc;
-                        reasm_wdata <= {1'b1, 63'd0};
-                        reasm_wmask <= MASK_ALL;
-                        crc_req     <= 1'b1;
-                        crc_we      <= 1'b1;
-                        crc_wdata   <= {32'd0, seq_vpi, seq_vci, 5'd0, seq_mode};
-                        crc_wmask   <= MASK_ALL;
+                    seq_done <= 1'b1;
+                    if (!ctx_open && !found && empty_found) begin
+                        hash_req  <= 1'b1;
+                        hash_we   <= 1'b1;
+                        reasm_req <= 1'b1;
+                        reasm_we  <= 1'b1;
+                        crc_req   <= 1'b1;
+                        crc_we    <= 1'b1;
                     end
                     state <= S_END;
                 end
@@ -785,10 +745,8 @@ module iwu_reasm (
 
                 S_CLOSE_CHECK: begin
                     if (!ctx_open) begin
-                        seq_done   <= 1'b1;
-                        seq_status <= STATUS_VC_STATE;
-                        seq_rdata  <= 64'd0;
-                        state      <= S_END;
+                        seq_done <= 1'b1;
+                        state    <= S_END;
                     end else begin
                         state <= S_CLOSE_PROBE;
                     end
@@ -796,51 +754,34 @@ module iwu_reasm (
 
                 S_CLOSE_PROBE: begin
                     if (probe_done) begin
-                        hash_req    <= found;
-                        hash_we     <= 1'b1;
-                        hash_addr   <= found_place;
-                        hash_wdata  <= 32'd0;
-                        reasm_req   <= 1'b1;
-                        reasm_we    <= 1'b1;
-                        reasm_addr  <= seq_vc;
-                        reasm_wdata <= 64'd0;
-                        reasm_wmask <= MASK_ALL;
-                        crc_req     <= 1'b1;
-                        crc_we      <= 1'b1;
-                        crc_wdata   <= 64'd0;
-                        crc_wmask   <= MASK_ALL;
-                        chain_req   <= ctx_frame;
-                        chain_head  <= ctx_head;
-                        chain_tail  <= ctx_tail;
-                        chain_cells <= ctx_cells;
-                        state       <= S_CLOSE_CHAIN;
+                        hash_req  <= found;
+                        hash_we   <= 1'b1;
+                        reasm_req <= 1'b1;
+                        reasm_we  <= 1'b1;
+                        crc_req   <= 1'b1;
+                        crc_we    <= 1'b1;
+                        chain_req <= ctx_frame;
+                        state     <= S_CLOSE_CHAIN;
                     end
                 end
 
                 S_CLOSE_CHAIN: begin
                     if (!chain_req || chain_ack) begin
                         close_req <= 1'b1;
-                        close_vc  <= seq_vc;
                         state     <= S_CLOSE_NOTIFY;
                     end
                 end
 
                 S_CLOSE_NOTIFY: begin
-                    seq_done   <= 1'b1;
-                    seq_status <= STATUS_DONE;
-                    seq_rdata  <= 64'd0;
-                    state      <= S_END;
+                    seq_done <= 1'b1;
+                    state    <= S_END;
                 end
 
                 // VC READ
                 S_READ_CTX: begin
                     if (ctx_tag2) begin
-                        seq_done   <= 1'b1;
-                        seq_status <= STATUS_DONE;
-                        seq_rdata  <= {crc_rdata[31:0],
-                                       reasm_rdata[63:62], reasm_rdata[42:37],
-                                       15'd0, reasm_rdata[60:52]} & {64{reasm_rdata[63]}};
-                        state      <= S_END;
+                        seq_done <= 1'b1;
+                        state    <= S_END;
                     end
                 end
 
@@ -851,17 +792,11 @@ module iwu_reasm (
                 end
 
                 S_TMO_DECIDE: begin
-                    scan_vc <= scan_vc + 8'd1;
                     if (timed_out) begin
                         cnt_timeout <= 1'b1;
                         reasm_req   <= 1'b1;
                         reasm_we    <= 1'b1;
-                        reasm_wdata <= frame_done;
-                        reasm_wmask <= MASK_FRAME;
                         chain_req   <= 1'b1;
-                        chain_head  <= ctx_head;
-                        chain_tail  <= ctx_tail;
-                        chain_cells <= ctx_cells;
                         state       <= S_CHAIN;
                     end else begin
                         state <= S_END;
@@ -874,5 +809,415 @@ module iwu_reasm (
             endcase
         end
     end
+
+    // STATE DECODES
+    wire state_init         = (state == S_INIT);
+    wire state_idle         = (state == S_IDLE);
+    wire state_lookup       = (state == S_LOOKUP);
+    wire state_decide       = (state == S_DECIDE);
+    wire state_walk         = (state == S_WALK);
+    wire state_check        = (state == S_CHECK);
+    wire state_open_decide  = (state == S_OPEN_DECIDE);
+    wire state_close_check  = (state == S_CLOSE_CHECK);
+    wire state_close_probe  = (state == S_CLOSE_PROBE);
+    wire state_close_chain  = (state == S_CLOSE_CHAIN);
+    wire state_close_notify = (state == S_CLOSE_NOTIFY);
+    wire state_read_ctx     = (state == S_READ_CTX);
+    wire state_tmo_decide   = (state == S_TMO_DECIDE);
+
+    // Most registers below load in every cycle of the states that set them,
+    // a wider condition than the sequencer's branch. The extra loads fall
+    // where the register is not read, either because the command that
+    // carries it is not issued or because its next use reloads it first.
+
+    // TABLE CLEAR COUNT
+    wire init_count_clk;
+
+    iwu_clock_gate u_gate_init_count (
+        .clk         (clk),
+        .enable      (state_init),
+        .test_enable (scan_en),
+        .gated_clk   (init_count_clk)
+    );
+
+    always @(posedge init_count_clk or negedge rst_n) begin
+        if (!rst_n)
+            init_count <= 9'd0;
+        else
+            init_count <= init_count + 9'd1;
+    end
+
+    // TIMEOUT SCAN
+    wire scan_vc_clk;
+
+    iwu_clock_gate u_gate_scan_vc (
+        .clk         (clk),
+        .enable      (state_tmo_decide),
+        .test_enable (scan_en),
+        .gated_clk   (scan_vc_clk)
+    );
+
+    always @(posedge scan_vc_clk or negedge rst_n) begin
+        if (!rst_n)
+            scan_vc <= 8'd0;
+        else
+            scan_vc <= scan_vc + 8'd1;
+    end
+
+    // CELL HEADER
+    wire hdr_clk;
+
+    iwu_clock_gate u_gate_hdr (
+        .clk         (clk),
+        .enable      (state_idle & cell_valid & timeout_used),
+        .test_enable (scan_en),
+        .gated_clk   (hdr_clk)
+    );
+
+    always @(posedge hdr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            hdr      <= 25'd0;
+            hdr_last <= 1'b0;
+            hdr_perr <= 1'b0;
+        end else begin
+            hdr      <= cell_hdr[27:3];
+            hdr_last <= cell_hdr[1];
+            hdr_perr <= cell_perr;
+        end
+    end
+
+    // CELL VC
+    wire cell_vc_clk;
+
+    iwu_clock_gate u_gate_cell_vc (
+        .clk         (clk),
+        .enable      (state_lookup & found),
+        .test_enable (scan_en),
+        .gated_clk   (cell_vc_clk)
+    );
+
+    always @(posedge cell_vc_clk or negedge rst_n) begin
+        if (!rst_n)
+            cell_vc <= 8'd0;
+        else
+            cell_vc <= found_vc;
+    end
+
+    // SLOT AND LINK
+    wire slot_clk;
+
+    iwu_clock_gate u_gate_slot (
+        .clk         (clk),
+        .enable      (state_decide),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+    );
+
+    always @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cell_slot <= 9'd0;
+            wr_slot   <= 9'd0;
+            link_from <= 9'd0;
+            link_to   <= 9'd0;
+        end else begin
+            cell_slot <= slot_free;
+            wr_slot   <= slot_free;
+            link_from <= ctx_tail;
+            link_to   <= slot_free;
+        end
+    end
+
+    // CRC RESIDUE
+    // The gate replaces the hold multiplexer, so the loop is the XOR tree
+    // and one multiplexer on a state decode.
+    wire crc_value_clk;
+
+    iwu_clock_gate u_gate_crc_value (
+        .clk         (clk),
+        .enable      (crc_enable | state_decide),
+        .test_enable (scan_en),
+        .gated_clk   (crc_value_clk)
+    );
+
+    always @(posedge crc_value_clk or negedge rst_n) begin
+        if (!rst_n)
+            crc_value <= CRC_INIT;
+        else if (state_decide)
+            crc_value <= ctx_frame ? ctx_crc : CRC_INIT;
+        else
+            crc_value <= crc_next;
+    end
+
+    // WRITE DATA
+    // Words are loaded while the walk waits for its grant too, since the
+    // word selected then is the first one.
+    wire wr_data_clk;
+
+    iwu_clock_gate u_gate_wr_data (
+        .clk         (clk),
+        .enable      (state_walk & (walk_count != 3'd6)),
+        .test_enable (scan_en),
+        .gated_clk   (wr_data_clk)
+    );
+
+    always @(posedge wr_data_clk or negedge rst_n) begin
+        if (!rst_n)
+            wr_data <= 64'd0;
+        else
+            wr_data <= cell_word;
+    end
+
+    // FRAME LENGTH
+    wire frame_length_clk;
+
+    iwu_clock_gate u_gate_frame_length (
+        .clk         (clk),
+        .enable      (state_walk & (walk_count == 3'd5)),
+        .test_enable (scan_en),
+        .gated_clk   (frame_length_clk)
+    );
+
+    always @(posedge frame_length_clk or negedge rst_n) begin
+        if (!rst_n)
+            frame_length <= 16'd0;
+        else
+            frame_length <= cell_word[47:32];
+    end
+
+    // CHAIN RETURN
+    wire chain_clk;
+
+    iwu_clock_gate u_gate_chain (
+        .clk         (clk),
+        .enable      (state_decide | state_check | state_close_probe | state_tmo_decide),
+        .test_enable (scan_en),
+        .gated_clk   (chain_clk)
+    );
+
+    always @(posedge chain_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            chain_head  <= 9'd0;
+            chain_tail  <= 9'd0;
+            chain_cells <= 6'd0;
+        end else if (state_check) begin
+            chain_head  <= head_next;
+            chain_tail  <= cell_slot;
+            chain_cells <= cells_next;
+        end else begin
+            chain_head  <= ctx_head;
+            chain_tail  <= ctx_tail;
+            chain_cells <= ctx_cells;
+        end
+    end
+
+    // DESCRIPTOR
+    wire desc_clk;
+
+    iwu_clock_gate u_gate_desc (
+        .clk         (clk),
+        .enable      (state_check & hdr_last),
+        .test_enable (scan_en),
+        .gated_clk   (desc_clk)
+    );
+
+    always @(posedge desc_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            desc_vc    <= 8'd0;
+            desc_head  <= 9'd0;
+            desc_tail  <= 9'd0;
+            desc_cells <= 6'd0;
+            desc_len   <= 11'd0;
+            desc_mode  <= 3'd0;
+        end else begin
+            desc_vc    <= cell_vc;
+            desc_head  <= head_next;
+            desc_tail  <= cell_slot;
+            desc_cells <= cells_next;
+            desc_len   <= frame_length[10:0];
+            desc_mode  <= ctx_mode;
+        end
+    end
+
+    // CLOSE VC
+    wire close_vc_clk;
+
+    iwu_clock_gate u_gate_close_vc (
+        .clk         (clk),
+        .enable      (state_close_chain),
+        .test_enable (scan_en),
+        .gated_clk   (close_vc_clk)
+    );
+
+    always @(posedge close_vc_clk or negedge rst_n) begin
+        if (!rst_n)
+            close_vc <= 8'd0;
+        else
+            close_vc <= seq_vc;
+    end
+
+    // CONFIGURATION REPLY
+    wire seq_reply_clk;
+
+    iwu_clock_gate u_gate_seq_reply (
+        .clk         (clk),
+        .enable      (state_open_decide | (state_close_check & ~ctx_open) | state_close_notify |
+                      (state_read_ctx & ctx_tag2)),
+        .test_enable (scan_en),
+        .gated_clk   (seq_reply_clk)
+    );
+
+    always @(posedge seq_reply_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seq_status <= 4'd0;
+            seq_rdata  <= 64'd0;
+        end else if (state_open_decide) begin
+            seq_rdata <= 64'd0;
+            if (ctx_open)
+                seq_status <= STATUS_VC_STATE;
+            else if (found)
+                seq_status <= STATUS_IN_USE;
+            else if (!empty_found)
+                seq_status <= STATUS_FULL;
+            else
+                seq_status <= STATUS_DONE;
+        end else if (state_close_check) begin
+            seq_status <= STATUS_VC_STATE;
+            seq_rdata  <= 64'd0;
+        end else if (state_read_ctx) begin
+            seq_status <= STATUS_DONE;
+            seq_rdata  <= {crc_rdata[31:0],
+                           reasm_rdata[63:62], reasm_rdata[42:37],
+                           15'd0, reasm_rdata[60:52]} & {64{reasm_rdata[63]}};
+        end else begin
+            seq_status <= STATUS_DONE;
+            seq_rdata  <= 64'd0;
+        end
+    end
+
+    // HASH TABLE COMMAND
+    // A probe read never meets a state that writes the table, so the probe
+    // address can take the lower priority.
+    wire hash_addr_clk;
+    wire hash_wdata_clk;
+
+    iwu_clock_gate u_gate_hash_addr (
+        .clk         (clk),
+        .enable      (probe_start | (probe_issue != 3'd4) | state_init | state_open_decide | state_close_probe),
+        .test_enable (scan_en),
+        .gated_clk   (hash_addr_clk)
+    );
+
+    always @(posedge hash_addr_clk or negedge rst_n) begin
+        if (!rst_n)
+            hash_addr <= 9'd0;
+        else if (probe_start)
+            hash_addr <= probe_key_hash;
+        else if (probe_issue != 3'd4)
+            hash_addr <= probe_base + {6'd0, probe_issue};
+        else if (state_init)
+            hash_addr <= init_count;
+        else if (state_open_decide)
+            hash_addr <= empty_place;
+        else
+            hash_addr <= found_place;
+    end
+
+    iwu_clock_gate u_gate_hash_wdata (
+        .clk         (clk),
+        .enable      (state_init | state_open_decide | state_close_probe),
+        .test_enable (scan_en),
+        .gated_clk   (hash_wdata_clk)
+    );
+
+    always @(posedge hash_wdata_clk or negedge rst_n) begin
+        if (!rst_n)
+            hash_wdata <= 32'd0;
+        else if (state_open_decide)
+            hash_wdata <= {seq_vpi, seq_vci, seq_vc};
+        else
+            hash_wdata <= 32'd0;
+    end
+
+    // CONTEXT COMMANDS
+    wire reasm_addr_clk;
+    wire reasm_wdata_clk;
+    wire crc_wdata_clk;
+
+    iwu_clock_gate u_gate_reasm_addr (
+        .clk         (clk),
+        .enable      (state_init | state_idle | state_lookup | state_decide | state_open_decide |
+                      state_close_probe),
+        .test_enable (scan_en),
+        .gated_clk   (reasm_addr_clk)
+    );
+
+    always @(posedge reasm_addr_clk or negedge rst_n) begin
+        if (!rst_n)
+            reasm_addr <= 8'd0;
+        else if (state_init)
+            reasm_addr <= init_count[7:0];
+        else if (state_idle)
+            reasm_addr <= (seq_req && (!cell_valid || !config_used)) ? seq_vc : scan_vc;
+        else if (state_lookup)
+            reasm_addr <= found_vc;
+        else if (state_decide)
+            reasm_addr <= cell_vc;
+        else
+            reasm_addr <= seq_vc;
+    end
+
+    iwu_clock_gate u_gate_reasm_wdata (
+        .clk         (clk),
+        .enable      (state_init | state_decide | state_check | state_open_decide | state_close_probe |
+                      state_tmo_decide),
+        .test_enable (scan_en),
+        .gated_clk   (reasm_wdata_clk)
+    );
+
+    always @(posedge reasm_wdata_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reasm_wdata <= 64'd0;
+            reasm_wmask <= MASK_ALL;
+        end else if (state_decide) begin
+            reasm_wdata <= frame_clear;
+            reasm_wmask <= MASK_FRAME;
+        end else if (state_check) begin
+            reasm_wdata <= hdr_last ? frame_done : frame_open;
+            reasm_wmask <= MASK_FRAME;
+        end else if (state_tmo_decide) begin
+            reasm_wdata <= frame_done;
+            reasm_wmask <= MASK_FRAME;
+        end else if (state_open_decide) begin
+            reasm_wdata <= {1'b1, 63'd0};
+            reasm_wmask <= MASK_ALL;
+        end else begin
+            reasm_wdata <= 64'd0;
+            reasm_wmask <= MASK_ALL;
+        end
+    end
+
+    iwu_clock_gate u_gate_crc_wdata (
+        .clk         (clk),
+        .enable      (state_init | state_check | state_open_decide | state_close_probe),
+        .test_enable (scan_en),
+        .gated_clk   (crc_wdata_clk)
+    );
+
+    always @(posedge crc_wdata_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            crc_wdata <= 64'd0;
+            crc_wmask <= MASK_ALL;
+        end else if (state_check) begin
+            crc_wdata <= {crc_value, 32'd0};
+            crc_wmask <= MASK_CRC;
+        end else if (state_open_decide) begin
+            crc_wdata <= {32'd0, seq_vpi, seq_vci, 5'd0, seq_mode};
+            crc_wmask <= MASK_ALL;
+        end else begin
+            crc_wdata <= 64'd0;
+            crc_wmask <= MASK_ALL;
+        end
+    end
+
 
 endmodule

@@ -1,6 +1,7 @@
 // Single-port 256x64 kit SRAM with its read data registered at the pins.
 module iwu_sram_256x64 (
     input  wire             clk,
+    input  wire             scan_en,
     input  wire             req,       // access this cycle
     input  wire             we,        // write, else read
     input  wire [7:0]       addr,
@@ -31,9 +32,25 @@ module iwu_sram_256x64 (
         .A_BIST_BM   (64'd0)
     );
 
-    // The macro's clock-to-output uses most of the period, so its output
+    // READ DATA
+    // The macro drives a new word only in the cycle after a read and holds
+    // it through writes and idle cycles, so the flops load in that cycle
+    // alone. Its clock-to-output uses most of the period, so the output
     // goes straight into these flops and nothing else.
+    reg  read_issued;
+    wire rdata_clk;
+
     always @(posedge clk)
+        read_issued <= req & ~we;
+
+    iwu_clock_gate u_gate_rdata (
+        .clk         (clk),
+        .enable      (read_issued),
+        .test_enable (scan_en),
+        .gated_clk   (rdata_clk)
+    );
+
+    always @(posedge rdata_clk)
         rdata <= dout;
 
 endmodule
