@@ -1,5 +1,6 @@
 // Configuration unit: request and reply packets, registers, counters and table operations.
 module iwu_cfg (
+    input  wire        scan_en,
     input  wire        clk,
     input  wire        rst_n,
     input  wire        port_rst_n,
@@ -148,22 +149,39 @@ module iwu_cfg (
     wire in_push = in_valid_q & in_ready_q;
 
     // SKID BUFFER
-    reg [32:0] skid_word [0:SKID_DEPTH-1];
     reg [1:0]  skid_write;
     reg [1:0]  skid_read;
     reg [2:0]  skid_count;
 
+    wire [33*SKID_DEPTH-1:0] skid_words;
+
     wire        skid_valid = (skid_count != 3'd0);
-    wire [31:0] skid_data  = skid_word[skid_read][31:0];
-    wire        skid_last  = skid_word[skid_read][32];
+    wire [32:0] skid_head  = skid_words[33*skid_read +: 33];
+    wire [31:0] skid_data  = skid_head[31:0];
+    wire        skid_last  = skid_head[32];
     wire        skid_pop;
 
     wire [2:0] skid_count_next = skid_count + {2'd0, in_push} - {2'd0, skid_pop};
 
-    always @(posedge clk) begin
-        if (in_push)
-            skid_word[skid_write] <= {in_last_q, in_data_q};
-    end
+    genvar i;
+    generate
+        for (i = 0; i < SKID_DEPTH; i = i + 1) begin : g_skid_word
+            wire       skid_word_clk;
+            reg [32:0] word;
+
+            iwu_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (in_push & (skid_write == i)),
+                .test_enable (scan_en),
+                .gated_clk   (skid_word_clk)
+            );
+
+            always @(posedge skid_word_clk)
+                word <= {in_last_q, in_data_q};
+
+            assign skid_words[33*i +: 33] = word;
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -235,9 +253,22 @@ module iwu_cfg (
     always @(posedge clk) begin
         if (out_load && (hold_valid || push_valid))
             cfg_out_data <= hold_valid ? hold_data : push_data;
-        if (hold_load)
-            hold_data <= push_data;
     end
+
+    // The holding register loads every word pushed while the output
+    // register is full, whatever cfg_out_ready is, so that the pin stays off
+    // the gate's enable. It is read only after a cycle with the ready low.
+    wire hold_data_clk;
+
+    iwu_clock_gate u_gate_hold_data (
+        .clk         (clk),
+        .enable      (push_valid & cfg_out_valid),
+        .test_enable (scan_en),
+        .gated_clk   (hold_data_clk)
+    );
+
+    always @(posedge hold_data_clk)
+        hold_data <= push_data;
 
     // REGISTERS
     reg [15:0] gw_mac_high;
@@ -251,8 +282,9 @@ module iwu_cfg (
     reg  [15:0] event_q;
     reg  [2:0]  runt_seen;
     reg  [2:0]  runt_step;
-    reg  [31:0] counter [0:15];
     reg         counter_clear;
+
+    wire [32*16-1:0] counter_values;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -269,23 +301,42 @@ module iwu_cfg (
         end
     end
 
-    integer c;
+    // Each counter's clock runs only in a cycle that counts or clears.
+    // A gate in front of flops with an asynchronous reset also opens while
+    // the reset is asserted. A simulator applies such a reset only on its
+    // falling edge or on a clock edge, and a reset held low from power-up
+    // has no falling edge.
+    generate
+        for (i = 0; i < 16; i = i + 1) begin : g_counter
+            wire        counter_clk;
+            wire [31:0] step;
+            reg  [31:0] value;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (c = 0; c < 16; c = c + 1)
-                counter[c] <= 32'd0;
-        end else if (counter_clear) begin
-            for (c = 0; c < 16; c = c + 1)
-                counter[c] <= 32'd0;
-        end else begin
-            for (c = 0; c < 16; c = c + 1)
-                if (c == 5)
-                    counter[c] <= counter[c] + {29'd0, runt_step};
+            if (i == 5) begin : g_runt
+                assign step = {29'd0, runt_step};
+            end else begin : g_event
+                assign step = {31'd0, event_q[i]};
+            end
+
+            iwu_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (counter_clear | (step != 32'd0) | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (counter_clk)
+            );
+
+            always @(posedge counter_clk or negedge rst_n) begin
+                if (!rst_n)
+                    value <= 32'd0;
+                else if (counter_clear)
+                    value <= 32'd0;
                 else
-                    counter[c] <= counter[c] + {31'd0, event_q[c]};
+                    value <= value + step;
+            end
+
+            assign counter_values[32*i +: 32] = value;
         end
-    end
+    endgenerate
 
     // REQUEST PARSER AND OPERATIONS
     reg  [3:0]  state;
@@ -327,7 +378,7 @@ module iwu_cfg (
         read_value   = 32'd0;
         read_defined = 1'b1;
         if (address[15:4] == 12'h001) begin
-            read_value = counter[address[3:0]];
+            read_value = counter_values[32*address[3:0] +: 32];
         end else if (address[15:4] == 12'h000) begin
             case (address[3:0])
                 4'h0:    read_value = BLOCK_ID;
@@ -355,49 +406,400 @@ module iwu_cfg (
                                                    1'b1;
     wire write_ok = (write_rw && write_value_ok) || write_clear;
 
+    // LOAD CONDITIONS
+    wire header_take    = (state == E_HEADER) & skid_valid;
+    wire arg_take       = (state == E_ARGS) & skid_valid;
+    wire dispatch       = (state == E_DISPATCH);
+    wire format_ok      = opcode_known & (arg_count == args_expected);
+    wire register_write = dispatch & format_ok & (opcode == OP_REG_WRITE) & write_ok & ~write_clear;
+    wire seq_start      = dispatch & format_ok & vc_range &
+                          (((opcode == OP_VC_OPEN) & open_args_ok) |
+                           (opcode == OP_VC_CLOSE) | (opcode == OP_VC_READ));
+    wire mac_read_start = dispatch & format_ok & (opcode == OP_MAC_READ) & (address[15:10] == 6'd0);
+    wire mac_change     = dispatch & format_ok & (opcode >= OP_MAC_WRITE);
+    wire read_seq_done  = (state == E_READ_SEQ) & seq_done;
+    wire read_sess_done = (state == E_READ_SESS) & sess_done;
+    wire mac_op_done    = (state == E_MAC) & mac_done;
+
+    // REQUEST HEADER
+    wire request_clk;
+
+    iwu_clock_gate u_gate_request (
+        .clk         (clk),
+        .enable      (header_take | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (request_clk)
+    );
+
+    always @(posedge request_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            opcode  <= 4'd0;
+            tag     <= 8'd0;
+            address <= 16'd0;
+        end else begin
+            opcode  <= skid_data[31:28];
+            tag     <= skid_data[23:16];
+            address <= skid_data[15:0];
+        end
+    end
+
+    // ARGUMENTS
+    wire arg0_clk;
+    wire arg1_clk;
+    wire arg2_clk;
+
+    iwu_clock_gate u_gate_arg0 (
+        .clk         (clk),
+        .enable      ((arg_take & (arg_count == 3'd0)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (arg0_clk)
+    );
+
+    iwu_clock_gate u_gate_arg1 (
+        .clk         (clk),
+        .enable      ((arg_take & (arg_count == 3'd1)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (arg1_clk)
+    );
+
+    iwu_clock_gate u_gate_arg2 (
+        .clk         (clk),
+        .enable      ((arg_take & (arg_count == 3'd2)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (arg2_clk)
+    );
+
+    always @(posedge arg0_clk or negedge rst_n) begin
+        if (!rst_n)
+            arg0 <= 32'd0;
+        else
+            arg0 <= skid_data;
+    end
+
+    always @(posedge arg1_clk or negedge rst_n) begin
+        if (!rst_n)
+            arg1 <= 32'd0;
+        else
+            arg1 <= skid_data;
+    end
+
+    always @(posedge arg2_clk or negedge rst_n) begin
+        if (!rst_n)
+            arg2 <= 32'd0;
+        else
+            arg2 <= skid_data;
+    end
+
+    // REPLY WORDS
+    // Dispatch clears every word, then one operation result fills some.
+    wire [31:0] read_word = (format_ok & (opcode == OP_REG_READ) & read_defined) ? read_value : 32'd0;
+    wire reply_word1_clk;
+    wire reply_word2_clk;
+    wire reply_word3_clk;
+    wire reply_word4_clk;
+
+    iwu_clock_gate u_gate_reply_word1 (
+        .clk         (clk),
+        .enable      (dispatch | read_seq_done | mac_op_done | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (reply_word1_clk)
+    );
+
+    iwu_clock_gate u_gate_reply_word2 (
+        .clk         (clk),
+        .enable      (dispatch | read_sess_done | mac_op_done | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (reply_word2_clk)
+    );
+
+    iwu_clock_gate u_gate_reply_word3 (
+        .clk         (clk),
+        .enable      (dispatch | read_sess_done | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (reply_word3_clk)
+    );
+
+    iwu_clock_gate u_gate_reply_word4 (
+        .clk         (clk),
+        .enable      (dispatch | read_seq_done | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (reply_word4_clk)
+    );
+
+    always @(posedge reply_word1_clk or negedge rst_n) begin
+        if (!rst_n)
+            reply_word1 <= 32'd0;
+        else if (dispatch)
+            reply_word1 <= read_word;
+        else if (state == E_MAC)
+            reply_word1 <= mac_rdata[63:32];
+        else
+            reply_word1 <= seq_rdata[63:32];
+    end
+
+    always @(posedge reply_word2_clk or negedge rst_n) begin
+        if (!rst_n)
+            reply_word2 <= 32'd0;
+        else if (dispatch)
+            reply_word2 <= 32'd0;
+        else if (state == E_MAC)
+            reply_word2 <= mac_rdata[31:0];
+        else
+            reply_word2 <= sess_rdata[63:32];
+    end
+
+    always @(posedge reply_word3_clk or negedge rst_n) begin
+        if (!rst_n)
+            reply_word3 <= 32'd0;
+        else if (dispatch)
+            reply_word3 <= 32'd0;
+        else
+            reply_word3 <= sess_rdata[31:0];
+    end
+
+    always @(posedge reply_word4_clk or negedge rst_n) begin
+        if (!rst_n)
+            reply_word4 <= 32'd0;
+        else if (dispatch)
+            reply_word4 <= 32'd0;
+        else
+            reply_word4 <= seq_rdata[31:0];
+    end
+
+    // REGISTER FIELDS
+    // CTRL stays with the state machine, because its bits cross into the
+    // UTOPIA domain.
+    wire gw_mac_high_clk;
+    wire gw_mac_low_clk;
+    wire max_cells_clk;
+    wire reasm_tick_clk;
+    wire reasm_timeout_clk;
+    wire mac_age_clk;
+
+    iwu_clock_gate u_gate_gw_mac_high (
+        .clk         (clk),
+        .enable      ((register_write & (address[3:0] == 4'h3)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (gw_mac_high_clk)
+    );
+
+    iwu_clock_gate u_gate_gw_mac_low (
+        .clk         (clk),
+        .enable      ((register_write & (address[3:0] == 4'h4)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (gw_mac_low_clk)
+    );
+
+    iwu_clock_gate u_gate_max_cells (
+        .clk         (clk),
+        .enable      ((register_write & (address[3:0] == 4'h5)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (max_cells_clk)
+    );
+
+    iwu_clock_gate u_gate_reasm_tick (
+        .clk         (clk),
+        .enable      ((register_write & (address[3:0] == 4'h6)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (reasm_tick_clk)
+    );
+
+    iwu_clock_gate u_gate_reasm_timeout (
+        .clk         (clk),
+        .enable      ((register_write & (address[3:0] == 4'h7)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (reasm_timeout_clk)
+    );
+
+    iwu_clock_gate u_gate_mac_age (
+        .clk         (clk),
+        .enable      ((register_write & (address[3:0] == 4'h8)) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (mac_age_clk)
+    );
+
+    always @(posedge gw_mac_high_clk or negedge rst_n) begin
+        if (!rst_n)
+            gw_mac_high <= 16'd0;
+        else
+            gw_mac_high <= arg0[15:0];
+    end
+
+    always @(posedge gw_mac_low_clk or negedge rst_n) begin
+        if (!rst_n)
+            gw_mac_low <= 32'd0;
+        else
+            gw_mac_low <= arg0;
+    end
+
+    always @(posedge max_cells_clk or negedge rst_n) begin
+        if (!rst_n)
+            max_cells <= 6'd32;
+        else
+            max_cells <= arg0[5:0];
+    end
+
+    always @(posedge reasm_tick_clk or negedge rst_n) begin
+        if (!rst_n)
+            reasm_tick <= 16'hFFFF;
+        else
+            reasm_tick <= arg0[15:0];
+    end
+
+    always @(posedge reasm_timeout_clk or negedge rst_n) begin
+        if (!rst_n)
+            reasm_timeout <= 16'd1800;
+        else
+            reasm_timeout <= arg0[15:0];
+    end
+
+    always @(posedge mac_age_clk or negedge rst_n) begin
+        if (!rst_n)
+            mac_age <= 24'hFF_FFFF;
+        else
+            mac_age <= arg0[23:0];
+    end
+
+    // REASSEMBLY REQUEST FIELDS
+    wire seq_vc_clk;
+    wire seq_open_clk;
+
+    iwu_clock_gate u_gate_seq_vc (
+        .clk         (clk),
+        .enable      (seq_start | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (seq_vc_clk)
+    );
+
+    iwu_clock_gate u_gate_seq_open (
+        .clk         (clk),
+        .enable      (((state == E_OPEN_SESS) & sess_done) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (seq_open_clk)
+    );
+
+    always @(posedge seq_vc_clk or negedge rst_n) begin
+        if (!rst_n)
+            seq_vc <= 8'd0;
+        else
+            seq_vc <= address[7:0];
+    end
+
+    always @(posedge seq_open_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seq_vpi  <= 8'd0;
+            seq_vci  <= 16'd0;
+            seq_mode <= 3'd0;
+        end else begin
+            seq_vpi  <= arg0[31:24];
+            seq_vci  <= arg0[23:8];
+            seq_mode <= arg0[2:0];
+        end
+    end
+
+    // SESSION REQUEST FIELDS
+    // Both load on every reassembly answer in their states, also on one
+    // that ends the operation. The session port ignores them without sess_req.
+    wire sess_vc_clk;
+    wire sess_wdata_clk;
+
+    iwu_clock_gate u_gate_sess_vc (
+        .clk         (clk),
+        .enable      ((((state == E_OPEN_CHECK) | (state == E_READ_SEQ)) & seq_done) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (sess_vc_clk)
+    );
+
+    iwu_clock_gate u_gate_sess_wdata (
+        .clk         (clk),
+        .enable      (((state == E_OPEN_CHECK) & seq_done) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (sess_wdata_clk)
+    );
+
+    always @(posedge sess_vc_clk or negedge rst_n) begin
+        if (!rst_n)
+            sess_vc <= 8'd0;
+        else
+            sess_vc <= address[7:0];
+    end
+
+    always @(posedge sess_wdata_clk or negedge rst_n) begin
+        if (!rst_n)
+            sess_wdata <= 64'd0;
+        else
+            sess_wdata <= {arg1, arg2};
+    end
+
+    // MAC REQUEST FIELDS
+    wire mac_addr_clk;
+    wire mac_wmac_clk;
+    wire mac_wvc_clk;
+
+    iwu_clock_gate u_gate_mac_addr (
+        .clk         (clk),
+        .enable      (mac_read_start | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (mac_addr_clk)
+    );
+
+    iwu_clock_gate u_gate_mac_wmac (
+        .clk         (clk),
+        .enable      (mac_change | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (mac_wmac_clk)
+    );
+
+    iwu_clock_gate u_gate_mac_wvc (
+        .clk         (clk),
+        .enable      (mac_change | ((state == E_CLOSE_WAIT) & ~close_pending) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (mac_wvc_clk)
+    );
+
+    always @(posedge mac_addr_clk or negedge rst_n) begin
+        if (!rst_n)
+            mac_addr <= 10'd0;
+        else
+            mac_addr <= address[9:0];
+    end
+
+    always @(posedge mac_wmac_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mac_wmac    <= 48'd0;
+            mac_wstatic <= 1'b0;
+        end else begin
+            mac_wmac    <= {arg0[15:0], arg1};
+            mac_wstatic <= arg0[30];
+        end
+    end
+
+    always @(posedge mac_wvc_clk or negedge rst_n) begin
+        if (!rst_n)
+            mac_wvc <= 8'd0;
+        else if (dispatch)
+            mac_wvc <= arg0[23:16];
+        else
+            mac_wvc <= address[7:0];
+    end
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state         <= E_HEADER;
-            opcode        <= 4'd0;
-            tag           <= 8'd0;
-            address       <= 16'd0;
             arg_count     <= 3'd0;
-            arg0          <= 32'd0;
-            arg1          <= 32'd0;
-            arg2          <= 32'd0;
             reply_status  <= 4'd0;
-            reply_word1   <= 32'd0;
-            reply_word2   <= 32'd0;
-            reply_word3   <= 32'd0;
-            reply_word4   <= 32'd0;
             reply_words   <= 3'd0;
             reply_index   <= 3'd0;
             counter_clear <= 1'b0;
             rx_en         <= 1'b1;
             learn_en      <= 1'b1;
             phy_mask      <= 4'b0001;
-            gw_mac_high   <= 16'd0;
-            gw_mac_low    <= 32'd0;
-            max_cells     <= 6'd32;
-            reasm_tick    <= 16'hFFFF;
-            reasm_timeout <= 16'd1800;
-            mac_age       <= 24'hFF_FFFF;
             seq_req       <= 1'b0;
             seq_op        <= 2'd0;
-            seq_vc        <= 8'd0;
-            seq_vpi       <= 8'd0;
-            seq_vci       <= 16'd0;
-            seq_mode      <= 3'd0;
             sess_req      <= 1'b0;
             sess_we       <= 1'b0;
-            sess_vc       <= 8'd0;
-            sess_wdata    <= 64'd0;
             mac_req       <= 1'b0;
             mac_op        <= 3'd0;
-            mac_addr      <= 10'd0;
-            mac_wmac      <= 48'd0;
-            mac_wvc       <= 8'd0;
-            mac_wstatic   <= 1'b0;
         end else begin
             counter_clear <= 1'b0;
 
@@ -412,9 +814,6 @@ module iwu_cfg (
                 // PARSING
                 E_HEADER: begin
                     if (skid_valid) begin
-                        opcode    <= skid_data[31:28];
-                        tag       <= skid_data[23:16];
-                        address   <= skid_data[15:0];
                         arg_count <= 3'd0;
                         state     <= skid_last ? E_DISPATCH : E_ARGS;
                     end
@@ -422,12 +821,6 @@ module iwu_cfg (
 
                 E_ARGS: begin
                     if (skid_valid) begin
-                        case (arg_count)
-                            3'd0:    arg0 <= skid_data;
-                            3'd1:    arg1 <= skid_data;
-                            3'd2:    arg2 <= skid_data;
-                            default: arg2 <= arg2;
-                        endcase
                         if (arg_count != 3'd4)
                             arg_count <= arg_count + 3'd1;
                         if (skid_last)
@@ -439,19 +832,14 @@ module iwu_cfg (
                 E_DISPATCH: begin
                     reply_status <= STATUS_DONE;
                     reply_words  <= 3'd0;
-                    reply_word1  <= 32'd0;
-                    reply_word2  <= 32'd0;
-                    reply_word3  <= 32'd0;
-                    reply_word4  <= 32'd0;
                     reply_index  <= 3'd0;
                     state        <= E_REPLY;
-                    if (!opcode_known || (arg_count != args_expected)) begin
+                    if (!format_ok) begin
                         reply_status <= STATUS_FORMAT;
                     end else begin
                         case (opcode)
                             OP_REG_READ: begin
                                 reply_words  <= 3'd1;
-                                reply_word1  <= read_defined ? read_value : 32'd0;
                                 reply_status <= read_defined ? STATUS_DONE : STATUS_ARGUMENT;
                             end
 
@@ -460,20 +848,10 @@ module iwu_cfg (
                                     reply_status <= STATUS_ARGUMENT;
                                 end else if (write_clear) begin
                                     counter_clear <= 1'b1;
-                                end else begin
-                                    case (address[3:0])
-                                        4'h1: begin
-                                            rx_en    <= arg0[0];
-                                            learn_en <= arg0[1];
-                                            phy_mask <= arg0[7:4];
-                                        end
-                                        4'h3:    gw_mac_high   <= arg0[15:0];
-                                        4'h4:    gw_mac_low    <= arg0;
-                                        4'h5:    max_cells     <= arg0[5:0];
-                                        4'h6:    reasm_tick    <= arg0[15:0];
-                                        4'h7:    reasm_timeout <= arg0[15:0];
-                                        default: mac_age       <= arg0[23:0];
-                                    endcase
+                                end else if (address[3:0] == 4'h1) begin
+                                    rx_en    <= arg0[0];
+                                    learn_en <= arg0[1];
+                                    phy_mask <= arg0[7:4];
                                 end
                             end
 
@@ -483,7 +861,6 @@ module iwu_cfg (
                                 end else begin
                                     seq_req <= 1'b1;
                                     seq_op  <= SEQ_READ;
-                                    seq_vc  <= address[7:0];
                                     state   <= E_OPEN_CHECK;
                                 end
                             end
@@ -494,7 +871,6 @@ module iwu_cfg (
                                 end else begin
                                     seq_req <= 1'b1;
                                     seq_op  <= SEQ_CLOSE;
-                                    seq_vc  <= address[7:0];
                                     state   <= E_CLOSE_SEQ;
                                 end
                             end
@@ -506,7 +882,6 @@ module iwu_cfg (
                                 end else begin
                                     seq_req <= 1'b1;
                                     seq_op  <= SEQ_READ;
-                                    seq_vc  <= address[7:0];
                                     state   <= E_READ_SEQ;
                                 end
                             end
@@ -518,20 +893,16 @@ module iwu_cfg (
                                 end else begin
                                     mac_req  <= 1'b1;
                                     mac_op   <= MAC_OP_READ;
-                                    mac_addr <= address[9:0];
                                     state    <= E_MAC;
                                 end
                             end
 
                             default: begin
-                                mac_req     <= 1'b1;
-                                mac_op      <= (opcode == OP_MAC_WRITE)  ? MAC_OP_WRITE :
-                                               (opcode == OP_MAC_DELETE) ? MAC_OP_DELETE :
-                                                                           MAC_OP_FLUSH;
-                                mac_wmac    <= {arg0[15:0], arg1};
-                                mac_wvc     <= arg0[23:16];
-                                mac_wstatic <= arg0[30];
-                                state       <= E_MAC;
+                                mac_req <= 1'b1;
+                                mac_op  <= (opcode == OP_MAC_WRITE)  ? MAC_OP_WRITE :
+                                           (opcode == OP_MAC_DELETE) ? MAC_OP_DELETE :
+                                                                       MAC_OP_FLUSH;
+                                state   <= E_MAC;
                             end
                         endcase
                     end
@@ -544,23 +915,18 @@ module iwu_cfg (
                             reply_status <= STATUS_VC_STATE;
                             state        <= E_REPLY;
                         end else begin
-                            sess_req   <= 1'b1;
-                            sess_we    <= 1'b1;
-                            sess_vc    <= address[7:0];
-                            sess_wdata <= {arg1, arg2};
-                            state      <= E_OPEN_SESS;
+                            sess_req <= 1'b1;
+                            sess_we  <= 1'b1;
+                            state    <= E_OPEN_SESS;
                         end
                     end
                 end
 
                 E_OPEN_SESS: begin
                     if (sess_done) begin
-                        seq_req  <= 1'b1;
-                        seq_op   <= SEQ_OPEN;
-                        seq_vpi  <= arg0[31:24];
-                        seq_vci  <= arg0[23:8];
-                        seq_mode <= arg0[2:0];
-                        state    <= E_OPEN_SEQ;
+                        seq_req <= 1'b1;
+                        seq_op  <= SEQ_OPEN;
+                        state   <= E_OPEN_SEQ;
                     end
                 end
 
@@ -584,7 +950,6 @@ module iwu_cfg (
                     if (!close_pending) begin
                         mac_req <= 1'b1;
                         mac_op  <= MAC_OP_FLUSH_VC;
-                        mac_wvc <= address[7:0];
                         state   <= E_CLOSE_MAC;
                     end
                 end
@@ -597,12 +962,9 @@ module iwu_cfg (
                 // VC READ
                 E_READ_SEQ: begin
                     if (seq_done) begin
-                        reply_word1 <= seq_rdata[63:32];
-                        reply_word4 <= seq_rdata[31:0];
                         if (seq_rdata[31]) begin
                             sess_req <= 1'b1;
                             sess_we  <= 1'b0;
-                            sess_vc  <= address[7:0];
                             state    <= E_READ_SESS;
                         end else begin
                             state <= E_REPLY;
@@ -611,19 +973,14 @@ module iwu_cfg (
                 end
 
                 E_READ_SESS: begin
-                    if (sess_done) begin
-                        reply_word2 <= sess_rdata[63:32];
-                        reply_word3 <= sess_rdata[31:0];
-                        state       <= E_REPLY;
-                    end
+                    if (sess_done)
+                        state <= E_REPLY;
                 end
 
                 // MAC TABLE OPERATIONS
                 E_MAC: begin
                     if (mac_done) begin
                         reply_status <= mac_status;
-                        reply_word1  <= mac_rdata[63:32];
-                        reply_word2  <= mac_rdata[31:0];
                         state        <= E_REPLY;
                     end
                 end

@@ -1,5 +1,6 @@
 // Encapsulation rewrite, header aligner and frame output port.
 module iwu_encap (
+    input  wire        scan_en,
     input  wire        clk,
     input  wire        rst_n,
     input  wire        port_rst_n,
@@ -144,11 +145,25 @@ module iwu_encap (
         .rdata (sram_rdata)
     );
 
-    always @(posedge clk or negedge rst_n) begin
+    // The clear counter and its done flag change only until the clear ends.
+    // A gate in front of flops with an asynchronous reset also opens while
+    // the reset is asserted. A simulator applies such a reset only on its
+    // falling edge or on a clock edge, and a reset held low from power-up
+    // has no falling edge.
+    wire init_clk;
+
+    iwu_clock_gate u_gate_init (
+        .clk         (clk),
+        .enable      (~init_done | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (init_clk)
+    );
+
+    always @(posedge init_clk or negedge rst_n) begin
         if (!rst_n) begin
             init_count <= 9'd0;
             init_done  <= 1'b0;
-        end else if (!init_done) begin
+        end else begin
             init_count <= init_count + 9'd1;
             if (init_count == 9'd255)
                 init_done <= 1'b1;
@@ -181,11 +196,18 @@ module iwu_encap (
         end
     end
 
-    always @(posedge clk) begin
-        if (frame_read_d2) begin
-            session_id <= sram_rdata[63:48];
-            peer_mac   <= sram_rdata[47:0];
-        end
+    wire session_clk;
+
+    iwu_clock_gate u_gate_session (
+        .clk         (clk),
+        .enable      (frame_read_d2),
+        .test_enable (scan_en),
+        .gated_clk   (session_clk)
+    );
+
+    always @(posedge session_clk) begin
+        session_id <= sram_rdata[63:48];
+        peer_mac   <= sram_rdata[47:0];
     end
 
     // HEADER DETECTION
@@ -198,77 +220,84 @@ module iwu_encap (
 
     // Offsets are H - S - T per form, with H the inserted and S, T the
     // stripped leading and trailing bytes.
-    always @(posedge clk) begin
-        if (parse_ready) begin
-            bridged     <= 1'b0;
-            pppoe       <= 1'b0;
-            routed      <= 1'b0;
-            form_ok     <= 1'b0;
-            size_offset <= 11'd0;
-            pre_init    <= 2'd0;
-            skip_init   <= 2'd0;
-            shift_init  <= SHIFT_0;
-            strip_init  <= 4'd0;
-            case (frame_mode)
-                3'd0: begin
-                    if (llc_bridged) begin
-                        bridged     <= 1'b1;
-                        form_ok     <= (frame_len >= 11'd24);
-                        size_offset <= -11'sd10;
-                        pre_init    <= 2'd2;
-                        shift_init  <= SHIFT_6;
-                    end else if (llc_bridged_fcs) begin
-                        bridged     <= 1'b1;
-                        form_ok     <= (frame_len >= 11'd28);
-                        size_offset <= -11'sd14;
-                        pre_init    <= 2'd2;
-                        shift_init  <= SHIFT_6;
-                    end else if (llc_routed) begin
-                        routed      <= 1'b1;
-                        form_ok     <= (frame_len >= 11'd9);
-                        size_offset <= 11'd6;
-                        shift_init  <= SHIFT_6;
-                    end else if (llc_ppp) begin
-                        pppoe       <= 1'b1;
-                        form_ok     <= (frame_len >= 11'd5);
-                        size_offset <= 11'd16;
-                        skip_init   <= 2'd2;
-                        strip_init  <= 4'd4;
-                    end
-                end
-                3'd1: begin
+    wire form_clk;
+
+    iwu_clock_gate u_gate_form (
+        .clk         (clk),
+        .enable      (parse_ready),
+        .test_enable (scan_en),
+        .gated_clk   (form_clk)
+    );
+
+    always @(posedge form_clk) begin
+        bridged     <= 1'b0;
+        pppoe       <= 1'b0;
+        routed      <= 1'b0;
+        form_ok     <= 1'b0;
+        size_offset <= 11'd0;
+        pre_init    <= 2'd0;
+        skip_init   <= 2'd0;
+        shift_init  <= SHIFT_0;
+        strip_init  <= 4'd0;
+        case (frame_mode)
+            3'd0: begin
+                if (llc_bridged) begin
                     bridged     <= 1'b1;
-                    form_ok     <= (frame_len >= 11'd16);
-                    size_offset <= -11'sd2;
-                    pre_init    <= 2'd1;
+                    form_ok     <= (frame_len >= 11'd24);
+                    size_offset <= -11'sd10;
+                    pre_init    <= 2'd2;
                     shift_init  <= SHIFT_6;
-                end
-                3'd2: begin
+                end else if (llc_bridged_fcs) begin
                     bridged     <= 1'b1;
-                    form_ok     <= (frame_len >= 11'd20);
-                    size_offset <= -11'sd6;
-                    pre_init    <= 2'd1;
+                    form_ok     <= (frame_len >= 11'd28);
+                    size_offset <= -11'sd14;
+                    pre_init    <= 2'd2;
                     shift_init  <= SHIFT_6;
-                end
-                3'd3: begin
+                end else if (llc_routed) begin
                     routed      <= 1'b1;
-                    form_ok     <= 1'b1;
-                    size_offset <= 11'd14;
-                    skip_init   <= 2'd1;
+                    form_ok     <= (frame_len >= 11'd9);
+                    size_offset <= 11'd6;
                     shift_init  <= SHIFT_6;
-                end
-                3'd4: begin
+                end else if (llc_ppp) begin
                     pppoe       <= 1'b1;
-                    form_ok     <= 1'b1;
-                    size_offset <= 11'd20;
+                    form_ok     <= (frame_len >= 11'd5);
+                    size_offset <= 11'd16;
                     skip_init   <= 2'd2;
-                    shift_init  <= SHIFT_4;
+                    strip_init  <= 4'd4;
                 end
-                default: begin
-                    form_ok <= 1'b0;
-                end
-            endcase
-        end
+            end
+            3'd1: begin
+                bridged     <= 1'b1;
+                form_ok     <= (frame_len >= 11'd16);
+                size_offset <= -11'sd2;
+                pre_init    <= 2'd1;
+                shift_init  <= SHIFT_6;
+            end
+            3'd2: begin
+                bridged     <= 1'b1;
+                form_ok     <= (frame_len >= 11'd20);
+                size_offset <= -11'sd6;
+                pre_init    <= 2'd1;
+                shift_init  <= SHIFT_6;
+            end
+            3'd3: begin
+                routed      <= 1'b1;
+                form_ok     <= 1'b1;
+                size_offset <= 11'd14;
+                skip_init   <= 2'd1;
+                shift_init  <= SHIFT_6;
+            end
+            3'd4: begin
+                pppoe       <= 1'b1;
+                form_ok     <= 1'b1;
+                size_offset <= 11'd20;
+                skip_init   <= 2'd2;
+                shift_init  <= SHIFT_4;
+            end
+            default: begin
+                form_ok <= 1'b0;
+            end
+        endcase
     end
 
     // FRAME SIZE AND HEADERS
@@ -315,23 +344,15 @@ module iwu_encap (
     // FRAME CONTROL
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state       <= ST_IDLE;
-            frame_len   <= 11'd0;
-            frame_mode  <= 3'd0;
-            out_vc      <= 8'd0;
-            pop_left    <= 9'd0;
-            cons_left   <= 9'd0;
-            one_word    <= 1'b0;
-            pre_left    <= 2'd0;
-            skip_left   <= 2'd0;
-            shift       <= SHIFT_0;
-            data_left   <= 11'd0;
-            out_left    <= 11'd0;
-            header_mask <= 24'd0;
-            first_beat  <= 1'b0;
-            second_beat <= 1'b0;
-            cnt_frames  <= 1'b0;
-            cnt_encap   <= 1'b0;
+            state      <= ST_IDLE;
+            pop_left   <= 9'd0;
+            cons_left  <= 9'd0;
+            one_word   <= 1'b0;
+            pre_left   <= 2'd0;
+            skip_left  <= 2'd0;
+            shift      <= SHIFT_0;
+            cnt_frames <= 1'b0;
+            cnt_encap  <= 1'b0;
         end else begin
             cnt_frames <= 1'b0;
             cnt_encap  <= 1'b0;
@@ -343,12 +364,8 @@ module iwu_encap (
 
             case (state)
                 ST_IDLE: begin
-                    if (fr_take) begin
-                        state      <= ST_WAIT;
-                        frame_len  <= fr_len;
-                        frame_mode <= fr_mode;
-                        out_vc     <= fr_vc;
-                    end
+                    if (fr_take)
+                        state <= ST_WAIT;
                 end
 
                 // The word count is formed a cycle after the take, well before
@@ -364,16 +381,10 @@ module iwu_encap (
                 end
 
                 ST_SIZE: begin
-                    state       <= form_ok ? ST_RUN : ST_DRAIN;
-                    pre_left    <= pre_init;
-                    skip_left   <= skip_init;
-                    shift       <= shift_init;
-                    data_left   <= frame_bytes;
-                    out_left    <= padded;
-                    header_mask <= pppoe  ? 24'hFF_FF_F0 :
-                                   routed ? 24'hFF_FC_00 : 24'h00_00_00;
-                    first_beat  <= 1'b1;
-                    second_beat <= 1'b0;
+                    state     <= form_ok ? ST_RUN : ST_DRAIN;
+                    pre_left  <= pre_init;
+                    skip_left <= skip_init;
+                    shift     <= shift_init;
                 end
 
                 ST_RUN: begin
@@ -382,11 +393,6 @@ module iwu_encap (
                     if (fire) begin
                         if (skip_left != 2'd0)
                             skip_left <= skip_left - 2'd1;
-                        data_left   <= (data_left[10:3] != 8'd0) ? data_left - 11'd8 : 11'd0;
-                        out_left    <= out_left - 11'd8;
-                        header_mask <= {header_mask[15:0], 8'd0};
-                        first_beat  <= 1'b0;
-                        second_beat <= first_beat;
                         if (beat_eop)
                             state <= ST_END;
                     end
@@ -413,17 +419,84 @@ module iwu_encap (
         end
     end
 
-    always @(posedge clk) begin
+    // FRAME DESCRIPTOR
+    wire frame_clk;
+
+    iwu_clock_gate u_gate_frame (
+        .clk         (clk),
+        .enable      (fr_take | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (frame_clk)
+    );
+
+    always @(posedge frame_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_len  <= 11'd0;
+            frame_mode <= 3'd0;
+            out_vc     <= 8'd0;
+        end else begin
+            frame_len  <= fr_len;
+            frame_mode <= fr_mode;
+            out_vc     <= fr_vc;
+        end
+    end
+
+    // BEAT STATE
+    // The header, masks and byte counts load at the start of a frame and
+    // step with each beat. Both enables come from flops a few gates up, so
+    // the gate takes the hold multiplexer out of the aligner loop.
+    wire beat_clk;
+    wire residue_clk;
+
+    iwu_clock_gate u_gate_beat (
+        .clk         (clk),
+        .enable      ((state == ST_SIZE) | fire | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clk)
+    );
+
+    iwu_clock_gate u_gate_residue (
+        .clk         (clk),
+        .enable      (consume),
+        .test_enable (scan_en),
+        .gated_clk   (residue_clk)
+    );
+
+    always @(posedge beat_clk) begin
         if (state == ST_SIZE) begin
             header[191:128] <= {peer_mac, gw_mac[47:32]};
             header[127:64]  <= pppoe ? {gw_mac[31:0], 32'h8864_1100} : {gw_mac[31:0], 32'h0800_0000};
             header[63:0]    <= {session_id, 5'd0, ppp_length, 32'd0};
-        end else if (fire) begin
+        end else begin
             header <= {header[127:0], 64'd0};
         end
-        if (consume)
-            residue <= q0[47:0];
     end
+
+    always @(posedge beat_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            data_left   <= 11'd0;
+            out_left    <= 11'd0;
+            header_mask <= 24'd0;
+            first_beat  <= 1'b0;
+            second_beat <= 1'b0;
+        end else if (state == ST_SIZE) begin
+            data_left   <= frame_bytes;
+            out_left    <= padded;
+            header_mask <= pppoe  ? 24'hFF_FF_F0 :
+                           routed ? 24'hFF_FC_00 : 24'h00_00_00;
+            first_beat  <= 1'b1;
+            second_beat <= 1'b0;
+        end else begin
+            data_left   <= (data_left[10:3] != 8'd0) ? data_left - 11'd8 : 11'd0;
+            out_left    <= out_left - 11'd8;
+            header_mask <= {header_mask[15:0], 8'd0};
+            first_beat  <= 1'b0;
+            second_beat <= first_beat;
+        end
+    end
+
+    always @(posedge residue_clk)
+        residue <= q0[47:0];
 
     // INPUT BUFFER
     // A word is popped only into a free place, so of_pop depends on flops
@@ -445,33 +518,68 @@ module iwu_encap (
         end
     end
 
-    always @(posedge clk) begin
-        if (consume) begin
-            q0 <= q1_valid ? q1 : of_data;
-        end else if (of_pop) begin
-            if (q0_valid)
-                q1 <= of_data;
-            else
-                q0 <= of_data;
-        end
-    end
+    wire q0_clk;
+    wire q1_clk;
+
+    iwu_clock_gate u_gate_q0 (
+        .clk         (clk),
+        .enable      (consume | (of_pop & ~q0_valid)),
+        .test_enable (scan_en),
+        .gated_clk   (q0_clk)
+    );
+
+    iwu_clock_gate u_gate_q1 (
+        .clk         (clk),
+        .enable      (of_pop & q0_valid & ~consume),
+        .test_enable (scan_en),
+        .gated_clk   (q1_clk)
+    );
+
+    always @(posedge q0_clk)
+        q0 <= (consume & q1_valid) ? q1 : of_data;
+
+    always @(posedge q1_clk)
+        q1 <= of_data;
 
     // LEARNING
+    wire learn_high_clk;
+    wire learn_clk;
+
+    iwu_clock_gate u_gate_learn_high (
+        .clk         (clk),
+        .enable      ((fire & first_beat) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (learn_high_clk)
+    );
+
+    iwu_clock_gate u_gate_learn (
+        .clk         (clk),
+        .enable      ((fire & second_beat) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (learn_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            learn_valid <= 1'b0;
+        else
+            learn_valid <= fire & second_beat & bridged & learn_en & ~learn_high[8];
+    end
+
+    always @(posedge learn_high_clk or negedge rst_n) begin
+        if (!rst_n)
+            learn_high <= 16'd0;
+        else
+            learn_high <= beat_data[15:0];
+    end
+
+    always @(posedge learn_clk or negedge rst_n) begin
         if (!rst_n) begin
-            learn_valid <= 1'b0;
-            learn_high  <= 16'd0;
-            learn_mac   <= 48'd0;
-            learn_vc    <= 8'd0;
+            learn_mac <= 48'd0;
+            learn_vc  <= 8'd0;
         end else begin
-            learn_valid <= 1'b0;
-            if (fire && first_beat)
-                learn_high <= beat_data[15:0];
-            if (fire && second_beat) begin
-                learn_valid <= bridged & learn_en & ~learn_high[8];
-                learn_mac   <= {learn_high, beat_data[63:32]};
-                learn_vc    <= out_vc;
-            end
+            learn_mac <= {learn_high, beat_data[63:32]};
+            learn_vc  <= out_vc;
         end
     end
 
@@ -514,9 +622,19 @@ module iwu_encap (
             frm_data <= hold_valid ? hold_data : beat_data;
     end
 
-    always @(posedge clk) begin
-        if (!hold_valid && frm_valid && !frm_ready)
-            hold_data <= beat_data;
-    end
+    // The holding register loads on every beat that meets a full output
+    // register, without frm_ready, so that the pin stays off the gate's
+    // enable. It is read only after a beat that found the ready low.
+    wire hold_data_clk;
+
+    iwu_clock_gate u_gate_hold_data (
+        .clk         (clk),
+        .enable      (fire & frm_valid),
+        .test_enable (scan_en),
+        .gated_clk   (hold_data_clk)
+    );
+
+    always @(posedge hold_data_clk)
+        hold_data <= beat_data;
 
 endmodule

@@ -1,5 +1,6 @@
 // MAC table with learning, aging, table operations and the lookup port.
 module iwu_mac (
+    input  wire        scan_en,
     input  wire        clk,
     input  wire        rst_n,
     input  wire        port_rst_n,
@@ -103,11 +104,33 @@ module iwu_mac (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         lkp_in_mac <= lkp_req_mac;
+
+    // The address moves down the pipeline only with a lookup, because the
+    // response masks the compare whenever lkp_valid_d2 is low.
+    wire lkp_mac_d1_clk;
+    wire lkp_mac_d2_clk;
+
+    iwu_clock_gate u_gate_lkp_mac_d1 (
+        .clk         (clk),
+        .enable      (lkp_read),
+        .test_enable (scan_en),
+        .gated_clk   (lkp_mac_d1_clk)
+    );
+
+    iwu_clock_gate u_gate_lkp_mac_d2 (
+        .clk         (clk),
+        .enable      (lkp_valid_d1),
+        .test_enable (scan_en),
+        .gated_clk   (lkp_mac_d2_clk)
+    );
+
+    always @(posedge lkp_mac_d1_clk)
         lkp_mac_d1 <= lkp_in_mac;
+
+    always @(posedge lkp_mac_d2_clk)
         lkp_mac_d2 <= lkp_mac_d1;
-    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -120,8 +143,8 @@ module iwu_mac (
     end
 
     // LEARNING QUEUE
-    reg  [47:0]  lq_mac [0:3];
-    reg  [7:0]   lq_vc  [0:3];
+    wire [4*48-1:0] lq_macs;
+    wire [4*8-1:0]  lq_vcs;
     reg  [1:0]   lq_wr;
     reg  [1:0]   lq_rd;
     reg  [2:0]   lq_count;
@@ -131,12 +154,32 @@ module iwu_mac (
     wire         decide_drop;
     reg          drop_pend;
 
-    always @(posedge clk) begin
-        if (lq_push) begin
-            lq_mac[lq_wr] <= learn_mac;
-            lq_vc[lq_wr]  <= learn_vc;
+    wire [47:0]  lq_head_mac = lq_macs[48*lq_rd +: 48];
+    wire [7:0]   lq_head_vc  = lq_vcs[8*lq_rd +: 8];
+
+    genvar i;
+    generate
+        for (i = 0; i < 4; i = i + 1) begin : g_lq_entry
+            wire        lq_entry_clk;
+            reg  [47:0] mac;
+            reg  [7:0]  vc;
+
+            iwu_clock_gate u_gate (
+                .clk         (clk),
+                .enable      (lq_push & (lq_wr == i)),
+                .test_enable (scan_en),
+                .gated_clk   (lq_entry_clk)
+            );
+
+            always @(posedge lq_entry_clk) begin
+                mac <= learn_mac;
+                vc  <= learn_vc;
+            end
+
+            assign lq_macs[48*i +: 48] = mac;
+            assign lq_vcs[8*i +: 8]    = vc;
         end
-    end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -172,7 +215,6 @@ module iwu_mac (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             age_count <= 24'd0;
-            age_row   <= 9'd0;
             age_due   <= 1'b0;
         end else begin
             if (mac_age == 24'd0 || !init_done) begin
@@ -183,11 +225,29 @@ module iwu_mac (
             end else begin
                 age_count <= age_count_next;
             end
-            if (age_go) begin
+            if (age_go)
                 age_due <= 1'b0;
-                age_row <= age_row + 9'd1;
-            end
         end
+    end
+
+    // A gate in front of flops with an asynchronous reset also opens while
+    // the reset is asserted. A simulator applies such a reset only on its
+    // falling edge or on a clock edge, and a reset held low from power-up
+    // has no falling edge.
+    wire age_row_clk;
+
+    iwu_clock_gate u_gate_age_row (
+        .clk         (clk),
+        .enable      (age_go | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (age_row_clk)
+    );
+
+    always @(posedge age_row_clk or negedge rst_n) begin
+        if (!rst_n)
+            age_row <= 9'd0;
+        else
+            age_row <= age_row + 9'd1;
     end
 
     // TABLE ENGINE
@@ -210,7 +270,7 @@ module iwu_mac (
     reg  [8:0]   flush_row;
     reg  [8:0]   init_row;
 
-    wire [8:0]   learn_row = row_hash(lq_mac[lq_rd]);
+    wire [8:0]   learn_row = row_hash(lq_head_mac);
     wire [8:0]   cfg_row   = row_hash(mac_wmac);
     wire         eng_idle  = (eng_state == ENG_IDLE) & init_done;
     wire         cfg_start = mac_req & ~cfg_busy & ~mac_done;
@@ -315,19 +375,13 @@ module iwu_mac (
         if (!rst_n) begin
             eng_state    <= ENG_IDLE;
             eng_op       <= OP_READ;
-            eng_row      <= 9'd0;
             eng_way      <= 1'b0;
-            eng_mac      <= 48'd0;
-            eng_vc       <= 8'd0;
-            eng_static   <= 1'b0;
             write0       <= 1'b0;
             write1       <= 1'b0;
             cfg_busy     <= 1'b0;
             flush_active <= 1'b0;
-            flush_row    <= 9'd0;
             mac_done     <= 1'b0;
             mac_status   <= STATUS_DONE;
-            mac_rdata    <= 64'd0;
         end else begin
             mac_done <= 1'b0;
             if (mac_done)
@@ -336,39 +390,26 @@ module iwu_mac (
             case (eng_state)
                 ENG_IDLE: begin
                     if (pick_learn) begin
-                        eng_state  <= ENG_READ;
-                        eng_op     <= OP_LEARN;
-                        eng_row    <= learn_row;
-                        eng_mac    <= lq_mac[lq_rd];
-                        eng_vc     <= lq_vc[lq_rd];
-                        eng_static <= 1'b0;
+                        eng_state <= ENG_READ;
+                        eng_op    <= OP_LEARN;
                     end else if (pick_age) begin
                         eng_state <= ENG_READ;
                         eng_op    <= OP_AGE;
-                        eng_row   <= age_row;
                     end else if (pick_cfg && flush_active) begin
                         eng_state <= ENG_READ;
                         eng_op    <= mac_op;
-                        eng_vc    <= mac_wvc;
-                        eng_row   <= flush_row;
                     end else if (pick_cfg) begin
-                        cfg_busy   <= 1'b1;
-                        eng_op     <= mac_op;
-                        eng_way    <= mac_addr[9];
-                        eng_mac    <= mac_wmac;
-                        eng_vc     <= mac_wvc;
-                        eng_static <= mac_wstatic;
+                        cfg_busy <= 1'b1;
+                        eng_op   <= mac_op;
+                        eng_way  <= mac_addr[9];
                         if (mac_op > OP_FLUSH_VC) begin
                             mac_done   <= 1'b1;
                             mac_status <= STATUS_OPCODE;
                         end else if (flush_op) begin
                             eng_state    <= ENG_READ;
-                            eng_row      <= 9'd0;
                             flush_active <= 1'b1;
-                            flush_row    <= 9'd0;
                         end else begin
                             eng_state <= ENG_READ;
-                            eng_row   <= (mac_op == OP_READ) ? mac_addr[8:0] : cfg_row;
                         end
                     end
                 end
@@ -390,16 +431,12 @@ module iwu_mac (
                     write0    <= decide_write0;
                     write1    <= decide_write1;
                     eng_state <= (decide_write0 | decide_write1) ? ENG_WRITE : ENG_IDLE;
-                    if (flush_active && eng_flush) begin
-                        flush_row <= flush_row + 9'd1;
-                        if (eng_row == 9'd511)
-                            flush_active <= 1'b0;
-                    end
+                    if (flush_active && eng_flush && (eng_row == 9'd511))
+                        flush_active <= 1'b0;
                     if (cfg_finish) begin
                         mac_done   <= 1'b1;
                         mac_status <= ((eng_op == OP_WRITE) | (eng_op == OP_DELETE)) & decide_full ?
                                       STATUS_FULL : STATUS_DONE;
-                        mac_rdata  <= eng_way ? entry1 : entry0;
                     end
                 end
 
@@ -415,25 +452,150 @@ module iwu_mac (
         end
     end
 
-    // The read data is caught in the cycle it arrives, before a lookup
-    // read can replace it.
-    always @(posedge clk) begin
-        if (eng_state == ENG_CAPTURE) begin
-            entry0 <= way0_rdata;
-            entry1 <= way1_rdata;
-        end
-        if (eng_state == ENG_DECIDE) begin
-            new0 <= decide_new0;
-            new1 <= decide_new1;
+    // ENGINE OPERANDS
+    wire eng_mac_clk;
+    wire eng_vc_clk;
+    wire eng_row_clk;
+    wire flush_row_clk;
+
+    iwu_clock_gate u_gate_eng_mac (
+        .clk         (clk),
+        .enable      (pick_learn | (pick_cfg & ~flush_active) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (eng_mac_clk)
+    );
+
+    iwu_clock_gate u_gate_eng_vc (
+        .clk         (clk),
+        .enable      (pick_learn | pick_cfg | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (eng_vc_clk)
+    );
+
+    iwu_clock_gate u_gate_eng_row (
+        .clk         (clk),
+        .enable      (pick_learn | pick_age | (pick_cfg & (flush_active | (mac_op <= OP_FLUSH_VC))) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (eng_row_clk)
+    );
+
+    iwu_clock_gate u_gate_flush_row (
+        .clk         (clk),
+        .enable      ((pick_cfg & ~flush_active & flush_op) |
+                      ((eng_state == ENG_DECIDE) & flush_active & eng_flush) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (flush_row_clk)
+    );
+
+    always @(posedge eng_mac_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            eng_mac    <= 48'd0;
+            eng_static <= 1'b0;
+        end else if (pick_learn) begin
+            eng_mac    <= lq_head_mac;
+            eng_static <= 1'b0;
+        end else begin
+            eng_mac    <= mac_wmac;
+            eng_static <= mac_wstatic;
         end
     end
 
+    always @(posedge eng_vc_clk or negedge rst_n) begin
+        if (!rst_n)
+            eng_vc <= 8'd0;
+        else if (pick_learn)
+            eng_vc <= lq_head_vc;
+        else
+            eng_vc <= mac_wvc;
+    end
+
+    always @(posedge eng_row_clk or negedge rst_n) begin
+        if (!rst_n)
+            eng_row <= 9'd0;
+        else if (pick_learn)
+            eng_row <= learn_row;
+        else if (pick_age)
+            eng_row <= age_row;
+        else if (flush_active)
+            eng_row <= flush_row;
+        else if (flush_op)
+            eng_row <= 9'd0;
+        else if (mac_op == OP_READ)
+            eng_row <= mac_addr[8:0];
+        else
+            eng_row <= cfg_row;
+    end
+
+    always @(posedge flush_row_clk or negedge rst_n) begin
+        if (!rst_n)
+            flush_row <= 9'd0;
+        else if (flush_active)
+            flush_row <= flush_row + 9'd1;
+        else
+            flush_row <= 9'd0;
+    end
+
+    // READ AND WRITE WORDS
+    // The read data is caught in the cycle it arrives, before a lookup
+    // read can replace it.
+    wire entry_clk;
+    wire new_clk;
+    wire mac_rdata_clk;
+
+    iwu_clock_gate u_gate_entry (
+        .clk         (clk),
+        .enable      (eng_state == ENG_CAPTURE),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+    );
+
+    iwu_clock_gate u_gate_new (
+        .clk         (clk),
+        .enable      (eng_state == ENG_DECIDE),
+        .test_enable (scan_en),
+        .gated_clk   (new_clk)
+    );
+
+    iwu_clock_gate u_gate_mac_rdata (
+        .clk         (clk),
+        .enable      (cfg_finish | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (mac_rdata_clk)
+    );
+
+    always @(posedge entry_clk) begin
+        entry0 <= way0_rdata;
+        entry1 <= way1_rdata;
+    end
+
+    always @(posedge new_clk) begin
+        new0 <= decide_new0;
+        new1 <= decide_new1;
+    end
+
+    always @(posedge mac_rdata_clk or negedge rst_n) begin
+        if (!rst_n)
+            mac_rdata <= 64'd0;
+        else
+            mac_rdata <= eng_way ? entry1 : entry0;
+    end
+
     // TABLE CLEAR
-    always @(posedge clk or negedge rst_n) begin
+    // The clear counter and its done flag change only until the clear ends.
+    wire init_clk;
+
+    iwu_clock_gate u_gate_init (
+        .clk         (clk),
+        .enable      (~init_done | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (init_clk)
+    );
+
+    always @(posedge init_clk or negedge rst_n) begin
         if (!rst_n) begin
             init_row  <= 9'd0;
             init_done <= 1'b0;
-        end else if (!init_done) begin
+        end else begin
             init_row <= init_row + 9'd1;
             if (init_row == 9'd511)
                 init_done <= 1'b1;
