@@ -342,6 +342,7 @@ module kakapo_iwu (
 
     // ENCAPSULATION AND FRAME OUTPUT
     iwu_encap u_encap (
+        .scan_en     (scan_en),
         .clk         (core_clk),
         .rst_n       (core_logic_rst_n),
         .port_rst_n  (core_port_rst_n),
@@ -380,6 +381,7 @@ module kakapo_iwu (
 
     // MAC LEARNING AND LOOKUP
     iwu_mac u_mac (
+        .scan_en        (scan_en),
         .clk            (core_clk),
         .rst_n          (core_logic_rst_n),
         .port_rst_n     (core_port_rst_n),
@@ -410,6 +412,7 @@ module kakapo_iwu (
 
     // CONFIGURATION
     iwu_cfg u_cfg (
+        .scan_en        (scan_en),
         .clk            (core_clk),
         .rst_n          (core_logic_rst_n),
         .port_rst_n     (core_port_rst_n),
