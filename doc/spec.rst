@@ -1473,6 +1473,155 @@ corner in ``func``, with extracted parasitics. The SDC sets no slew limit
 on the clock paths, so there is no clock-path slew check, and the script
 says so.
 
+Clock gating
+------------
+
+Release 1.0 drew 63.0 mW at typical on the workload (run release), 26.9 mW
+of it in the clock network and 29.1 mW in the flops, against the 50.1 mW
+estimate below. The estimate assumed half the flops behind clock gates,
+but only the three UTOPIA cell places were gated. Nearly every data
+register of the core holds its value in most cycles: in the workload run
+the data registers toggle at 0.0001 to 0.045 per bit and cycle, and only
+the state machines, the timers and the UTOPIA input register change in
+most cycles. We therefore gate every register group that has a load
+condition of its own.
+
+Register groups
+~~~~~~~~~~~~~~~
+
+Each group is written through one ``iwu_clock_gate`` whose enable is the
+group's load condition, and its flops load unconditionally on the gated
+clock, so that the hold multiplexer goes. The gate's test enable is
+``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Groups gated (one gate each)
+     - Enable
+   * - ``iwu_buf``
+     - output FIFO entries, descriptor queue entries, gather register,
+       bank write data and stage address
+     - the entry's write, the bank read in flight, the walk step
+   * - SRAM wrappers (all 13)
+     - read data register at ``A_DOUT``
+     - a read issued in the cycle before, from one ungated flop
+   * - ``iwu_reasm``
+     - context read and write data, header, VC and length registers
+     - the sequencer's state decode
+   * - ``iwu_cfg``
+     - statistics counters, argument and reply words, skid word
+     - the counter's event or clear, the command decode
+   * - ``iwu_mac``
+     - lookup queue entries, learning and table entry registers
+     - the queue write, the engine's state decode
+   * - ``iwu_encap``
+     - header, lead bytes, second queue word, peer MAC and residue
+     - the frame state decode
+
+These stay free of gates:
+
+- port registers, which capture an input pin or drive an output pin, and
+  the holding registers that load under a ready pin. Their clock arrival
+  must stay within the port-register spread that sign-off allows, and a
+  ready pin through its buffer tree would be a late enable,
+- the synchronizers and reset logic,
+- state machines, timers and pointers that change in most cycles,
+- the registers whose enable would come from an SRAM output or the
+  CRC-32 next state.
+
+We aim at 70% or more of the ``core_clk`` flops behind gates. The count
+of the release build is in the power record.
+
+Gates in the tree
+~~~~~~~~~~~~~~~~~
+
+A gate stands at the leaf level, in the place of a leaf buffer, so that
+it adds no level. 1.0 already reached 2.753 ns of the 3.0 ns insertion
+limit, and a gate in series with a leaf buffer would add about 0.3 ns at
+the slow corner.
+
+- Before the tree is built, the flops of each gate are cut by placement
+  into groups of six at most, and each group gets its own copy of the
+  gate, with the same enable and test enable, at the group's centre. A
+  ``sg13g2_slgcp_1`` drives six flop clock pins and about 10 um of wire
+  each (about 25 fF) with 0.11 ns of slew at typical, within the 135 ps
+  that we allow at the clock pins.
+- The ungated flops are cut the same way into groups of seven on a
+  ``sg13g2_buf_4`` leaf buffer, so that an SRAM clock pin can join one
+  later within the fanout of 8.
+- No group spans the middle macro row, for the reason given above for
+  the trunk.
+- The tree builder then builds the levels above from the leaf buffer
+  inputs and the gate clock pins alone. The leaf nets are not rebuilt.
+
+The gate and the leaf buffer differ in delay. We read the difference at
+the balance stage and pad the earlier kind of leaf. Gated and free
+branches are then balanced against each other by the same leaf padding
+that balances the rest of the tree, and each domain is held to 0.5 ns of
+skew (0.1 ns under the limit) on the extracted layout before the repair
+after routing.
+
+The gate's latch closes on the rising edge at the gate's clock pin, which
+arrives one leaf delay (about 0.25 ns at slow) before the flops' clock.
+An enable path therefore has the period less that delay and the latch's
+setup time, about 8.1 ns, and it keeps the 0.25 ns setup margin of every
+other path. Enables are decodes of registered state for that reason. The
+timer checks them as clock gating checks in every mode and corner.
+
+Reset, scan and capture
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Gated registers hold data, and the registers that the reset clears keep
+  their asynchronous reset, which acts with the gate closed. A
+  synchronous clear, such as the counter clear, is part of the enable.
+- During shift ``scan_en`` opens every gate, so the chains shift through
+  gated and free flops alike.
+- During capture ``scan_en`` is low and ``test_mode`` high, so each gate
+  follows its functional enable, and capture observes the enable logic.
+  A gate whose test enable were wired to ``test_mode`` would pass every
+  shift and load its flops in every capture. The scan capture simulation
+  compares a capture on the final netlist with the same state and inputs
+  applied to the netlist without scan, so that it shows such a fault.
+
+Power estimate after gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We scale the 1.0 figures. The core flops take nearly all of the 29.1 mW of
+sequential power, since 1,230 of the 1,350 UTOPIA flops were already
+gated and run at 50 MHz, so a core flop takes about 4.5 mW per thousand
+at 117.5 MHz. About three fifths of the clock network's power is at the
+leaf level (flop clock pins, leaf wires and leaf buffers), and the
+repair after routing added 828 leaf pads that a balanced tree does not
+need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Basis
+     - mW
+   * - flops
+     - 1,600 free core flops, 4,800 gated ones open in one cycle of ten
+     - 9.2
+   * - clock network
+     - 26.9 mW less 90% of the gated share of the leaf level, less 2 mW
+       of pads
+     - 15.0
+   * - SRAMs
+     - as in 1.0
+     - 5.5
+   * - combinational cells
+     - as in 1.0
+     - 1.5
+   * - total
+     -
+     - 31.2
+
+The 50.0 mW goal leaves 19 mW for the error of this scaling. The workload
+run's power replaces it at sign-off.
+
 Test
 ----
 

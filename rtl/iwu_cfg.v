@@ -1,6 +1,5 @@
 // Configuration unit: request and reply packets, registers, counters and table operations.
 module iwu_cfg (
-    input  wire        scan_en,
     input  wire        clk,
     input  wire        rst_n,
     input  wire        port_rst_n,

@@ -1,6 +1,5 @@
 // Encapsulation rewrite, header aligner and frame output port.
 module iwu_encap (
-    input  wire        scan_en,
     input  wire        clk,
     input  wire        rst_n,
     input  wire        port_rst_n,
@@ -137,7 +136,8 @@ module iwu_encap (
     assign sess_rdata    = sram_rdata;
 
     iwu_sram_256x64 u_ctx_session (
-        .clk   (clk),
+        .clk     (clk),
+        .scan_en (scan_en),
         .req   (sram_req),
         .we    (sram_we),
         .addr  (sram_addr),

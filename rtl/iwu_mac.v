@@ -1,6 +1,5 @@
 // MAC table with learning, aging, table operations and the lookup port.
 module iwu_mac (
-    input  wire        scan_en,
     input  wire        clk,
     input  wire        rst_n,
     input  wire        port_rst_n,
@@ -611,7 +610,8 @@ module iwu_mac (
     wire [8:0] way_addr = ~init_done ? init_row : (lkp_read ? lkp_row : eng_row);
 
     iwu_sram_512x64 u_mac_way0 (
-        .clk   (clk),
+        .clk     (clk),
+        .scan_en (scan_en),
         .req   (way0_req),
         .we    (way_we),
         .addr  (way_addr),
@@ -620,7 +620,8 @@ module iwu_mac (
     );
 
     iwu_sram_512x64 u_mac_way1 (
-        .clk   (clk),
+        .clk     (clk),
+        .scan_en (scan_en),
         .req   (way1_req),
         .we    (way_we),
         .addr  (way_addr),

@@ -342,7 +342,6 @@ module kakapo_iwu (
 
     // ENCAPSULATION AND FRAME OUTPUT
     iwu_encap u_encap (
-        .scan_en     (scan_en),
         .clk         (core_clk),
         .rst_n       (core_logic_rst_n),
         .port_rst_n  (core_port_rst_n),
@@ -381,7 +380,6 @@ module kakapo_iwu (
 
     // MAC LEARNING AND LOOKUP
     iwu_mac u_mac (
-        .scan_en        (scan_en),
         .clk            (core_clk),
         .rst_n          (core_logic_rst_n),
         .port_rst_n     (core_port_rst_n),
@@ -412,7 +410,6 @@ module kakapo_iwu (
 
     // CONFIGURATION
     iwu_cfg u_cfg (
-        .scan_en        (scan_en),
         .clk            (core_clk),
         .rst_n          (core_logic_rst_n),
         .port_rst_n     (core_port_rst_n),

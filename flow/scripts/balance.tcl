@@ -59,6 +59,9 @@ proc pad_early_leaves {window cell prefix {target 0.0}} {
         if {$arrival >= $floor} continue
         set leaf [$block findInst $name]
         set input [$leaf findITerm A]
+        if {$input eq "NULL"} {
+            set input [$leaf findITerm CLK]
+        }
         set parent [$input getNet]
         while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
         set pad [odb::dbInst_create $block $master ${prefix}_$index]

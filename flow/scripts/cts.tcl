@@ -22,6 +22,18 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
+# LEAF LEVEL
+# Gates drive six flops at most, which keeps their clock pins under 0.12 ns
+# of slew at typical. Leaf buffers take seven, so that each can take one
+# SRAM clock pin later within the Liberty fanout of 8.
+source flow/scripts/leaves.tcl
+set middle_high [ord::dbu_to_microns [[[macro u_buf_bank3] getBBox] yMax]]
+foreach clock {core_clk utp_clk} {
+    build_leaf_level [[$block findBTerm $clock] getNet] 6 7 sg13g2_buf_4 $middle_high
+}
+detailed_placement
+estimate_parasitics -placement
+
 # CORE_CLK TRUNK
 # The middle macro row separates channel A from channel B, and a clock
 # net between them detours up to 800 um round a bank. The tree builder
@@ -85,17 +97,10 @@ foreach iterm $sinks {
 puts "core_clk trunk: $north sinks north and $south south of y $middle_high um, north trunk at x $gap_x um"
 
 # TREE
-# Leaves take 7 sinks so that every leaf buffer can take one SRAM later and
-# stay within the Liberty fanout of 8. A buffer every 300 um along the
-# trunk keeps core_clk under 2.3 ns of insertion; at 150 um it reached 3.1.
-# With a list of nets the builder makes a tree only below those named, so
-# the UTOPIA clock and its three gated nets are named too.
+# The builder makes a tree only on the nets named, so the leaf nets keep
+# the groups made above. A buffer every 300 um along the trunk keeps
+# core_clk under 2.3 ns of insertion; at 150 um it reached 3.1.
 set tree_nets [list [$north_net getName] [$south_net getName] utp_clk]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
-        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-    }
-}
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_8 sg13g2_buf_4} \
     -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter 80 \
     -distance_between_buffers 300 -repair_clock_nets
@@ -155,7 +160,7 @@ foreach inst [$block getInsts] {
     set leaf 1
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        if {[string match clkbuf_* [[$iterm getInst] getName]]} {
             set leaf 0
             break
         }
@@ -229,21 +234,17 @@ puts "$leaf_splits clock leaves split across the middle row, $leaf_moves leaf bu
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin joins the nearest leaf net of its own clock, so it
 # sits at the depth of the flops.
-set leaves {}
-foreach inst [$block getInsts] {
-    if {[string match clkbuf_leaf_* [$inst getName]]} {
-        lappend leaves [$inst findITerm X]
-    }
-}
 foreach entry $sram_clocks {
     lassign $entry inst clock_net
     set pin [$inst findITerm A_CLK]
     lassign [$pin getAvgXY] found x y
     set nearest ""
     set nearest_distance 1e30
-    foreach leaf $leaves {
+    foreach leaf [$block getInsts] {
+        if {![string match ${clock_net}_leaf_* [$leaf getName]]} continue
+        set leaf [$leaf findITerm X]
         set net [$leaf getNet]
-        if {![string match *_${clock_net}_* [$net getName]] || [llength [$net getITerms]] > 8} continue
+        if {[llength [$net getITerms]] > 8} continue
         lassign [$leaf getAvgXY] found leaf_x leaf_y
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$distance < $nearest_distance} {

@@ -61,6 +61,9 @@ proc trunk_members {trunk} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set next [[$iterm getInst] findITerm X]
+            if {$next eq "NULL"} {
+                set next [[$iterm getInst] findITerm GCLK]
+            }
             if {$next ne "NULL"} {
                 dict set members [[$iterm getInst] getName] 1
                 lappend todo $next
