@@ -70,7 +70,7 @@ module iwu_buf (
 
     iwu_clock_gate u_gate_init_count (
         .clk         (clk),
-        .enable      (~init_done),
+        .enable      (~init_done | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (init_count_clk)
     );
@@ -203,7 +203,7 @@ module iwu_buf (
 
     iwu_clock_gate u_gate_close_vc_held (
         .clk         (clk),
-        .enable      (close_req),
+        .enable      (close_req | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (close_vc_held_clk)
     );
@@ -455,7 +455,7 @@ module iwu_buf (
 
     iwu_clock_gate u_gate_append (
         .clk         (clk),
-        .enable      (free_load | drop_go | chain_ack),
+        .enable      (free_load | drop_go | chain_ack | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (append_clk)
     );
@@ -552,7 +552,7 @@ module iwu_buf (
 
     iwu_clock_gate u_gate_slot_free (
         .clk         (clk),
-        .enable      (refill_go),
+        .enable      (refill_go | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (slot_free_clk)
     );
@@ -566,7 +566,7 @@ module iwu_buf (
 
     iwu_clock_gate u_gate_fl_tail (
         .clk         (clk),
-        .enable      (~init_done | append_go),
+        .enable      (~init_done | append_go | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (fl_tail_clk)
     );
@@ -626,7 +626,7 @@ module iwu_buf (
 
     iwu_clock_gate u_gate_rd_slot (
         .clk         (clk),
-        .enable      (fr_take | tag_reader_d2),
+        .enable      (fr_take | tag_reader_d2 | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (rd_slot_clk)
     );
@@ -642,7 +642,7 @@ module iwu_buf (
 
     iwu_clock_gate u_gate_free_chain (
         .clk         (clk),
-        .enable      (fr_take),
+        .enable      (fr_take | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (free_chain_clk)
     );

@@ -304,7 +304,7 @@ module iwu_reasm (
 
     iwu_clock_gate u_gate_probe_key (
         .clk         (clk),
-        .enable      (probe_start),
+        .enable      (probe_start | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (probe_key_clk)
     );
@@ -330,7 +330,7 @@ module iwu_reasm (
 
     iwu_clock_gate u_gate_found (
         .clk         (clk),
-        .enable      (probe_tag2[2] & ~found),
+        .enable      ((probe_tag2[2] & ~found) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (found_clk)
     );
@@ -347,7 +347,7 @@ module iwu_reasm (
 
     iwu_clock_gate u_gate_empty (
         .clk         (clk),
-        .enable      (probe_tag2[2] & ~empty_found),
+        .enable      ((probe_tag2[2] & ~empty_found) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (empty_clk)
     );
@@ -835,7 +835,7 @@ module iwu_reasm (
 
     iwu_clock_gate u_gate_init_count (
         .clk         (clk),
-        .enable      (state_init),
+        .enable      (state_init | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (init_count_clk)
     );
@@ -852,7 +852,7 @@ module iwu_reasm (
 
     iwu_clock_gate u_gate_scan_vc (
         .clk         (clk),
-        .enable      (state_tmo_decide),
+        .enable      (state_tmo_decide | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (scan_vc_clk)
     );
@@ -869,7 +869,7 @@ module iwu_reasm (
 
     iwu_clock_gate u_gate_hdr (
         .clk         (clk),
-        .enable      (state_idle & cell_valid & timeout_used),
+        .enable      ((state_idle & cell_valid & timeout_used) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (hdr_clk)
     );
@@ -891,7 +891,7 @@ module iwu_reasm (
 
     iwu_clock_gate u_gate_cell_vc (
         .clk         (clk),
-        .enable      (state_lookup & found),
+        .enable      ((state_lookup & found) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (cell_vc_clk)
     );
@@ -908,7 +908,7 @@ module iwu_reasm (
 
     iwu_clock_gate u_gate_slot (
         .clk         (clk),
-        .enable      (state_decide),
+        .enable      (state_decide | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (slot_clk)
     );
@@ -934,7 +934,7 @@ module iwu_reasm (
 
     iwu_clock_gate u_gate_crc_value (
         .clk         (clk),
-        .enable      (crc_enable | state_decide),
+        .enable      (crc_enable | state_decide | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (crc_value_clk)
     );
@@ -955,7 +955,7 @@ module iwu_reasm (
 
     iwu_clock_gate u_gate_wr_data (
         .clk         (clk),
-        .enable      (state_walk & (walk_count != 3'd6)),
+        .enable      ((state_walk & (walk_count != 3'd6)) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (wr_data_clk)
     );
@@ -972,7 +972,7 @@ module iwu_reasm (
 
     iwu_clock_gate u_gate_frame_length (
         .clk         (clk),
-        .enable      (state_walk & (walk_count == 3'd5)),
+        .enable      ((state_walk & (walk_count == 3'd5)) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (frame_length_clk)
     );
@@ -989,7 +989,7 @@ module iwu_reasm (
 
     iwu_clock_gate u_gate_chain (
         .clk         (clk),
-        .enable      (state_decide | state_check | state_close_probe | state_tmo_decide),
+        .enable      (state_decide | state_check | state_close_probe | state_tmo_decide | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (chain_clk)
     );
@@ -1015,7 +1015,7 @@ module iwu_reasm (
 
     iwu_clock_gate u_gate_desc (
         .clk         (clk),
-        .enable      (state_check & hdr_last),
+        .enable      ((state_check & hdr_last) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (desc_clk)
     );
@@ -1043,7 +1043,7 @@ module iwu_reasm (
 
     iwu_clock_gate u_gate_close_vc (
         .clk         (clk),
-        .enable      (state_close_chain),
+        .enable      (state_close_chain | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (close_vc_clk)
     );
@@ -1061,7 +1061,8 @@ module iwu_reasm (
     iwu_clock_gate u_gate_seq_reply (
         .clk         (clk),
         .enable      (state_open_decide | (state_close_check & ~ctx_open) | state_close_notify |
-                      (state_read_ctx & ctx_tag2)),
+                      (state_read_ctx & ctx_tag2) |
+                      ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (seq_reply_clk)
     );
@@ -1102,7 +1103,7 @@ module iwu_reasm (
 
     iwu_clock_gate u_gate_hash_addr (
         .clk         (clk),
-        .enable      (probe_start | (probe_issue != 3'd4) | state_init | state_open_decide | state_close_probe),
+        .enable      (probe_start | (probe_issue != 3'd4) | state_init | state_open_decide | state_close_probe | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (hash_addr_clk)
     );
@@ -1124,7 +1125,7 @@ module iwu_reasm (
 
     iwu_clock_gate u_gate_hash_wdata (
         .clk         (clk),
-        .enable      (state_init | state_open_decide | state_close_probe),
+        .enable      (state_init | state_open_decide | state_close_probe | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (hash_wdata_clk)
     );
@@ -1146,7 +1147,8 @@ module iwu_reasm (
     iwu_clock_gate u_gate_reasm_addr (
         .clk         (clk),
         .enable      (state_init | state_idle | state_lookup | state_decide | state_open_decide |
-                      state_close_probe),
+                      state_close_probe |
+                      ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (reasm_addr_clk)
     );
@@ -1169,7 +1171,8 @@ module iwu_reasm (
     iwu_clock_gate u_gate_reasm_wdata (
         .clk         (clk),
         .enable      (state_init | state_decide | state_check | state_open_decide | state_close_probe |
-                      state_tmo_decide),
+                      state_tmo_decide |
+                      ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (reasm_wdata_clk)
     );
@@ -1198,7 +1201,7 @@ module iwu_reasm (
 
     iwu_clock_gate u_gate_crc_wdata (
         .clk         (clk),
-        .enable      (state_init | state_check | state_open_decide | state_close_probe),
+        .enable      (state_init | state_check | state_open_decide | state_close_probe | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (crc_wdata_clk)
     );

@@ -1,40 +1,52 @@
-# CORE_CLK BALANCE
+# LEAF BALANCE
 # The tree builder balances on straight distances, and the routes round
 # the macro rows leave some leaf groups well ahead of the latest sink. A
-# leaf group whose earliest sink is more than the window ahead of the
-# latest sink of the clock gets one buffer in front of its leaf buffer
-# each round. The caller supplies parasitics that follow the routes
-# (global routes or extraction) and reroutes the new nets.
+# leaf group (a leaf buffer or a gate and its flops) whose earliest sink
+# is more than the window ahead of the latest sink of its clock gets one
+# buffer in front of the leaf each round. The caller supplies parasitics
+# that follow the routes (global routes or extraction) and reroutes the
+# new nets.
 
-proc core_clk_sinks {} {
-    set pins [all_registers -clock core_clk -edge_triggered -clock_pins]
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend pins [get_pins [$inst getName]/A_CLK]
+proc clock_sinks {clock} {
+    set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+    if {$clock eq "core_clk"} {
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                lappend pins [get_pins [$inst getName]/A_CLK]
+            }
         }
     }
     return $pins
 }
 
-proc report_core_clk {label} {
-    set arrivals [lsort -real [lmap pin [core_clk_sinks] {get_property $pin arrival_max_rise}]]
-    puts [format "%s: core_clk %d sinks from %.3f to %.3f ns, skew %.3f ns" $label [llength $arrivals] \
+proc core_clk_sinks {} {
+    clock_sinks core_clk
+}
+
+proc report_clock {clock label} {
+    set arrivals [lsort -real [lmap pin [clock_sinks $clock] {get_property $pin arrival_max_rise}]]
+    puts [format "%s: %s %d sinks from %.3f to %.3f ns, skew %.3f ns" $label $clock [llength $arrivals] \
         [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
 }
 
-proc core_clk_latest {} {
-    lindex [lsort -real [lmap pin [core_clk_sinks] {get_property $pin arrival_max_rise}]] end
+proc report_core_clk {label} {
+    report_clock core_clk $label
+    report_clock utp_clk $label
+}
+
+proc clock_latest {clock} {
+    lindex [lsort -real [lmap pin [clock_sinks $clock] {get_property $pin arrival_max_rise}]] end
 }
 
 # With a target, groups are padded up to it rather than to the latest sink
 # of this round, so that a sink made later by a pad does not start the
 # whole balance again.
-proc pad_early_leaves {window cell prefix {target 0.0}} {
+proc pad_early_leaves {clock window cell prefix {target 0.0}} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $cell]
     set groups [dict create]
     set latest 0.0
-    foreach pin [core_clk_sinks] {
+    foreach pin [clock_sinks $clock] {
         set arrival [get_property $pin arrival_max_rise]
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         if {[llength $driver] != 1} {
@@ -76,7 +88,7 @@ proc pad_early_leaves {window cell prefix {target 0.0}} {
         $input connect $net
         incr padded
     }
-    puts [format "core_clk balance: latest sink %.3f ns, %d of %d leaf groups padded" $latest $padded [dict size $groups]]
+    puts [format "%s balance: latest sink %.3f ns, %d of %d leaf groups padded" $clock $latest $padded [dict size $groups]]
     return $padded
 }
 

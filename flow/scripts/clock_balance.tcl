@@ -35,17 +35,19 @@ for {set round 1} {$round <= 6} {incr round} {
     estimate_parasitics -global_routing
 }
 report_core_clk "trunks balanced"
-set target [core_clk_latest]
-for {set round 1} {$round <= 4} {incr round} {
-    global_route -start_incremental
-    set padded [pad_early_leaves 0.30 sg13g2_buf_2 clock_pad $target]
-    if {$padded} {
-        detailed_placement
+foreach {clock prefix} {core_clk clock_pad utp_clk utp_pad} {
+    set target [clock_latest $clock]
+    for {set round 1} {$round <= 4} {incr round} {
+        global_route -start_incremental
+        set padded [pad_early_leaves $clock 0.30 sg13g2_buf_2 $prefix $target]
+        if {$padded} {
+            detailed_placement
+        }
+        global_route -end_incremental
+        if {$padded == 0} break
+        estimate_parasitics -global_routing
+        report_clock $clock "balance round $round"
     }
-    global_route -end_incremental
-    if {$padded == 0} break
-    estimate_parasitics -global_routing
-    report_core_clk "balance round $round"
 }
 check_placement -verbose
 

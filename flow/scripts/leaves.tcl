@@ -7,24 +7,42 @@
 # gate clock pins. No group spans the middle macro row.
 
 # Halves a list of {iterm x y} along its longer side until each part holds
-# at most limit entries. The cut follows the count of parts, so the parts
-# come out of nearly equal size.
-proc cut_groups {entries limit} {
+# at most limit entries within a span of 80 um, the cluster diameter that
+# the tree builder used for leaves in 1.0. A part that is too wide is cut
+# at the middle of its box, so that scattered ungated flops never share a
+# leaf across two bank columns. A part with too many entries is cut by
+# count, so the parts come out of nearly equal size.
+proc cut_groups {entries limit {span 80.0}} {
     set count [llength $entries]
+    set xs [lmap entry $entries {lindex $entry 1}]
+    set ys [lmap entry $entries {lindex $entry 2}]
+    set low_x [tcl::mathfunc::min {*}$xs]
+    set low_y [tcl::mathfunc::min {*}$ys]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - $low_x}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - $low_y}]
+    set axis [expr {$span_x >= $span_y ? 1 : 2}]
+    if {max($span_x, $span_y) > $span} {
+        set middle [expr {$axis == 1 ? $low_x + $span_x / 2 : $low_y + $span_y / 2}]
+        set low {}
+        set high {}
+        foreach entry $entries {
+            if {[lindex $entry $axis] <= $middle} {
+                lappend low $entry
+            } else {
+                lappend high $entry
+            }
+        }
+        return [concat [cut_groups $low $limit $span] [cut_groups $high $limit $span]]
+    }
     if {$count <= $limit} {
         return [list $entries]
     }
-    set xs [lmap entry $entries {lindex $entry 1}]
-    set ys [lmap entry $entries {lindex $entry 2}]
-    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$span_x >= $span_y ? 1 : 2}]
     set sorted [lsort -real -index $axis $entries]
     set parts [expr {($count + $limit - 1) / $limit}]
     set low_parts [expr {$parts / 2}]
     set low_count [expr {int(round(double($count) * $low_parts / $parts))}]
-    concat [cut_groups [lrange $sorted 0 [expr {$low_count - 1}]] $limit] \
-        [cut_groups [lrange $sorted $low_count end] $limit]
+    concat [cut_groups [lrange $sorted 0 [expr {$low_count - 1}]] $limit $span] \
+        [cut_groups [lrange $sorted $low_count end] $limit $span]
 }
 
 proc sink_entry {iterm} {

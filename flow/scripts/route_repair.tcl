@@ -151,7 +151,8 @@ for {set round 0} {$round < 4} {incr round} {
 # CLOCK BALANCE
 # One round of pads on the extracted tree, as in the global route stage.
 report_core_clk "extracted"
-pad_early_leaves 0.30 sg13g2_buf_2 clock_pad
+pad_early_leaves core_clk 0.30 sg13g2_buf_2 clock_pad
+pad_early_leaves utp_clk 0.30 sg13g2_buf_2 utp_pad
 
 repair_design -slew_margin 10 -cap_margin 10
 
