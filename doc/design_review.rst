@@ -399,3 +399,136 @@ fixes are in the flow, so the RTL does not move for them.
      - medium
      - The repair after routing aims hold at 0.08 ns.
      - sign-off slack check (hold at fast)
+
+Findings on the clock-gating plan
+---------------------------------
+
+The clock-gating plan of release 1.1 (see Clock gating in the
+specification) changed the clocking, so it was worked through again by a
+reviewer who had no part in it, with the gated RTL of both halves of the
+work and the tree stage's new leaf level. Rows G1 to G8 are the
+reviewer's findings. Rows P1 to P4 are faults that the plan's own
+working found before the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The SRAM wrappers got a gate with a ``scan_en`` port, but the MAC
+       ways and the session context were instantiated without it. Their
+       192 read flops would shift only when their gate's latch held the
+       shifting ``read_issued`` bit, which corrupts every chain through
+       them. The bench, coverage, mutants and equivalence all run with
+       ``scan_en`` low and cannot see it.
+     - high
+     - The three instances connect ``scan_en``. The scan capture
+       simulation checks that every gate's test enable is on the
+       ``scan_en`` net.
+     - scan shift and scan capture simulations on the final netlist
+   * - G2
+     - The two halves of the gating work both declared and connected
+       ``scan_en`` on the configuration, MAC and encapsulation units.
+       The merge kept both, which Verilator rejects as a duplicate
+       declaration.
+     - medium
+     - One declaration and one connection each.
+     - the bench build
+   * - G3
+     - A gate's test enable wired to ``test_mode`` in the RTL would be in
+       both the final netlist and a reference synthesized from the same
+       RTL. Both gates open in capture, the captures agree, and the
+       fault escapes shift, the bench, equivalence and mutants.
+     - medium
+     - The capture reference models a gate as a latch on its enable
+       alone, as capture requires, and the check reads every gate's
+       test enable net.
+     - scan capture simulation and its fault test
+   * - G4
+     - The leaf level was cut by count alone. Scattered ungated flops in
+       channel A could share a leaf across two bank columns 824 um
+       apart, about 0.16 pF on a ``sg13g2_buf_4`` and 174 ps of slew at
+       typical. The repair of long leaves in the tree stage visits only
+       the tree builder's buffers.
+     - medium
+     - Leaf groups are cut at 80 um of span as well as by count, the
+       diameter that the tree builder used for 1.0's leaves.
+     - sign-off clock-pin slew; the leaf count and span in the tree
+       stage's log
+   * - G5
+     - The plan gave an enable about 8.1 ns. With the setup uncertainty
+       (0.256 ns), the gate's delay at slow (0.30 ns), its enable setup
+       (up to 0.16 ns), the 5% derates on the uncommon clock (about
+       0.23 ns) and the 0.25 ns margin, it has 7.3 ns. An enable from an
+       SRAM output would fail and one from ``frm_ready`` would have
+       3.25 ns.
+     - low
+     - The plan states 7.3 ns. No enable comes from an SRAM output or a
+       ready pin.
+     - sign-off setup slack, with the ten worst gate enable paths in the
+       power record
+   * - G6
+     - The power estimate treated a closed gate as quiet. Its clock pin
+       and latch switch in every cycle, about 2.6 uW a gate, 2.5 mW for
+       the 977 or more copies. It also took 2 mW of pads off without a
+       reason.
+     - low
+     - The estimate counts every gate copy and keeps the pads. It comes
+       to about 36 mW.
+     - sign-off power check on the workload
+   * - G7
+     - In a two-state simulation a reset held low from the start reaches
+       a flop only at a clock edge. Behind a closed gate, a register with
+       an asynchronous reset left reset with its start value.
+     - low
+     - Every gate in front of flops with an asynchronous reset is open
+       while the logic reset is asserted.
+     - bench reset tests from random starts; sign-off gate simulation
+       from random starts
+   * - G8
+     - The plan said that the balance stage pads the earlier kind of
+       leaf and holds each domain to 0.5 ns, but the flow padded only
+       ``core_clk`` leaves more than 0.30 ns early, and ``utp_clk`` had
+       no balance. A gate with six flops is about 0.06 ns slower than a
+       ``sg13g2_buf_4`` leaf with seven.
+     - low
+     - The balance stage pads early leaf groups of both clocks. The
+       0.06 ns between the two kinds stays as skew inside the window.
+     - own clock check (``check_clocks``) before and after the repair
+       after routing
+   * - P1
+     - A gate in series with a leaf buffer adds a level, about 0.3 ns at
+       slow, and 1.0 already reached 2.753 ns of the 3.0 ns insertion
+       limit.
+     - high
+     - Gates stand at the leaf level in the place of leaf buffers, with
+       copies of six flops each, so no level is added.
+     - own clock check, insertion per domain
+   * - P2
+     - A gated port register would arrive a gate delay apart from the
+       ungated ones on the same port, and sign-off holds port registers
+       within 2% of the period (0.17 ns) of their mean.
+     - medium
+     - Port registers and the holding registers that load under a ready
+       pin stay ungated.
+     - sign-off clock check of port registers
+   * - P3
+     - The timing models are written without the SDC's 5% derates, which
+       the chip applies to their arcs. Gating adds no arc at a port, but
+       a model that disagreed with flat timing would hide it.
+     - medium
+     - The models are compared with flat timing of the same database at
+       every port and corner, within 20 ps, without derates.
+     - own model check on the release build
+   * - P4
+     - A capture check whose reference is the scanned netlist itself
+       agrees with any fault that the netlist carries.
+     - medium
+     - The reference has no scan: the synthesized netlist before scan,
+       with its gates modelled on their enable alone.
+     - scan capture simulation and its fault test

@@ -1413,8 +1413,8 @@ pin, and the north trunk buffer stands in channel A at the mouth of the
 gap between banks 4 and 5. Both stand fixed on their rows. Only the net
 between the root and the north trunk buffer crosses the middle row, and it
 does so through that gap. Below each trunk buffer the tree builder makes
-its own tree, with leaf clusters of 7 sinks at most and a buffer every
-300 um.
+its own tree down to the gates and branch buffers, with clusters of 7 at
+most and a buffer every 300 um.
 
 We split the tree because the middle row blocks Metal1 to Metal4 and its
 Metal5 runs along the row, so a net from channel B to channel A goes round
@@ -1440,8 +1440,9 @@ reached 3.07 ns against the 3.0 ns limit.
 - Fanout is 8 at most, the Liberty default.
 - The SRAM clock pins are leaves of the same tree, at the same depth as
   the flops. The hold figures above assume this.
-- Clock gates (``sg13g2_slgcp_1``) are placed with their flops and are
-  leaves of the tree above them.
+- The two levels next to the flops are built before the tree, with the
+  clock gates one level above the leaves (see Clock gating). The tree
+  builder makes the levels above them.
 - About 7,000 sinks need about 7 levels of tree below the trunk buffers,
   and the root and trunk add 2 more. A level at the slow corner takes
   about 0.25 ns (``sg13g2_buf_8`` at fanout 8 with its wire, or a 300 um
@@ -1537,45 +1538,53 @@ of the release build is in the power record.
 Gates in the tree
 ~~~~~~~~~~~~~~~~~
 
-A gate stands at the leaf level, in the place of a leaf buffer, so that
-it adds no level. 1.0 already reached 2.753 ns of the 3.0 ns insertion
-limit, and a gate in series with a leaf buffer would add about 0.3 ns at
-the slow corner.
+A gate stands one level above the leaves, in the place of a branch
+buffer, so that it adds no level to its flops' clock path. 1.0 already
+reached 2.753 ns of the 3.0 ns insertion limit, and a gate in series with
+the tree's levels would add about 0.3 ns at the slow corner.
 
 - Before the tree is built, the flops of each gate are cut by placement
-  into groups of six at most, and each group gets its own copy of the
-  gate, with the same enable and test enable, at the group's centre. A
-  ``sg13g2_slgcp_1`` drives six flop clock pins and about 10 um of wire
-  each (about 25 fF) with 0.11 ns of slew at typical, within the 135 ps
-  that we allow at the clock pins.
-- The ungated flops are cut the same way into groups of seven on a
-  ``sg13g2_buf_4`` leaf buffer, so that an SRAM clock pin can join one
-  later within the fanout of 8.
+  into leaf groups of seven at most within 80 um, each on a
+  ``sg13g2_buf_4`` leaf buffer at the group's centre. The leaf buffers
+  are cut into groups of eight at most within 200 um, and each group gets
+  its own copy of the gate, with the same enable and test enable.
+- A gate drives leaf buffers and no flop. A ``sg13g2_slgcp_1`` driving
+  five scan flops and their wire slewed 0.16 ns at slow at the median and
+  up to 0.33 ns in a trial of the tree stage, against the 135 ps that we
+  allow at the clock pins at typical.
+- The ungated flops get the same two levels, with a ``sg13g2_buf_2``
+  branch buffer in the gate's place. A leaf of ungated flops can take one
+  SRAM clock pin later within the fanout of 8.
 - No group spans the middle macro row, for the reason given above for
   the trunk.
-- The tree builder then builds the levels above from the leaf buffer
-  inputs and the gate clock pins alone. The leaf nets are not rebuilt.
+- The tree builder then builds the levels above from the gate clock pins
+  and the branch buffer inputs alone. The two levels below are not
+  rebuilt.
 
-The gate and the leaf buffer differ in delay. We read the difference at
-the balance stage and pad the earlier kind of leaf. Gated and free
-branches are then balanced against each other by the same leaf padding
-that balances the rest of the tree, and each domain is held to 0.5 ns of
-skew (0.1 ns under the limit) on the extracted layout before the repair
-after routing.
+The gate and the branch buffer differ in delay. The balance stage pads
+every leaf group, gated or free, in both clocks, that runs more than
+0.30 ns ahead of the latest sink of its clock, so that the difference
+stays inside that window. We hold each domain to 0.5 ns of skew (0.1 ns under the limit)
+on the extracted layout before the repair after routing.
 
 The gate's latch closes on the rising edge at the gate's clock pin, which
-arrives one leaf delay (about 0.25 ns at slow) before the flops' clock.
-An enable path therefore has the period less that delay and the latch's
-setup time, about 8.1 ns, and it keeps the 0.25 ns setup margin of every
-other path. Enables are decodes of registered state for that reason. The
-timer checks them as clock gating checks in every mode and corner.
+arrives a gate delay and a leaf delay before the flops' clock. An enable
+path has the period (8.51 ns) less the setup uncertainty (0.256 ns), those
+two delays (about 0.55 ns at slow), the latch's setup (up to 0.16 ns),
+the 5% derates on the uncommon part of the clock (about 0.23 ns) and the
+0.25 ns margin, which leaves about 7.1 ns. Enables are decodes of registered state for that
+reason. None comes from an SRAM output, which would leave it no time, or
+from a ready pin, which would leave it about 3 ns. The timer checks the
+enables as clock gating checks in every mode and corner.
 
 Reset, scan and capture
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- Gated registers hold data, and the registers that the reset clears keep
-  their asynchronous reset, which acts with the gate closed. A
-  synchronous clear, such as the counter clear, is part of the enable.
+- Registers that the reset clears keep their asynchronous reset. Their
+  gate is also open while the logic reset is asserted, because in a
+  two-state simulation a reset held from the start reaches a flop only
+  at a clock edge. A synchronous clear, such as the counter clear, is
+  part of the enable.
 - During shift ``scan_en`` opens every gate, so the chains shift through
   gated and free flops alike.
 - During capture ``scan_en`` is low and ``test_mode`` high, so each gate
@@ -1583,7 +1592,9 @@ Reset, scan and capture
   A gate whose test enable were wired to ``test_mode`` would pass every
   shift and load its flops in every capture. The scan capture simulation
   compares a capture on the final netlist with the same state and inputs
-  applied to the netlist without scan, so that it shows such a fault.
+  applied to the synthesized netlist without scan, whose gates are
+  modelled on their enable alone, so that it shows such a fault whether
+  it lies in the RTL or in the layout.
 
 Power estimate after gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1592,9 +1603,9 @@ We scale the 1.0 figures. The core flops take nearly all of the 29.1 mW of
 sequential power, since 1,230 of the 1,350 UTOPIA flops were already
 gated and run at 50 MHz, so a core flop takes about 4.5 mW per thousand
 at 117.5 MHz. About three fifths of the clock network's power is at the
-leaf level (flop clock pins, leaf wires and leaf buffers), and the
-repair after routing added 828 leaf pads that a balanced tree does not
-need.
+leaf level (flop clock pins, leaf wires and leaf buffers). A gate's own
+clock pin and latch switch in every cycle, open or closed, which the
+typical Liberty puts at about 22 fJ a cycle, 2.6 uW at 117.5 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -1604,11 +1615,13 @@ need.
      - mW
    * - flops
      - 1,600 free core flops, 4,800 gated ones open in one cycle of ten
-     - 9.2
+     - 9.4
    * - clock network
-     - 26.9 mW less 90% of the gated share of the leaf level, less 2 mW
-       of pads
-     - 15.0
+     - 26.9 mW less 90% of the gated share of the leaf level
+     - 17.0
+   * - gate copies
+     - about 1,000 copies at 2.6 uW
+     - 2.6
    * - SRAMs
      - as in 1.0
      - 5.5
@@ -1617,9 +1630,9 @@ need.
      - 1.5
    * - total
      -
-     - 31.2
+     - 36.0
 
-The 50.0 mW goal leaves 19 mW for the error of this scaling. The workload
+The 50.0 mW goal leaves 14 mW for the error of this scaling. The workload
 run's power replaces it at sign-off.
 
 Test

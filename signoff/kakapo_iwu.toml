@@ -115,6 +115,13 @@ says = "FAIL skew"
 needs = ["$build/final.odb", "$build/final_slow.spef"]
 
 [[fault]]
+name = "late_gate_enable"
+build = "DB=$build/final.odb openroad -no_init -threads 4 -exit tests/faults/late_gate_enable.tcl"
+command = "make check-clocks BUILD=$build"
+says = "FAIL enables"
+needs = ["$build/final.odb", "$build/final_slow.spef"]
+
+[[fault]]
 name = "tm2_shape"
 build = "$PYTHON_EXE tests/faults/tm2_shape.py $build/final.gds"
 command = "make check-tm2 BUILD=$build"

@@ -22,14 +22,17 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# LEAF LEVEL
-# Gates drive six flops at most, which keeps their clock pins under 0.12 ns
-# of slew at typical. Leaf buffers take seven, so that each can take one
-# SRAM clock pin later within the Liberty fanout of 8.
+# LEAF LEVELS
+# Leaf buffers take seven sinks, so that each can take one SRAM clock pin
+# later within the Liberty fanout of 8. A gate or a branch buffer drives
+# five leaf buffers at most within 120 um: with eight within 200 um the
+# gates ran 0.09 ns (core_clk) and 0.38 ns (utp_clk) behind the branch
+# buffers at the median. The branch buffer is sg13g2_buf_1, whose output
+# stage is the gate's, 0.04 ns faster at the same load.
 source flow/scripts/leaves.tcl
 set middle_high [ord::dbu_to_microns [[[macro u_buf_bank3] getBBox] yMax]]
 foreach clock {core_clk utp_clk} {
-    build_leaf_level [[$block findBTerm $clock] getNet] 6 7 sg13g2_buf_4 $middle_high
+    build_leaf_level [[$block findBTerm $clock] getNet] sg13g2_buf_2 sg13g2_buf_1 $middle_high
 }
 detailed_placement
 estimate_parasitics -placement

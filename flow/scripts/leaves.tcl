@@ -1,10 +1,14 @@
-# LEAF LEVEL
-# Every clock gate stands at the leaf level of its tree, in the place of a
-# leaf buffer, so that a gate adds no level. Before the tree is built, the
-# flops of each gate are cut by placement into groups of a few flops, each
-# on a copy of the gate, and the ungated flops into groups of eight at most
-# on a leaf buffer. The tree builder then sees only leaf buffer inputs and
-# gate clock pins. No group spans the middle macro row.
+# LEAF LEVELS
+# Every clock gate stands one level above the leaves, in the place of a
+# branch buffer, so that a gate adds no level to its flops' clock path.
+# Before the tree is built, the flops of each gate are cut by placement
+# into leaf groups of seven on a leaf buffer, and the leaf buffers into
+# groups of five at most on a copy of the gate. The ungated flops get the
+# same two levels, with a branch buffer in the gate's place. The tree
+# builder then sees only gate clock pins and branch buffer inputs. No
+# group spans the middle macro row. A gate drives leaf buffers and no flop,
+# because a sg13g2_slgcp_1 driving five scan flops and their wire slewed
+# 0.16 ns at slow at the median and up to 0.33 ns.
 
 # Halves a list of {iterm x y} along its longer side until each part holds
 # at most limit entries within a span of 80 um, the cluster diameter that
@@ -96,10 +100,41 @@ proc move_sinks {group net} {
     }
 }
 
-# Returns the counts of gate copies and leaf buffers made on the net.
-proc build_leaf_level {clock_net gate_limit leaf_limit leaf_master row_high} {
+proc new_buffer {master name input group} {
     set block [ord::get_db_block]
-    set buffer [[ord::get_db] findMaster $leaf_master]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    place_leaf $inst $group
+    return $net
+}
+
+# Leaf buffers on a placeholder net, one for each group of at most seven
+# sinks of one side, and their input pins as entries for the next level.
+proc build_leaves {entries name_prefix master row_high} {
+    set block [ord::get_db_block]
+    set leaves {}
+    foreach side [split_by_row $entries $row_high] {
+        if {[llength $side] == 0} continue
+        foreach group [cut_groups $side 7] {
+            set index [llength $::leaf_names($name_prefix)]
+            set name ${name_prefix}_$index
+            lappend ::leaf_names($name_prefix) $name
+            set net [new_buffer $master $name $::leaf_parking $group]
+            move_sinks $group $net
+            lappend leaves [sink_entry [[$block findInst $name] findITerm A]]
+        }
+    }
+    return $leaves
+}
+
+# Returns the counts of gate copies, branch buffers and leaf buffers.
+proc build_leaf_level {clock_net leaf_master branch_master row_high} {
+    set block [ord::get_db_block]
+    set leaf_buffer [[ord::get_db] findMaster $leaf_master]
+    set branch_buffer [[ord::get_db] findMaster $branch_master]
     set prefix [$clock_net getName]
     set ungated {}
     set gates {}
@@ -111,8 +146,11 @@ proc build_leaf_level {clock_net gate_limit leaf_limit leaf_master row_high} {
             lappend ungated [sink_entry $iterm]
         }
     }
+    set ::leaf_parking [odb::dbNet_create $block ${prefix}_leaf_parking]
+    set ::leaf_names(${prefix}_leaf) {}
+    set ::leaf_names(${prefix}_gated_leaf) {}
 
-    # GATE COPIES
+    # GATED BRANCHES
     set copies 0
     foreach gate $gates {
         set gated_net [[$gate findITerm GCLK] getNet]
@@ -120,13 +158,15 @@ proc build_leaf_level {clock_net gate_limit leaf_limit leaf_master row_high} {
             if {[$iterm isOutputSignal]} continue
             sink_entry $iterm
         }]
+        set leaves [build_leaves $entries ${prefix}_gated_leaf $leaf_buffer $row_high]
         set groups {}
-        foreach side [split_by_row $entries $row_high] {
+        foreach side [split_by_row $leaves $row_high] {
             if {[llength $side] > 0} {
-                lappend groups {*}[cut_groups $side $gate_limit]
+                lappend groups {*}[cut_groups $side 5 120.0]
             }
         }
         place_leaf $gate [lindex $groups 0]
+        move_sinks [lindex $groups 0] $gated_net
         foreach group [lrange $groups 1 end] {
             set copy [odb::dbInst_create $block [$gate getMaster] ${prefix}_gate_$copies]
             set net [odb::dbNet_create $block ${prefix}_gated_$copies]
@@ -141,22 +181,22 @@ proc build_leaf_level {clock_net gate_limit leaf_limit leaf_master row_high} {
         }
     }
 
-    # LEAF BUFFERS
-    set leaves 0
-    foreach side [split_by_row $ungated $row_high] {
+    # FREE BRANCHES
+    set leaves [build_leaves $ungated ${prefix}_leaf $leaf_buffer $row_high]
+    set branches 0
+    foreach side [split_by_row $leaves $row_high] {
         if {[llength $side] == 0} continue
-        foreach group [cut_groups $side $leaf_limit] {
-            set leaf [odb::dbInst_create $block $buffer ${prefix}_leaf_$leaves]
-            set net [odb::dbNet_create $block ${prefix}_leaf_net_$leaves]
-            $net setSigType CLOCK
-            [$leaf findITerm A] connect $clock_net
-            [$leaf findITerm X] connect $net
-            place_leaf $leaf $group
+        foreach group [cut_groups $side 5 120.0] {
+            set net [new_buffer $branch_buffer ${prefix}_branch_$branches $clock_net $group]
             move_sinks $group $net
-            incr leaves
+            incr branches
         }
     }
-    puts [format "%s leaf level: %d gates with %d copies, %d ungated sinks on %d leaf buffers" \
-        $prefix [llength $gates] $copies [llength $ungated] $leaves]
-    list $copies $leaves
+    odb::dbNet_destroy $::leaf_parking
+
+    set gated_leaves [llength $::leaf_names(${prefix}_gated_leaf)]
+    set free_leaves [llength $::leaf_names(${prefix}_leaf)]
+    puts [format "%s leaf levels: %d gates with %d copies over %d leaf buffers, %d ungated sinks on %d leaf buffers under %d branch buffers" \
+        $prefix [llength $gates] $copies $gated_leaves [llength $ungated] $free_leaves $branches]
+    list $copies $branches [expr {$gated_leaves + $free_leaves}]
 }
