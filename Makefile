@@ -64,7 +64,7 @@ $(BUILD)/stamps/global: flow/scripts/global.tcl $(SETUP) $(SDC_ALL) FORCE ; $(st
 $(BUILD)/stamps/chains: flow/scripts/chains.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/place: flow/scripts/place.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/cts: flow/scripts/cts.tcl flow/scripts/leaves.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
-$(BUILD)/stamps/balance: flow/scripts/clock_balance.tcl flow/scripts/balance.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(BUILD)/stamps/balance: flow/scripts/clock_balance.tcl flow/scripts/balance.tcl flow/scripts/rc_clock.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/grt: flow/scripts/grt.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/drt: flow/scripts/drt.tcl flow/scripts/report.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/route_repair: flow/scripts/route_repair.tcl flow/scripts/balance.tcl flow/scripts/report.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)

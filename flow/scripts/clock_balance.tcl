@@ -4,51 +4,56 @@ set ::flow_scan_free 1
 set ::clock_tree_built 1
 read_constraints $sdc
 source flow/scripts/query.tcl
-source $platform/setRC.tcl
+source flow/scripts/rc_clock.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 adjust_route_layers
 
 # CLOCK BALANCE
-# A stage of its own, timed with the platform's layer capacitance. On run
-# 4 that gave the tree 2.07 ns of insertion against 2.17 ns extracted,
-# while the values fitted to the dense signal buses read the tree about
-# 15% late and padded nearly every leaf. In the routing stage's session,
-# a change of layer values between balance and repair stopped the
-# resizer (EST-0104).
+# A stage of its own, timed on global routes with layer capacitance fitted
+# to the extracted clock nets of run release_rebuild. The platform's
+# values put Metal5 at 0.086 fF/um against 0.18 extracted, and the long
+# trunk nets run on Metal5, so the trees that hang on them read early. In
+# that run the balance stage read 0.30 ns of core_clk skew, a fresh global
+# route of the same database with the same values read 0.53 ns, and the
+# extraction of the routed database 0.77 ns. With the fitted values a
+# sink's arrival misses the extracted one by 0.048 ns (one sigma), against
+# 0.063 with the platform's.
 #
-# The earlier trunk is padded until the medians of the two trees lie
-# within 0.05 ns, then up to four rounds, each rerouting the pads it
-# adds, bring every leaf group within 0.30 ns of the latest core_clk sink.
+# Every round routes the whole design again, because the incremental
+# routes of the pads left the timer with a tree 0.2 ns narrower than a
+# full route gave. The earlier trunk is padded until the medians of the
+# two trees lie within 0.05 ns, then up to six rounds bring every leaf
+# group within 0.25 ns of the latest sink of its clock, which leaves
+# room for the sigma above under the 0.5 ns that the tree must meet once
+# extracted.
 source flow/scripts/balance.tcl
+
+proc route_and_estimate {} {
+    global_route -congestion_iterations 50 -allow_congestion
+    estimate_parasitics -global_routing
+}
+
 pin_access
-global_route -congestion_iterations 50 -allow_congestion
-estimate_parasitics -global_routing
+route_and_estimate
 report_core_clk "global route"
 for {set round 1} {$round <= 6} {incr round} {
-    global_route -start_incremental
     set padded [pad_early_trunk 0.05 sg13g2_buf_8 trunk_pad]
-    if {$padded} {
-        detailed_placement
-    }
-    global_route -end_incremental
     if {$padded == 0} break
-    estimate_parasitics -global_routing
+    detailed_placement
+    route_and_estimate
 }
 report_core_clk "trunks balanced"
 foreach {clock prefix} {core_clk clock_pad utp_clk utp_pad} {
     set target [clock_latest $clock]
-    for {set round 1} {$round <= 4} {incr round} {
-        global_route -start_incremental
-        set padded [pad_early_leaves $clock 0.30 sg13g2_buf_2 $prefix $target]
-        if {$padded} {
-            detailed_placement
-        }
-        global_route -end_incremental
+    for {set round 1} {$round <= 6} {incr round} {
+        set padded [pad_early_leaves $clock 0.25 sg13g2_buf_2 $prefix $target]
         if {$padded == 0} break
-        estimate_parasitics -global_routing
+        detailed_placement
+        route_and_estimate
         report_clock $clock "balance round $round"
     }
 }
+report_core_clk "balanced"
 check_placement -verbose
 
 write_db $build/4_2_balance.odb
