@@ -47,6 +47,13 @@ estimate_parasitics -placement
 # onto channel B, so their sinks join the south tree. The north trunk
 # buffer stands in channel A at the mouth of the gap between banks 4 and
 # 5, so one net crosses the row, through the gap.
+#
+# The root buffer stands in channel B below that gap, beside the south
+# trunk buffer, and the net from the pin to it is common to both trees.
+# With the root at the pin, the net to the north trunk buffer ran 2.9 mm
+# (1.9 mm of it on Metal5) for 1.1 mm of distance in run release_rebuild,
+# and global routes of it differed by up to 0.6 ns of north-tree delay
+# from one round to the next, far more than any pad.
 set clock_port [$block findBTerm core_clk]
 set clock_net [$clock_port getNet]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -55,7 +62,6 @@ set middle_low [ord::dbu_to_microns [[[lindex $middle_row 0] getBBox] yMin]]
 set middle_high [ord::dbu_to_microns [[[lindex $middle_row 0] getBBox] yMax]]
 set gap_x [expr {([ord::dbu_to_microns [[[lindex $middle_row 1] getBBox] xMax]] + \
     [ord::dbu_to_microns [[[lindex $middle_row 2] getBBox] xMin]]) / 2}]
-set pin_x [ord::dbu_to_microns [[$clock_port getBBox] xMin]]
 
 # A trunk buffer stands on the first row at or above y and stays there
 # (FIRM). Left to the legalizer, the north one moved 216 um from the gap,
@@ -81,9 +87,9 @@ proc trunk_buffer {name x y input} {
 }
 
 set sinks [$clock_net getITerms]
-set root_net [trunk_buffer core_clk_root $pin_x 25.0 $clock_net]
+set root_net [trunk_buffer core_clk_root [expr {$gap_x - 4.0}] [expr {$middle_low - 60.0}] $clock_net]
 set north_net [trunk_buffer core_clk_north [expr {$gap_x - 4.0}] [expr {$middle_high + 10.0}] $root_net]
-set south_net [trunk_buffer core_clk_south $pin_x [expr {$middle_low - 40.0}] $root_net]
+set south_net [trunk_buffer core_clk_south [expr {$gap_x - 4.0}] [expr {$middle_low - 40.0}] $root_net]
 set north 0
 set south 0
 foreach iterm $sinks {
