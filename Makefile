@@ -170,7 +170,7 @@ flow-ci: place
 # A check builds nothing and fails on a missing file, so that it can judge
 # a copied or damaged build.
 
-.PHONY: check-floorplan check-clocks check-tm2 scan-shift b0-budgets
+.PHONY: check-floorplan check-clocks check-tm2 scan-shift scan-capture b0-budgets
 
 check-floorplan:
 	PLACED=$(BUILD)/3_3_place.odb $(OPENROAD) scripts/check_floorplan
@@ -187,6 +187,10 @@ check-tm2:
 
 scan-shift:
 	scripts/scan_shift $(BUILD)/final.v $(BUILD)/3_2_chains.log
+
+# The synthesized netlist, without scan, gives the expected capture.
+scan-capture:
+	scripts/scan_capture $(BUILD)/final.v $(BUILD)/3_2_chains.log $(BUILD)/synth.v
 
 # The routed A0 database's port paths with the B0 budgets.
 b0-budgets:

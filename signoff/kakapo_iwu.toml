@@ -129,6 +129,13 @@ says = "FAIL chain 3"
 needs = ["$build/final.v"]
 
 [[fault]]
+name = "gate_test_enable"
+build = "python3 tests/faults/gate_test_enable.py $build/final.v"
+command = "make scan-capture BUILD=$build"
+says = "SCAN CAPTURE FAIL"
+needs = ["$build/final.v", "$build/synth.v"]
+
+[[fault]]
 name = "slow_lookup_port"
 build = "DB=$build/final.odb openroad -no_init -threads 4 -exit tests/faults/slow_lookup_port.tcl"
 command = "make b0-budgets BUILD=$build"
