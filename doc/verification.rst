@@ -372,6 +372,78 @@ script fail on a copy of the placed netlist in which one scan input of
 chain 3 was tied low. That chain then lost 146 of its 300 bits, and the
 other seven passed.
 
+Scan capture
+------------
+
+``scripts/scan_capture`` checks what the chains capture, which the scan
+shift simulation cannot see. The expected capture comes from the
+synthesized netlist without scan (``synth.v``) and not from the scanned
+netlist itself, so a fault in what scan insertion and layout added,
+such as a clock gate's test enable, shows as a difference.
+
+The script traces every chain of the scanned netlist from ``scan_in`` to
+``scan_out`` through buffers and the lockup latch. The chains must agree
+with the chain stage's log, and every flop must be on a chain and in the
+synthesized netlist under the same name. The bench
+``tb/scan_capture_tb.v`` holds both netlists in one Verilator model, with
+the cell models of the scan shift simulation, and follows the capture
+procedure (Kakapo-IWU specification, Capture procedure) with
+``test_mode`` high and both resets released:
+
+- 64 random patterns are shifted into all 8 chains with both clocks
+  pulsed together.
+- With ``scan_en`` low, random primary inputs are applied and one clock
+  is pulsed, ``core_clk`` for even patterns and ``utp_clk`` for odd ones,
+  while the other stays low.
+- The synthesized netlist gets the loaded state, set in its flops by
+  name, the same inputs and one edge of the same clock. Its flops are
+  then read back by name.
+- The next shift unloads the chains, and every bit is compared with the
+  synthesized netlist. The primary outputs of both are compared before
+  the pulse.
+
+In the pulsed domain the bits that the procedure lists are masked. The script finds them in the synthesized netlist:
+
+- the first stages of ``iwu_sync`` (flops named ``stage1``);
+- the FIFO read register, which is every core flop whose data or clock
+  enable depends on a UTOPIA flop (``hdr``, ``hdr_last``, ``hdr_perr``,
+  ``wr_data`` and ``frame_length`` in ``u_reasm``);
+- the wrapper flops at ``A_DOUT``, which is every flop whose data depends
+  on an SRAM output.
+
+Any other flop that captures from the other domain fails the check. The
+flops of the domain that is not pulsed must hold their loaded values and
+are compared as well.
+
+.. list-table:: Bits of one pattern on the final netlist of release 1.0
+   :header-rows: 1
+
+   * - Pulsed clock
+     - Captured and compared
+     - Held and compared
+     - Masked
+   * - ``core_clk``
+     - 5,652
+     - 1,323
+     - 838 (7 first stages, 107 FIFO read register, 724 SRAM read data)
+   * - ``utp_clk``
+     - 1,312
+     - 6,490
+     - 11 (first stages)
+
+Over the 64 patterns 472,864 bits were compared and 27,168 masked, and
+the 123 primary outputs agreed in every pattern. A run takes about
+3.5 minutes on four threads, nearly all of it in the Verilator build.
+
+We saw the script fail on a copy of the final netlist in which the test
+enable (``SCE``) of the first clock gate, ``u_rx.g_place[0].u_gate.u_cell``,
+was tied to ``test_mode`` in place of ``scan_en``. In 27 of the 32
+``utp_clk`` patterns flops of FIFO place 0 loaded while the synthesized
+netlist held them, 189 bits in all, and the ``core_clk`` patterns passed.
+The scan shift simulation passed on the same copy.
+``tests/faults/gate_test_enable.py`` makes the copy for the script's
+``[[fault]]`` entry in ``signoff/kakapo_iwu.toml``.
+
 Sign-off
 --------
 
@@ -447,6 +519,7 @@ How to run
    signoff run signoff/kakapo_iwu.toml --only design,bench --out build/bench
    scripts/xcheck.sh
    scripts/scan_shift
+   scripts/scan_capture
    signoff run signoff/kakapo_iwu.toml --only faults --out build/so_faults
 
 Not covered
@@ -463,5 +536,8 @@ Not covered
   checks only that dynamic entries are still found at 2.4 sweeps and gone
   at 6.9 sweeps (``MAC_AGE`` 4), and that a silent frame is dropped after
   its timeout plus one scan.
-- Scan capture and the pattern set. ``scripts/scan_shift`` simulates only
-  the shift.
+- The pattern set. ``scripts/scan_capture`` simulates random patterns.
+- In capture, the SRAM inputs and contents and the masked flops. Both
+  resets stay released and ``test_mode`` stays high, so the flops'
+  asynchronous resets and the functional reset path through the reset
+  synchronizers are not captured either.
