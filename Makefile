@@ -305,6 +305,7 @@ signoff-b0:
 	    $(B0_OPENROAD) scripts/check_clocks || status=1; \
 	$(PYTHON_EXE) scripts/check_tm2 $(B0_BUILD)/final.gds || status=1; \
 	scripts/scan_shift $(B0_BUILD)/final.v $(B0_START)/3_2_chains.log || status=1; \
+	scripts/scan_capture $(B0_BUILD)/final.v $(B0_START)/3_2_chains.log $(B0_START)/synth.v || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -341,7 +342,7 @@ cases:
 SIGNOFF_BUILD    = build/signoff/kakapo_iwu
 SIGNOFF_B0_BUILD = build/signoff/kakapo_iwu_b0
 SIGNOFF_OUT      = build/signoff/full
-SIGNOFF_CHECKS   = views signoff-run xcheck check-floorplan check-clocks check-tm2 scan-shift b0-budgets
+SIGNOFF_CHECKS   = views signoff-run xcheck check-floorplan check-clocks check-tm2 scan-shift scan-capture b0-budgets
 RECORD          ?=
 
 .PHONY: signoff signoff-run signoff-a0-chain signoff-b0-chain

@@ -378,8 +378,11 @@ Scan capture
 ``scripts/scan_capture`` checks what the chains capture, which the scan
 shift simulation cannot see. The expected capture comes from the
 synthesized netlist without scan (``synth.v``) and not from the scanned
-netlist itself, so a fault in what scan insertion and layout added,
-such as a clock gate's test enable, shows as a difference.
+netlist itself, so a fault in what scan insertion and layout added shows
+as a difference. In the reference every clock gate follows its enable
+alone, as it must in capture with ``scan_en`` low, so a gate whose test
+enable is wired to ``test_mode`` shows too, even where the RTL itself
+carries the fault and the synthesized netlist has it as well.
 
 The script traces every chain of the scanned netlist from ``scan_in`` to
 ``scan_out`` through buffers and the lockup latch. The chains must agree
@@ -440,9 +443,13 @@ enable (``SCE``) of the first clock gate, ``u_rx.g_place[0].u_gate.u_cell``,
 was tied to ``test_mode`` in place of ``scan_en``. In 27 of the 32
 ``utp_clk`` patterns flops of FIFO place 0 loaded while the synthesized
 netlist held them, 189 bits in all, and the ``core_clk`` patterns passed.
-The scan shift simulation passed on the same copy.
+The scan shift simulation passed on the same copy. With the same gate
+tied to ``test_mode`` in both the final and the synthesized netlist, as a
+fault in the RTL would leave it, the script failed on the same 189 bits.
 ``tests/faults/gate_test_enable.py`` makes the copy for the script's
-``[[fault]]`` entry in ``signoff/kakapo_iwu.toml``.
+``[[fault]]`` entry in ``signoff/kakapo_iwu.toml``. In release 1.1 it
+ties the gate above ``u_cfg.g_counter[0]``, whose flops are not masked,
+since the first gate of the netlist may drive SRAM read flops.
 
 Sign-off
 --------
