@@ -170,7 +170,7 @@ flow-ci: place
 # A check builds nothing and fails on a missing file, so that it can judge
 # a copied or damaged build.
 
-.PHONY: check-floorplan check-clocks check-tm2 scan-shift b0-budgets
+.PHONY: check-floorplan check-clocks check-tm2 scan-shift b0-budgets check-models
 
 check-floorplan:
 	PLACED=$(BUILD)/3_3_place.odb $(OPENROAD) scripts/check_floorplan
@@ -191,6 +191,17 @@ scan-shift:
 # The routed A0 database's port paths with the B0 budgets.
 b0-budgets:
 	DB=$(BUILD)/final.odb $(OPENROAD) flow/scripts/b0_budgets.tcl 2>&1 | tee $(BUILD)/b0_budgets.log
+
+# The timing models in $(BUILD)/views against flat timing of the database
+# that they were written from, one corner a session, without derates.
+MODEL_CORNERS ?= slow typ fast
+
+check-models:
+	status=0; \
+	for corner in $(MODEL_CORNERS); do \
+	    THREADS=$(THREADS) scripts/check_models $(BUILD) $$corner 2>&1 | tee $(BUILD)/check_models_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # HAND-OFF VIEWS: make views REV=a0, or REV=b0 with the B0 build and SDC

@@ -134,3 +134,10 @@ build = "DB=$build/final.odb openroad -no_init -threads 4 -exit tests/faults/slo
 command = "make b0-budgets BUILD=$build"
 says = "FAIL lookup outputs"
 needs = ["$build/final.odb", "$build/final_slow.spef", "$build/final_fast.spef"]
+
+[[fault]]
+name = "shifted_model_arc"
+build = "python3 tests/faults/shifted_model_arc.py $build/views/kakapo_iwu_slow.lib frm_valid"
+command = "make check-models BUILD=$build MODEL_CORNERS=slow"
+says = "FAIL frm_valid"
+needs = ["$build/final.odb", "$build/views_model.sdc", "$build/views/kakapo_iwu_slow.lib", "$build/views/kakapo_iwu_slow.spef"]
