@@ -170,7 +170,7 @@ flow-ci: place
 # A check builds nothing and fails on a missing file, so that it can judge
 # a copied or damaged build.
 
-.PHONY: check-floorplan check-clocks check-tm2 scan-shift scan-capture b0-budgets
+.PHONY: check-floorplan check-clocks check-tm2 scan-shift scan-capture b0-budgets check-models
 
 check-floorplan:
 	PLACED=$(BUILD)/3_3_place.odb $(OPENROAD) scripts/check_floorplan
@@ -195,6 +195,17 @@ scan-capture:
 # The routed A0 database's port paths with the B0 budgets.
 b0-budgets:
 	DB=$(BUILD)/final.odb $(OPENROAD) flow/scripts/b0_budgets.tcl 2>&1 | tee $(BUILD)/b0_budgets.log
+
+# The timing models in $(BUILD)/views against flat timing of the database
+# that they were written from, one corner a session, without derates.
+MODEL_CORNERS ?= slow typ fast
+
+check-models:
+	status=0; \
+	for corner in $(MODEL_CORNERS); do \
+	    THREADS=$(THREADS) scripts/check_models $(BUILD) $$corner 2>&1 | tee $(BUILD)/check_models_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # HAND-OFF VIEWS: make views REV=a0, or REV=b0 with the B0 build and SDC
@@ -306,6 +317,7 @@ signoff-b0:
 	$(PYTHON_EXE) scripts/check_tm2 $(B0_BUILD)/final.gds || status=1; \
 	scripts/scan_shift $(B0_BUILD)/final.v $(B0_START)/3_2_chains.log || status=1; \
 	scripts/scan_capture $(B0_BUILD)/final.v $(B0_START)/3_2_chains.log $(B0_START)/synth.v || status=1; \
+	$(MAKE) check-models BUILD=$(B0_BUILD) || status=1; \
 	exit $$status
 
 # ============================================================================
@@ -342,7 +354,7 @@ cases:
 SIGNOFF_BUILD    = build/signoff/kakapo_iwu
 SIGNOFF_B0_BUILD = build/signoff/kakapo_iwu_b0
 SIGNOFF_OUT      = build/signoff/full
-SIGNOFF_CHECKS   = views signoff-run xcheck check-floorplan check-clocks check-tm2 scan-shift scan-capture b0-budgets
+SIGNOFF_CHECKS   = views check-models signoff-run xcheck check-floorplan check-clocks check-tm2 scan-shift scan-capture b0-budgets
 RECORD          ?=
 
 .PHONY: signoff signoff-run signoff-a0-chain signoff-b0-chain
