@@ -149,10 +149,14 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # CLOCK BALANCE
-# One round of pads on the extracted tree, as in the global route stage.
+# The balance stage has brought each tree within 0.25 ns on global
+# routes. Here only a leaf group more than 0.40 ns ahead of the latest
+# extracted sink gets a pad, so that the skew keeps 0.1 ns of margin to
+# the 0.5 ns that we hold, and the repair stays a touch-up: with 1.0's
+# window of 0.30 ns it padded 828 of 934 leaf groups in run release.
 report_core_clk "extracted"
-pad_early_leaves core_clk 0.30 sg13g2_buf_2 clock_pad
-pad_early_leaves utp_clk 0.30 sg13g2_buf_2 utp_pad
+pad_early_leaves core_clk 0.40 sg13g2_buf_2 clock_pad
+pad_early_leaves utp_clk 0.40 sg13g2_buf_2 utp_pad
 
 repair_design -slew_margin 10 -cap_margin 10
 
