@@ -1405,16 +1405,23 @@ Clock tree
 ----------
 
 ``core_clk`` enters at the south edge in the configuration gap, near the
-middle of the block. A root buffer at the pin drives two trunk buffers.
+middle of the block. The pin drives a root buffer in channel B below the
+gap between banks 4 and 5, and the root buffer drives two trunk buffers.
 The sinks in channel A, above the middle macro row, form the north tree
 and all others the south tree, since the gaps and ends of the middle row
-open onto channel B. The south trunk buffer stands in channel B above the
-pin, and the north trunk buffer stands in channel A at the mouth of the
-gap between banks 4 and 5. Both stand fixed on their rows. Only the net
-between the root and the north trunk buffer crosses the middle row, and it
-does so through that gap. Below each trunk buffer the tree builder makes
-its own tree down to the gates and branch buffers, with clusters of 7 at
-most and a buffer every 300 um.
+open onto channel B. The south trunk buffer stands beside the root
+buffer, and the north trunk buffer stands in channel A at the mouth of the
+same gap. All three stand fixed on their rows. Only the 240 um net
+between the root and the north trunk buffer crosses the middle row, and
+it does so inside the gap. The long net from the pin is common to both
+trees. With the root buffer at the pin (release 1.0), the net to the
+north trunk buffer ran 2.9 mm round a bank for 1.1 mm of distance, and
+its global route, and with it the north tree's delay, changed by up to
+0.6 ns from one route to the next (run gating1).
+
+Below each trunk buffer the tree builder makes its own tree down to the
+gates and branch buffers, with clusters of 7 at most and a buffer every
+300 um.
 
 We split the tree because the middle row blocks Metal1 to Metal4 and its
 Metal5 runs along the row, so a net from channel B to channel A goes round
@@ -1422,20 +1429,25 @@ a bank, up to 800 um further than the straight distance that the tree
 builder balances on. Built as one tree (run trial3), branches in channel B
 fed leaves in channel A, and routed skew reached 0.93 ns.
 
-A balance stage after the tree times the clock on global routes with the
-platform's layer values, which matched the extracted insertion of run
-run4 within 5%. It first pads the earlier trunk until the median arrivals
-of the two trees lie within 0.05 ns, then gives every leaf group whose
-earliest sink runs more than 0.30 ns ahead of the latest ``core_clk``
-sink a buffer (``sg13g2_buf_2``) ahead of its leaf buffer. Each repair
-round after detailed routing pads leaf groups the same way, with
-extracted arrivals. Before it does, it reads the two trees' median
+A balance stage after the tree times the clock on global routes, with
+layer capacitance fitted to the extracted clock nets of run
+release_rebuild, and routes the whole design again in every round. The
+platform's Metal5 value is half the extracted one, and the incremental
+routes of the pads read the 1.0 tree 0.2 ns narrower than a full route of
+the same database did. The stage first pads the earlier trunk until the
+median arrivals of the two trees lie within 0.05 ns, then gives every
+leaf group, in both clocks, whose earliest sink runs more than 0.25 ns
+ahead of the latest sink of its clock a buffer (``sg13g2_buf_2``) ahead
+of its leaf buffer. A sink's estimated arrival misses the extracted one
+by about 0.05 ns (one sigma), so the 0.25 ns window leaves the extracted
+tree within the 0.5 ns that we hold.
+
+Each repair round after detailed routing reads the two trees' median
 arrivals from the extraction, and while one runs more than 0.06 ns after
 the other, it takes out that trunk's pad next to the trunk buffer, the
-first pad on the root's net excepted. In the closure2 trials the global
-route estimate had padded the north trunk three times, the extracted
-north median then ran 0.46 ns after the south one, and the latest sink
-reached 3.07 ns against the 3.0 ns limit.
+first pad on the root's net excepted. It then pads only leaf groups more
+than 0.40 ns ahead of the latest extracted sink. In release 1.0 the
+repair padded 828 of 934 leaf groups with a window of 0.30 ns.
 
 - Fanout is 8 at most, the Liberty default.
 - The SRAM clock pins are leaves of the same tree, at the same depth as
