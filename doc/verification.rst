@@ -342,6 +342,24 @@ possible:
   while the cell is held. Before the grant nothing reads ``wr_data``, since
   the CRC is not enabled and no write walk is in flight.
 
+The gated RTL of release 1.1 changes the text of most units, so the
+default draw is a new one. It catches 27 of 30 mutants over all modules
+and 20 of 20 in control logic, and coverage is 98.82% of lines and
+98.38% of branches (sign-off run of the merged RTL, commit ``f8e9c8c``).
+The three survivors:
+
+- 5 (all), the test enable of a clock gate stuck at 0. Function holds
+  ``scan_en`` low, so no run of the bench can see it. It needs a test that
+  shifts through the gated flops with ``scan_en`` high, which the locked
+  bench has not. On the netlists the scan shift and scan capture
+  simulations shift through every gate.
+- 14 (all), the ``probe_busy`` case of ``config_used`` inverted, the
+  survivor 3 of the earlier draw in another place of the same logic. It
+  needs a configuration request that meets a waiting cell while the last
+  probe reads are in flight, with the reply order checked against the
+  cell order. The timing of the sequencer may make it unreachable.
+- 19 (all), ``cnt_oversize`` without its reset, as before.
+
 Four-state check
 ----------------
 
@@ -470,7 +488,10 @@ damages a copy of the build and the target must fail:
   database: utilization at the floorplan, outline, macro rows, gaps,
   halos, pin sides, layers and the scan chains (8 chains within 20% of
   each other, one lockup latch). Its fault moves bank 4 by 42 sites to the
-  east, out of its column under bank 1.
+  east, out of its column under bank 1. Utilization at the floorplan must
+  be at most 52.5%, the sizing of the frozen outline; that item failed at
+  53.38% on a copy of the floorplan with 3,000 more ``sg13g2_buf_16``
+  cells, and reads 50.29% for the gated RTL.
 - ``make check-clocks`` (``scripts/check_clocks``) on the final database,
   with the command's slow-corner parasitics: skew and insertion delay of
   each domain, flops and SRAM clock pins together. The SDC sets no
