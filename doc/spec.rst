@@ -954,6 +954,15 @@ review, rows F1 and F2):
   table cycle, so no bound on ``VC_CLOSE`` could be stated. A waiting
   configuration request now takes one cycle from the lookups at a time.
 
+Release 1.1 moves the freeze to commit ``f8e9c8c``, for the power report
+of run release: 63.0 mW at typical on the workload against the 50.0 mW
+goal, 56 mW of it in the clock network and the flops, with no
+``core_clk`` flop behind a gate. That RTL writes about 90% of the
+``core_clk`` flops through clock gates (see Clock gating) and changes no
+behaviour at the ports. ``RX_FIFO_CELLS`` stays 3, and at the floorplan
+the gated netlist fills 50.29% of the same core, since the gates took the
+place of the hold multiplexers.
+
 The testbench passes every run on the frozen RTL and reaches the
 coverage goal of 90% of lines and branches, which CI checks on every
 landing. From freeze on, an RTL change needs a reason from a report, a
