@@ -466,8 +466,16 @@ tied to ``test_mode`` in both the final and the synthesized netlist, as a
 fault in the RTL would leave it, the script failed on the same 189 bits.
 ``tests/faults/gate_test_enable.py`` makes the copy for the script's
 ``[[fault]]`` entry in ``signoff/kakapo_iwu.toml``. In release 1.1 it
-ties the gate above ``u_cfg.g_counter[0]``, whose flops are not masked,
-since the first gate of the netlist may drive SRAM read flops.
+ties the gate above ``u_cfg.g_skid_word[0]``, whose flops are not masked,
+since the first gate of the netlist may drive SRAM read flops. The gate
+of a statistics counter would not do: with its enable low the counter's
+next value equals its present one, so the open gate loads the same bits
+and capture cannot tell (seen on the gate above ``u_cfg.g_counter[0]``,
+where the check passed). Capture therefore cannot find a wrong test
+enable on the gate of a counter that steps only when enabled. On the
+detailed-routed netlist of run gating2 the check passed (473,632 bits
+compared, 27,168 masked) and failed on the skid-word fault with 122
+bits.
 
 Sign-off
 --------

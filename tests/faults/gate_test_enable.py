@@ -1,5 +1,5 @@
 # deliberate test bug: the test enable of the clock gate above
-# u_cfg.g_counter[0] tied to test_mode instead of scan_en, so that gate
+# u_cfg.g_skid_word[0] tied to test_mode instead of scan_en, so that gate
 # stays open in capture while shift still works
 import re
 import sys
@@ -19,9 +19,9 @@ for match in re.finditer(r"^\s*(sg13g2_\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);", text,
         if output in pins:
             drivers[pins[output]] = name
 
-flop = next((name for name in instances if name.startswith("\\u_cfg.g_counter[0].value[")), None)
+flop = next((name for name in instances if name.startswith("\\u_cfg.g_skid_word[0].word[")), None)
 if flop is None:
-    sys.exit(f"no flop of u_cfg.g_counter[0] in {netlist}")
+    sys.exit(f"no flop of u_cfg.g_skid_word[0] in {netlist}")
 net = instances[flop][1]["CLK"]
 gate = None
 for level in range(8):
