@@ -74,31 +74,38 @@ Timing models
 Each model is written in a session that holds only its own corner,
 because with several corners loaded the fast model gets the slow
 clock-to-output and hides hold at the chip. The models are written from
-the function SDC less its ``set_driving_cell``, which
-``write_timing_model`` would add to every arc, and with ``scan_en`` left
-free so that the scan inputs have arcs too. ``scripts/model_sdc`` derives
-that SDC in the build.
+the function SDC less its ``set_driving_cell`` and ``set_load``
+(``scripts/model_sdc``), and with ``scan_en`` left free so that the scan
+inputs have arcs too. ``write_timing_model`` would count the driving cell
+into every input arc. It takes the output load off before it times the
+outputs, but the SDC has already timed the block while it was read, and
+the timer keeps the reduced parasitics with the 20 fF in them. The 1.0
+models therefore counted the load twice and gave every clock-to-output
+78 to 99 ps too late at slow.
 
 - ``test_mode`` has no arc, since function holds it low. Its paths in
   test mode (resets straight from the pins) are not in the models.
 - ``scan_en`` has arcs to ``core_clk`` only. Its paths to the UTOPIA flops
   are false in function and are timed in shift by the shift SDC.
 - The reset pins have a setup arc alone, to each clock whose synchronizer
-  they feed.
+  they feed. The SDC bounds each reset pin to its synchronizer without
+  clock latency, which a Liberty setup arc cannot express, so the arc
+  counts the synchronizer's clock latency and allows a reset later than
+  the block's own bound (2.56 ns for ``core_rst_n`` and 1.24 and 1.08 ns
+  to ``utp_clk`` at slow, on the 1.0 database). The reset is
+  asynchronous, and the bound only guards the synchronizer's first stage.
 - VDD and VSS appear as plain input pins without arcs.
 - The models carry no on-chip variation. ``write_timing_model`` leaves
-  out the SDC's 5% derates, early and late.
+  out the SDC's 5% derates, early and late, and the chip applies its own
+  derates to the model's arcs.
 
-We compared the slow model with flat timing of the same database at the
-slow corner, port by port (run views_a0). Without the derates, the
-setup and hold figures of all 113 timed inputs equal flat timing within
-0.1 ps, and the clock-to-output at 20 fF lies between 32 ps below and
-87 ps above it. With the derates, flat timing needs up to 0.285 ns more
-at the inputs for setup and 0.175 ns more for hold than the model shows,
-and its clock-to-output is 37 to 168 ps later. A chip timed with the
-models must keep that much margin at the block's ports, at least at
-the slow corner where it was measured, or time the block flat from the
-delivered netlist and SPEF.
+``make check-models`` holds each corner's model to flat timing of the
+same database without derates, port by port (``scripts/check_models``).
+Setup and hold agree within 0.1 ps at every input, and clock-to-output at
+20 fF within 1.3 ps, on the 1.0 database with the corrected flow. A model
+output's pin capacitance (2 to 12 fF) is the block's own wire to the pin.
+A timer adds it to the chip's load, and a reading of the tables by hand
+must add it too.
 
 Figures of the A0 models (run run4, read from ``views/a0``), in ns, with
 outputs at 20 fF. Input figures are the setup and hold at the pin

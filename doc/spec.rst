@@ -1553,8 +1553,10 @@ These stay free of gates:
 - the registers whose enable would come from an SRAM output or the
   CRC-32 next state.
 
-We aim at 70% or more of the ``core_clk`` flops behind gates. The count
-of the release build is in the power record.
+We aim at 70% or more of the ``core_clk`` flops behind gates. The gated
+RTL puts 5,844 of the 6,502 ``core_clk`` flops (89.9%) behind 148 gates,
+and 1,233 of the 1,323 ``utp_clk`` flops behind the three cell-place
+gates. The tree stage copies them to 625 and 71 gates (run gating2).
 
 Gates in the tree
 ~~~~~~~~~~~~~~~~~

@@ -29,3 +29,5 @@ exp2,RTL,final,-0.03,-0.07,-0.04,0,not run,4609781,not read,59,closure2 trial: f
 exp3,RTL,final,0.282,0.00,0.018,0,not run,4609781,not read,59,closure2 trial: trunk pads judged on extraction (latest sink 2.862 ns); sign-off slack and clocks and electrical only: setup +0.282 ns; SRAM A_DIN slew 0.69 ns and utp_clk pin slew 184 ps fail
 release,RTL,final,0.294,0.00,0.079,0,0,4609781,980680,58.7,release build of the frozen RTL with the flow of 90aac51 and 0985e1d; make signoff: SIGNOFF PASS kakapo_iwu (31 passed) and every own check; loops +1.461 and +0.157 ns before the repair after routing; core_clk skew 0.390 ns and insertion 2.753 ns; clock-pin slew 112 ps
 release_b0,RTL,final,0.294,0.00,0.075,0,0,4609781,980778,58.7,B0 ECO on the release A0: 94 standard cells moved (0.16%) and none added or resized; SIGNOFF PASS kakapo_iwu-b0 (31 passed); check_eco and own checks pass; views/b0 rebuilt 4 of 4
+release_rebuild,RTL,final,not read,not read,not read,0,not run,4609781,not read,58.7,release 1.0 rebuilt from 9345438 on this machine for the clock study: balance stage read 0.297 ns of core_clk skew; a full global route of its database 0.525 ns; extraction before the repair after routing 0.767 ns; root net 2927 um routed for 1071 um of distance
+gating1,RTL,4_2_balance,not read,not read,not read,not run,not run,4609781,not read,50.3,gated RTL with the root buffer at the pin: trunk pads swung between the trees six times on global-route noise of the root net and the leaf balance padded 1216 of 1653 leaf groups in one round; stopped in the balance stage
