@@ -107,9 +107,11 @@ output's pin capacitance (2 to 12 fF) is the block's own wire to the pin.
 A timer adds it to the chip's load, and a reading of the tables by hand
 must add it too.
 
-Figures of the A0 models (run run4, read from ``views/a0``), in ns, with
-outputs at 20 fF. Input figures are the setup and hold at the pin
-against the block's clock pin.
+Figures of the A0 models (run gating2, read from ``views/a0``), in ns, with
+outputs at 20 fF. Input figures are the setup and hold at the pin against
+the block's clock pin. The insertion is the models' clock tree path, and
+the output figures are the table values at 20 fF, without the pin's own
+capacitance.
 
 .. list-table::
    :header-rows: 1
@@ -119,45 +121,104 @@ against the block's clock pin.
      - Typical
      - Fast
    * - ``core_clk`` insertion, min to max
-     - 1.735 to 2.003
-     - 1.104 to 1.307
-     - 0.748 to 0.909
+     - 1.913 to 2.346
+     - 1.197 to 1.453
+     - 0.792 to 0.963
    * - ``utp_clk`` insertion, min to max
-     - 0.943 to 1.199
-     - 0.600 to 0.764
-     - 0.410 to 0.517
+     - 1.063 to 1.442
+     - 0.663 to 0.880
+     - 0.435 to 0.558
    * - UTOPIA inputs, worst setup / hold
-     - 0.240 / 0.652
-     - 0.111 / 0.415
-     - 0.046 / 0.287
+     - 0.486 / 0.616
+     - 0.230 / 0.406
+     - 0.103 / 0.286
    * - UTOPIA outputs, clock to output
-     - 2.591 to 3.147
-     - 1.596 to 1.895
-     - 1.052 to 1.209
+     - 2.680 to 3.498
+     - 1.630 to 2.122
+     - 1.044 to 1.335
    * - configuration inputs, worst setup / hold
-     - 0.986 / 1.023
-     - 0.546 / 0.670
-     - 0.291 / 0.475
+     - 1.000 / 1.643
+     - 0.541 / 1.028
+     - 0.283 / 0.681
    * - configuration outputs, clock to output
-     - 2.422 to 3.009
-     - 1.526 to 1.855
-     - 1.025 to 1.207
+     - 2.665 to 3.616
+     - 1.657 to 2.208
+     - 1.093 to 1.411
    * - ``frm_ready``, setup / hold
-     - 1.188 / 1.236
-     - 0.701 / 0.791
-     - 0.382 / 0.548
+     - 0.966 / 1.353
+     - 0.512 / 0.869
+     - 0.256 / 0.602
    * - frame outputs, clock to output
-     - 2.394 to 2.967
-     - 1.511 to 1.838
-     - 1.020 to 1.202
+     - 2.733 to 3.260
+     - 1.708 to 2.021
+     - 1.133 to 1.323
    * - lookup inputs, worst setup / hold
-     - -0.575 / 1.329
-     - -0.397 / 0.854
-     - -0.290 / 0.592
+     - -0.693 / 1.570
+     - -0.467 / 0.992
+     - -0.317 / 0.667
    * - lookup outputs, clock to output
-     - 2.664 to 4.072
-     - 1.657 to 2.523
-     - 1.103 to 1.650
+     - 2.723 to 3.731
+     - 1.697 to 2.288
+     - 1.117 to 1.476
+
+The models leave out the SDC's 5% derates. With them, flat timing of the
+same database needs up to 0.239 ns more setup and 0.177 ns more hold at
+the inputs, and up to 0.189 ns later clock to output, than the models show
+at slow (run gating2). Every figure grows by 5% of the delay that it spans,
+which is the data path and the block's clock tree together. Typical
+therefore needs about 0.6 of the slow margins, and fast about 0.4. The
+table gives the largest increase of any arc in each group, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Slow
+     - Typical
+     - Fast
+   * - UTOPIA inputs, setup / hold
+     - 0.125 / 0.125
+     - 0.076 / 0.076
+     - 0.048 / 0.048
+   * - UTOPIA outputs, clock to output
+     - 0.177
+     - 0.108
+     - 0.068
+   * - configuration inputs, setup / hold
+     - 0.239 / 0.177
+     - 0.146 / 0.107
+     - 0.093 / 0.069
+   * - configuration outputs, clock to output
+     - 0.183
+     - 0.112
+     - 0.072
+   * - ``frm_ready``, setup / hold
+     - 0.232 / 0.123
+     - 0.143 / 0.077
+     - 0.092 / 0.052
+   * - frame outputs, clock to output
+     - 0.165
+     - 0.102
+     - 0.067
+   * - lookup inputs, setup / hold
+     - 0.146 / 0.146
+     - 0.091 / 0.091
+     - 0.060 / 0.060
+   * - lookup outputs, clock to output
+     - 0.189
+     - 0.116
+     - 0.075
+   * - reset pins, setup
+     - 0.153
+     - 0.093
+     - 0.060
+
+A 5% late cell derate at the chip scales the models' clock-to-output arcs
+and matches flat timing to within 2 ps at every output. Setup and hold
+arcs are timing checks, and a cell derate does not scale them, so the chip
+must allow the input margins itself. The reset figures count the
+synchronizer's clock latency, as the arcs do. The block's own bound leaves
+that latency out, and on the bound the derates add only 0.044 ns at slow.
 
 The hold figures are large because the data pins reach their flops
 directly while the clock passes the whole tree. As for any hard macro, the
@@ -178,13 +239,13 @@ Clocks
    * - ``core_clk``
      - 117.5 MHz (8.51 ns)
      - the chip's core clock
-     - south edge near the middle, 2.167 ns of insertion delay and
-       0.282 ns of skew at slow (run run4, limit 3.0 ns and 0.6 ns)
+     - south edge near the middle, 2.694 ns of insertion delay and
+       0.399 ns of skew at slow (run gating2, limit 3.0 ns and 0.6 ns)
    * - ``utp_clk``
      - 50 MHz (20 ns)
      - the chip's UTOPIA clock, which also clocks the DSL block's receive port
-     - north edge at the west end, asynchronous to ``core_clk``, 1.480 ns
-       of insertion and 0.266 ns of skew at slow (run run4)
+     - north edge at the west end, asynchronous to ``core_clk``, 1.716 ns
+       of insertion and 0.349 ns of skew at slow (run gating2)
 
 Both clocks must run whenever a reset is asserted or released. In shift
 mode the tester drives both pins from one source at 25 MHz (40 ns). The
