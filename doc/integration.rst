@@ -350,17 +350,17 @@ run, timed with the B0 budgets and the flow's extraction (``make b0``,
      - Setup at slow
      - Hold at fast
    * - frame inputs (4.43 ns)
-     - +0.285 ns
-     - +0.097 ns
+     - +0.380 ns
+     - +0.123 ns
    * - frame outputs (4.43 ns)
-     - +2.474 ns
-     - +0.174 ns
+     - +2.564 ns
+     - +0.210 ns
    * - lookup inputs (4.26 ns), from the east edge
-     - +2.183 ns
-     - +0.066 ns
+     - +2.185 ns
+     - +0.070 ns
    * - lookup outputs (4.26 ns), from the east edge
-     - +2.487 ns
-     - +0.233 ns
+     - +2.138 ns
+     - +0.177 ns
 
 The sign-off's sdc check of the B0 run names the budget that binds each
 lookup port; its figures are in the release record.

@@ -265,6 +265,15 @@ foreach entry $sram_clocks {
         utl::error FLW 10 "no leaf of $clock_net for [$inst getName]"
     }
     $pin connect $nearest
+
+    # A leaf that takes an SRAM clock pin drives it and seven flops over a
+    # longer net. As sg13g2_buf_2 it slewed 179 ps at typical at its flops
+    # in run gating2, and 119 ps as sg13g2_buf_8 on the same wires.
+    foreach iterm [$nearest getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+        }
+    }
     puts "[$inst getName] on [$nearest getName], [ord::dbu_to_microns $nearest_distance] um"
 }
 
