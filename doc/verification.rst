@@ -502,7 +502,10 @@ damages a copy of the build and the target must fail:
   cells, and reads 50.29% for the gated RTL.
 - ``make check-clocks`` (``scripts/check_clocks``) on the final database,
   with the command's slow-corner parasitics: skew and insertion delay of
-  each domain, flops and SRAM clock pins together. The SDC sets no
+  each domain, flops and SRAM clock pins together, with skew held to
+  0.5 ns (0.1 ns under the limit), and the ten worst clock gate enables
+  against the 0.25 ns setup margin. The enable part's fault puts ten
+  delay cells in front of the gate of ``u_cfg.g_counter[0]``. The SDC sets no
   clock-path slew limit, so the slew part has nothing to measure and says
   so. Its fault puts delay cells in place of the leaf buffer of
   ``u_mac.lkp_rsp_valid`` and the tree buffer above it, passing over the
@@ -514,6 +517,14 @@ damages a copy of the build and the target must fail:
   cell.
 - ``make scan-shift`` (``scripts/scan_shift``) on the final netlist. Its
   fault ties the scan input of the first flop of chain 3 low.
+- ``make scan-capture`` (``scripts/scan_capture``) on the final netlist,
+  with the synthesized netlist as the reference (see Scan capture). Its
+  fault ties the test enable of the gate above ``u_cfg.g_skid_word[0]``
+  to ``test_mode``.
+- ``make check-models`` (``scripts/check_models``) on the hand-off views:
+  each corner's timing model against flat timing of the same database
+  without derates, within 20 ps at every port. Its fault makes one
+  clock-to-output table of the slow model 30 ps late.
 - ``make b0-budgets`` (``flow/scripts/b0_budgets.tcl``), which times the
   port paths of the routed A0 with the B0 budgets of 4.43 ns and 4.26 ns
   and fails where a setup or hold slack is negative. Its fault puts delay
