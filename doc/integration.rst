@@ -336,11 +336,11 @@ Data and valid are registered at the pins in both directions. On
 in which it is sampled, so ``frm_ready`` and ``cfg_out_ready`` drive load
 enables through a buffer tree. The lookup response has no ready.
 
-Measured on the A0 of the release build (run release, sign-off's own
-extraction): the worst function setup slack is +0.294 ns at slow, at
-``frm_ready`` into the aligner's hold register, and the worst hold slack
-+0.079 ns at fast, over all ports and registers. The B0 layout of the same
-run, timed with the B0 budgets and the flow's extraction (``make b0``,
+Measured on the A0 of the release 1.1 build (run gating2, sign-off's own
+extraction): the worst function setup slack is +0.378 ns at slow, from
+the logic reset of ``u_core_reset`` into a statistics counter, and the
+worst hold slack +0.050 ns at fast, over all ports and registers. The B0
+layout of the same run, timed with the B0 budgets and the flow's extraction (``make b0``,
 ``flow/scripts/b0_budgets.tcl`` on the B0 database), gives:
 
 .. list-table::
