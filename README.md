@@ -10,134 +10,117 @@ MAC lookups from the upstream segmenter in four cycles. It is one flat
 level, `kakapo_iwu`, in IHP SG13G2 at 117.5 MHz with 13 kit SRAMs, and is
 delivered as two revisions, A0 and the B0 ECO.
 
-<img src="runs/release_a0.png" width="640" alt="Routed A0 layout">
+<img src="runs/release11_a0.png" width="640" alt="Routed A0 layout of release 1.1">
 
-Routed A0 (run release): three macro rows with channel A between the
-north and middle rows and channel B below, UTOPIA at the north-west, and
-configuration, frame output and lookup on the south edge.
+Routed A0 of release 1.1 (run gating2): three macro rows with channel A
+between the north and middle rows and channel B below, UTOPIA at the
+north-west, and configuration, frame output and lookup on the south
+edge. B0 moves the 60 lookup pins to the east edge just north of MAC way
+0.
 
-<img src="runs/release_b0_east.png" width="640" alt="East end of the routed B0 layout">
+## Releases
 
-East end of the routed B0 (run release): way 0 of the MAC table at the
-bottom, and the 60 lookup pins on the east edge just north of it, which
-B0 moves there from the south edge.
+| Release | Commit | Status | Main figures |
+|---|---|---|---|
+| 1.0 | `4ee264f` (sign-off inputs of `2667937`) | signed off, A0 and B0 | setup +0.294 ns, hold +0.079 / +0.075 ns, clock-pin slew 112 ps, skew 0.390 / 0.543 ns, 63.0 mW (run release) |
+| 1.1 | the commit that carries this README | not signed off: A0 sign-off fails only on clock-pin slew (8 of 7,826 pins at 178.84 ps, listed as pending); B0 sign-off see below | setup +0.378 ns, hold +0.050 ns, skew 0.399 / 0.349 ns before and after repair within 0.5 ns, 20.29 mW (run gating2); clock-pin slew 178.84 ps misses 150 ps |
 
-## Release 1.0
+Release 1.0 stays buildable from its commit: `git checkout 4ee264f`
+and `make signoff` rebuild it from nothing in `build/signoff/` (about two
+and a half hours at 4 threads, 8 for routing) and judge both revisions
+with the configurations and locked limits of that commit. Its README
+gives its figures and open items.
 
-Release 1.0 is the frozen RTL with the flow and views of commit
-`d86824c`, signed off in run release. At that commit's build
-`make signoff` ended in `SIGNOFF PASS kakapo_iwu: 31 passed; not
-applicable: frozen, levels, record` and `SIGNOFF PASS kakapo_iwu-b0: 31
-passed; not applicable: levels, faults, record`, and every own check
-passed on both revisions. Both revisions are **signed off**, at the
-frozen outline, with the margins of the specification met: setup
-+0.294 ns at slow (margin +0.25 ns), hold +0.075 ns at fast (margin
-+0.03 ns), clock-pin slew 112 ps at typical (margin 135 ps). The list of
-pending items is empty. With the run's record committed (`2667937`),
-`signoff run --release` on both configurations ended in `SIGNOFF PASS
-kakapo_iwu: 32 passed; not applicable: frozen, levels` and `SIGNOFF PASS
-kakapo_iwu-b0: 32 passed; not applicable: levels, faults`, the record
-check (21 figures within 2%) included. Release 1.0 is the commit that
-carries this README. Its design, flow, constraints, views, sign-off
-configurations and record are those of `2667937`, at which the sign-off
-runs were made; the commits after it change only this README and the run
-records.
+## Release 1.1
 
-The RTL is frozen at commit `1de6bc5`, with `RX_FIFO_CELLS` = 3. It was
-first frozen at commit `537e5c4` with the outline, which stays: die
-4294.08 x 1073.52 um (4.6098 mm2), core 4255.68 x 1035.72 um, 51.86% at
-the floorplan. The RTL then changed for two review findings (run
-rtl_fairness): PHYs are served round robin (`e3b8dff`), so one busy PHY
-no longer holds off the others, and `VC_CLOSE` gets table cycles from a
-lookup stream that takes every cycle (`1de6bc5`), so its time is bounded.
+Release 1.1 recovers power by clock gating, with the function, outline,
+pins and every other target of 1.0 kept. The RTL is frozen again at
+`f8e9c8c`, for the power report of 1.0 (63.0 mW at typical on the
+workload against the 50.0 mW goal of the locked limits). Every
+`core_clk` register group that has a load condition of its own is
+written through `iwu_clock_gate`, 5,844 of the 6,502 `core_clk` flops,
+and the locked bench and its cases pass unchanged. The tree stage puts
+each gate one level above the leaves, in the place of a branch buffer,
+so no level is added, and the balance stage balances the trees before
+routing with clock capacitance fitted to extraction and the root buffer
+moved below the gap that the north trunk crosses (`doc/spec.rst`, Clock
+gating and Clock tree; `runs/clock_balance.rst`,
+`runs/power_recovery.rst`).
 
-The release build (run release) is the frozen RTL with the flow of
-commit `90aac51` and the repair after routing of `0985e1d`, rebuilt from
-a clean clone; its views were committed in `d86824c`, and every figure
-below comes from that build and the sign-off runs on it. The flow fixes at
-their causes what earlier builds mended late or missed (closure2 trials):
-the write-data registers' enable multiplexer stands with the CRC-32 loop
-in its region, clock leaves no longer feed sinks across the middle row,
-nets are held to a 1 ns slew before detailed routing, and the trunk pads
-of the clock tree are judged again on the extraction.
-
-B0 is built by `make b0` as a script on the routed A0 (`eco/b0/eco.tcl`)
-and judged by its own configuration, `signoff/kakapo_iwu_b0.toml`, with
-the A0 database as its frozen start. The ECO moved 94 of the A0's 58,465
-standard cells (0.16%; the ECO's log counts 97 with 3 antenna diodes)
-and added or resized none; the sign-off's frozen check counts 190 nets
-rerouted. `check_eco` and the frozen check passed, and the B0 run's
-timing reads the lookup ports at the B0 budget of 4.26 ns
-(`eco/b0/func.sdc`).
+The release build (run gating2) is the RTL of `f8e9c8c` with the flow of
+`e4c0fde`, built in a clean clone with content stamps. Its views were committed from that build, and the sign-off run and the
+project's own checks were made on it. The tree stage's fix for the miss
+below (leaves that carry an SRAM clock pin sized as `sg13g2_buf_8`,
+`a51da3d`) is committed after that build and has not been built.
 
 | Target | Specification | A0 | B0 | Run |
 |---|---|---|---|---|
-| Core clock, setup at slow (func) | 8.51 ns, margin +0.25 ns | +0.294 ns, 38,452 endpoints timed (worst `frm_ready` into the aligner) | +0.294 ns | release |
-| Hold at fast, both modes | margin +0.03 ns | func +0.079 ns, shift +0.079 ns | func +0.075 ns, shift +0.075 ns | release |
-| Shift mode setup | 40 ns | +3.543 ns at slow | +3.543 ns | release |
-| Loops before the repair after routing | meet setup; placed and routed within 0.3 ns | CRC-32 +1.461 ns (placed +1.689), aligner +0.157 ns (placed -0.035) | as A0 | release |
-| Port budgets | UTOPIA 9.0 ns, cfg 3.83 ns, frm 3.40 ns (B0 4.43 ns), lkp 3.40 ns (B0 4.26 ns) | met in sign-off; the frame port is held to 4.43 ns in A0 too; B0 budgets on the A0: all met (`b0_budgets: all met`) | frame in +0.285 / +0.097 ns, lookup in +2.183 / +0.066 ns, lookup out +2.487 / +0.233 ns (setup / hold, flow extraction) | release |
-| B0 change | at most 4% of standard cells | | 94 moved of 58,465 (0.16%), 0 added or resized, 190 nets rerouted; flops, SRAMs and clock tree unchanged (`check_eco`) | release |
-| Skew | 0.6 ns per domain | core_clk 0.390 ns, utp_clk 0.543 ns (`check_clocks`, sign-off slow parasitics) | core_clk 0.390 ns, utp_clk 0.544 ns | release |
-| Insertion delay | at most 3.0 ns | core_clk 2.753 ns, utp_clk 1.872 ns | core_clk 2.753 ns, utp_clk 1.873 ns | release |
-| Clock-pin slew | 150 ps at typical, margin 135 ps | 112 ps, 0 of 7,814 pins over | 112 ps | release |
-| Routing | no overflow, no marker | 0 overflow, 0 router markers, 0 antenna faults | 0 router markers, 0 opens and shorts | release |
-| Layers | signals Metal1 to Metal5, TopMetal2 empty | no TopMetal2 shape (`check_tm2`) | no TopMetal2 shape | release |
-| Outline | frozen | die 4294.08 x 1073.52 um (`die_area_um2` goal) | same | release |
-| Cell area after routing | | 980,680 um2 of cells, 58.7% with the SRAMs | 980,778 um2, 58.7% | release |
-| Static IR drop | 2% per rail | 0.19% (2.28 mV), VDD; VSS 0.18% | 0.19% (2.28 mV) | release |
-| Power | | 63.0 mW at typical on the workload (clock 26.9 mW) | 63.0 mW | release |
-| DRC | no marker | 0 markers, 862 KLayout rules (main and extra; density not checked) | 0 markers | release |
-| LVS | clean | 13 of 13 items; SRAMs as the kit's black boxes | 13 of 13 items | release |
-| Hand-off views | LEF, Liberty at 3 corners | `views/a0`, rebuilt check 4 of 4 | `views/b0`, rebuilt check 4 of 4 | release |
-| Cells (logic, buffers and ties aside) | about 32,000 planned | 35,933 at `RX_FIFO_CELLS` = 3 | same netlist | rtl_fairness |
-| Cell rate | 27 UTOPIA cycles per cell | 27 (`FIGURE rx_cycles_per_cell`) | | bench `+test=workload` |
-| PHY fairness | at most N-1 cells of others with N enabled PHYs | 3 with four busy PHYs (`FIGURE phy_wait_cells`) | | bench `+test=fairness` |
-| `VC_CLOSE` time | at most 10,100 core cycles | 2,618 in the workload, 3,607 with a lookup in every cycle (`FIGURE vc_close_cycles`) | | bench `+test=workload`, `+test=mac` |
-| Bubbles inside a frame | 0 | 0 (`FIGURE tx_bubbles`) | | bench `+test=workload` |
-| Lookup latency | at most 5 cycles | 4 (`FIGURE lkp_latency_cycles`) | 4 on the B0 netlist | bench, release |
-| Scan | 25 MHz shift, 8 chains, within 20% | 8 chains of 976 or 977 flops, one lockup latch; all 8 flush on the final netlist | flush on the B0 netlist | release |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 | | rtl_fairness |
-| Coverage | 90% lines and branches | 98.73% of lines, 98.16% of branches | | rtl_fairness |
+| Power (typical, workload, extracted) | goal at most 50.0 mW | 20.29 mW: clock network 8.55, flops 5.05, logic 1.21, SRAMs 5.49 (1.0: 63.0) | 20.29 mW | gating2 |
+| Flops behind clock gates | 70% of `core_clk` flops | 5,844 of 6,502 (89.9%) behind 148 gates, copied to 625; 7,077 of 7,825 flops in all | same netlist | gating2 |
+| Core clock, setup at slow (func) | 8.51 ns, margin +0.25 ns | +0.378 ns | +0.379 ns | gating2 |
+| Hold at fast, both modes | margin +0.03 ns | func +0.050 ns, shift +0.050 ns | func +0.050 ns, shift +0.050 ns | gating2 |
+| Shift mode setup | 40 ns | +5.172 ns at slow | +5.172 ns | gating2 |
+| Skew before the repair after routing | 0.5 ns (limit 0.6) | core_clk 0.483 ns, utp_clk 0.349 ns (extracted detailed-routed database) |  | gating2 |
+| Skew | 0.5 ns (limit 0.6) | core_clk 0.399 ns, utp_clk 0.349 ns (`check_clocks`, flow extraction) | same tree as A0; `check_clocks` on B0 not run | gating2 |
+| Insertion delay | at most 3.0 ns | core_clk 2.694 ns, utp_clk 1.716 ns | same tree as A0 | gating2 |
+| Repair after routing | at most 1% of standard cells | 266 of 49,371 (0.54%): 84 clock pads, 13 buffers, 50 hold buffers, 119 resized |  | gating2 |
+| Clock gate enables, ten worst at slow | margin +0.25 ns | worst +1.374 ns (`u_cfg.u_gate_reply_word2`), all 696 gate copies timed |  | gating2 |
+| Clock-pin slew | 150 ps at typical, margin 135 ps | **missed**: 178.84 ps, 8 of 7,826 pins, on two leaves that carry SRAM clock pins | **missed**: 178.84 ps, the same 8 pins | gating2 |
+| Port budgets | UTOPIA 9.0 ns, cfg 3.83 ns, frm 3.40 ns (B0 4.43 ns), lkp 3.40 ns (B0 4.26 ns) | met in sign-off; B0 budgets on the A0 all met (`b0_budgets`) | frame in +0.380 / +0.123 ns, lookup in +2.185 / +0.070 ns, lookup out +2.138 / +0.177 ns (setup / hold, flow extraction) | gating2 |
+| B0 change | at most 4% of standard cells |  | 93 moved of 49,518 (0.19%), 0 added or resized, 152 nets rerouted | gating2 |
+| Routing | no overflow, no marker | 0 overflow, 0 router markers, 0 antenna faults | sign-off routing check passed | gating2 |
+| Outline | frozen | die 4294.08 x 1073.52 um, 50.29% at the floorplan | same | gating2 |
+| Cells after routing |  | 49,518 standard cells, 2,508,145 um2 with the SRAMs (57%) |  | gating2 |
+| Static IR drop | 2% per rail | 0.13% (1.52 mV) VSS, 0.12% VDD | 0.12% (1.46 mV) VDD | gating2 |
+| DRC | no marker | not judged: the sign-off DRC (58 minutes in 1.0) had not ended when the session's runs stopped | not judged: the run was stopped before its DRC ended | gating2 |
+| LVS | clean | 13 of 13 items; SRAMs as the kit's black boxes | not judged: as DRC | gating2 |
+| Hand-off views | LEF, Liberty at 3 corners; models within 20 ps of flat timing | `views/a0`, rebuilt 4 of 4; models within 1.1 ps of flat timing at every port and corner (`check_models`) | `views/b0`, rebuilt 4 of 4; model check on B0 not run | gating2 |
+| Scan | 25 MHz shift, 8 chains, within 20% | 8 chains of 978 or 979 flops, one lockup latch; flush and capture simulations pass (473,632 bits compared) | shift and capture on the B0 netlist not run | gating2 |
+| Cell rate, fairness, `VC_CLOSE`, bubbles, lookup latency | 27 cycles, N-1 cells, 10,100 cycles, 0, 5 cycles | 27, 3, 2,618, 0, 4 (locked bench, unchanged) |  | bench `+test=workload` |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20 |  | gating2 |
+| Coverage | 90% lines and branches | 98.82% of lines, 98.38% of branches |  | gating2 |
+
+On that build `signoff run signoff/kakapo_iwu.toml` ended in
+one failure, clock-pin slew (`FAIL clocks 14 of 16 items passed`: 178.84 ps at typical on 8 of 7,826 pins), with DRC and the fault tests still running when the session's runs stopped. Every other check that ended passed, LVS (13 of 13) and the power goal included
+(`runs/release11.rst`), and every own check passed: the timing models
+against flat timing at three corners, the four-state reset, the
+floorplan, the clocks (skew, insertion and gate enables), TopMetal2,
+scan shift and capture, and the B0 budgets on A0. The B0 sign-off run, on the B0 ECO of the same A0, listed the same slew item as open (`OPEN clocks`) and passed every other check that it finished, the frozen check (8 of 8) and LVS (13 of 13) included; its DRC and B0's own checks had not run when the runs stopped. Release 1.1
+is therefore **not signed off**. 1.0 stays the signed-off release until
+a build with the tree stage's fix passes `make signoff`.
 
 Known weaknesses and open items:
 
-- The repair after routing is not down to a handful of paths. It takes
-  two trunk pads out, buffers 18 nets, adds 99 hold buffers, resizes 102
-  cells for setup and pads 828 and then 753 of the 934 clock leaf groups
-  over its two rounds (run release; run closure: 180 nets, 99 hold
-  buffers, 1,225 leaf groups). The extracted core_clk tree spreads over
-  0.5 to 0.6 ns where the balance stage's global-route estimate reads
-  0.3 ns, so most of the clock balance is still done after routing.
-- The utp_clk skew is 0.543 ns against the 0.6 ns limit (run closure:
-  0.370 ns). Its latest sink is a synchronizer flop below bank 3 on a
-  leaf whose buffer the tree stage moved across the row; the path was not
-  traced further.
-- The balance stage's trunk decision rests on that estimate. The repair
-  after routing corrects it but keeps the first pad on the root's net, so
-  the north tree's median stays 0.14 ns after the south one.
-- The CRC-32 loop's placed and routed slack agree within 0.23 ns in this
-  build, but in the exp3 trial, with the same placement and another clock
-  tree, they differed by 0.75 ns (closure2 trials): the agreement depends
-  on the tree.
-- PHYs that take turns on the UTOPIA port get one cell every 28 cycles,
-  because each change of PHY costs a selection cycle. With N enabled
-  PHYs a PHY waits for at most N-1 cells of others. One busy PHY gets
-  the full 27 cycles per cell.
-- Learning and aging wait while lookups take every cycle, outside a
-  configuration request. Learning requests beyond the queue of four are
-  dropped and counted.
-- `VC_CLOSE` replies within 10,100 core cycles at any lookup rate, not
-  counting cycles in which `frm_ready` holds back a beat. The bound needs
-  `MAC_AGE` 0 or at least 1,024. Below 10 aging can keep the table busy
-  and a flush may never end.
-- The timing models leave out the SDC's 5% derates, so they are
-  optimistic at the ports by up to 0.285 ns of setup and 0.175 ns of hold
-  (measured on the A0 views of run views_a0; the release views are built
-  the same way).
+- **Clock-pin slew is missed** (178.84 ps at typical against 150 ps, 8 of
+  7,826 pins, run gating2), listed in `signoff/pending`. The tree stage
+  hangs each SRAM clock pin on the nearest leaf of seven flops, sized as
+  `sg13g2_buf_2`, and does not resize it. With `sg13g2_buf_8` on those 13
+  leaves, on the same wires and parasitics, the worst pin reads 119 ps.
+  The fix is committed in the tree stage (`a51da3d`) and needs a new
+  build and sign-off. 1.0 stays the signed-off release until then.
+- `signoff run --release` was not run for 1.1, and `runs/signoff.csv`
+  holds the figures of run gating2's sign-off runs.
+- The balance stage pads 2,048 leaf groups before routing (most of them
+  behind gates), and its own reading of the `core_clk` tree (0.293 ns)
+  still misses the extraction (0.483 ns before repair) by 0.19 ns, which
+  leaves 0.017 ns to the 0.5 ns that we hold (`runs/clock_balance.rst`).
+- The flow's constraints leave `scan_en` free, so the setup repair after
+  routing also works on its paths into the scan enables, which sign-off
+  holds constant; part of its 119 resizes serve them.
+- Three mutants survive (27 of 30 and 20 of 20 meet the bars): a clock
+  gate's test enable stuck at 0, which only a shifting test can see and
+  the locked bench has none; the `probe_busy` case of `config_used`; and
+  `cnt_oversize` without its reset (`doc/verification.rst`).
+- Scan capture cannot find a wrong test enable on the gate of a counter
+  that steps only when enabled, since the open gate loads the same value;
+  the capture fault uses a skid-word gate for that reason.
+- The timing models leave out the SDC's 5% derates, so a chip timed with
+  them must keep the margins that `doc/integration.rst` gives per port
+  (up to 0.239 ns of setup and 0.177 ns of hold at slow).
 - DRC runs the kit's main and extra rules; density is not checked.
-- Scan capture and a pattern set are not simulated; `scripts/scan_shift`
-  flushes the chains only (`doc/verification.rst`).
+- PHYs that take turns on the UTOPIA port get one cell every 28 cycles,
+  because each change of PHY costs a selection cycle, and learning and
+  aging wait while lookups take every cycle, as in 1.0.
 
 ## Tools
 
@@ -162,8 +145,9 @@ same command from `.ci/run`.
 Other targets: `make synth`, `floorplan`, `macros`, `pins`, `scan`, `pdn`,
 `regions`, `global`, `chains`, `place`, `cts`, `balance`, `grt`, `route`,
 `drt`, `gds` (one database each under `build/kakapo_iwu/`), `make
-check-floorplan`, `check-clocks`, `check-tm2`, `scan-shift` and
-`b0-budgets` to run one of the project's own checks on the files of a
+check-floorplan`, `check-clocks`, `check-tm2`, `scan-shift`,
+`scan-capture`, `check-models` and `b0-budgets` to run one of the
+project's own checks on the files of a
 build (`BUILD=...`), `make views` to write the hand-off views of a routed
 build (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each
 mode; about 6 minutes, see `doc/integration.rst`), `make b0` to build the
@@ -175,8 +159,9 @@ endpoints and of the one-cycle loops at placement, global route and
 detailed route, `make cases` to regenerate the bench's inputs from the
 reference model, and `make signoff`, which rebuilds the design from a
 clean checkout to GDS and runs the full sign-off and the project's own
-checks (clock skew and insertion, clock slew, TopMetal2, scan shift,
-four-state reset, floorplan, B0 budgets) on A0, and builds B0 on that A0
+checks (clock skew, insertion and gate enables, TopMetal2, scan shift
+and capture, timing models against flat timing, four-state reset,
+floorplan, B0 budgets) on A0, and builds B0 on that A0
 with its views and runs its sign-off and checks beside them. It takes
 about two and a half hours at 4 threads (8 for routing) and runs outside
 CI. `runs/signoff.csv` is written by `signoff run ... --record` for both
