@@ -99,7 +99,8 @@ Known weaknesses and open items:
   The fix is committed in the tree stage (`a51da3d`) and needs a new
   build and sign-off. 1.0 stays the signed-off release until then.
 - `signoff run --release` was not run for 1.1, and `runs/signoff.csv`
-  holds the figures of run gating2's sign-off runs.
+  still holds the record of release 1.0, because the 1.1 sign-off runs,
+  started with `--record`, had not ended when the session's runs stopped.
 - The balance stage pads 2,048 leaf groups before routing (most of them
   behind gates), and its own reading of the `core_clk` tree (0.293 ns)
   still misses the extraction (0.483 ns before repair) by 0.19 ns, which
