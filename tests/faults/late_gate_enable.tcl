@@ -3,11 +3,30 @@
 read_db $::env(DB)
 set block [ord::get_db_block]
 
+# The gate stands one level above the leaves: follow its clock through
+# the leaf buffers to the registers.
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            set out [$inst findITerm X]
+            if {[$out getNet] ne "NULL"} {
+                lappend sinks {*}[clock_sinks [$out getNet]]
+            }
+        } else {
+            lappend sinks [$inst getName]
+        }
+    }
+    return $sinks
+}
 set gate ""
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[string match {u_cfg.g_counter?0?.value*} [[$iterm getInst] getName]]} {
+    foreach name [clock_sinks [[$inst findITerm GCLK] getNet]] {
+        # The database escapes the brackets of a name.
+        if {[string match {u_cfg.g_counter?0?.value*} [string map {\\ ""} $name]]} {
             set gate $inst
         }
     }
