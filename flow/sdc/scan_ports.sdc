@@ -15,20 +15,29 @@ proc scan_flop_clock {cell} {
 
 proc scan_in_clock {bit} {
     set net [get_nets -quiet "scan_in\[$bit\]"]
-    for {set step 0} {$step < 8 && $net ne ""} {incr step} {
-        set load [lindex [get_pins -quiet -of_objects $net -filter "direction == input"] 0]
-        if {$load eq ""} break
-        set cell [get_cells -of_objects $load]
-        set clock [scan_flop_clock $cell]
-        if {$clock ne ""} { return $clock }
-        set net [get_nets -quiet -of_objects [get_pins -quiet -of_objects $cell -filter "direction == output"]]
+    for {set step 0} {$step < 16 && $net ne ""} {incr step} {
+        # Antenna diodes on the net are loads with neither clock nor
+        # output: pass over them to the buffer or flop that carries the
+        # chain on.
+        set next ""
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set cell [get_cells -of_objects $load]
+            set clock [scan_flop_clock $cell]
+            if {$clock ne ""} { return $clock }
+            set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+            if {$output ne ""} {
+                set next [get_nets -quiet -of_objects $output]
+                break
+            }
+        }
+        set net $next
     }
     return core_clk
 }
 
 proc scan_out_clock {bit} {
     set net [get_nets -quiet "scan_out\[$bit\]"]
-    for {set step 0} {$step < 8 && $net ne ""} {incr step} {
+    for {set step 0} {$step < 16 && $net ne ""} {incr step} {
         set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
         if {$driver eq ""} break
         set cell [get_cells -of_objects $driver]
