@@ -35,8 +35,10 @@ set slew_report [utl::teeStringEnd]
 remove_fillers
 set block [ord::get_db_block]
 set before {}
+set before_master {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
+    dict set before_master [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
 
@@ -230,8 +232,28 @@ if {[catch {repair_timing -setup -setup_margin 0.25 -repair_tns 100 -max_passes 
     puts "setup repair stopped: $message"
 }
 
-# WIRES TO REBUILD
+# LEGALIZATION
+# Only the cells that the repair added or resized are legalized: every
+# other placed cell is locked around detailed_placement and placed again
+# after it. Unlocked, legalization moved 475 routed neighbours of the new
+# and resized cells (median 3.8 um) on run release11, more cells than the
+# repair itself changed, and each lost its wires.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {![dict exists $before $name]} continue
+    if {[dict get $before_master $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+puts "legalized with [llength $locked] cells locked"
+
+# WIRES TO REBUILD
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
