@@ -107,7 +107,7 @@ output's pin capacitance (2 to 12 fF) is the block's own wire to the pin.
 A timer adds it to the chip's load, and a reading of the tables by hand
 must add it too.
 
-Figures of the A0 models (run gating2, read from ``views/a0``), in ns, with
+Figures of the A0 models (run release11b, read from ``views/a0``), in ns, with
 outputs at 20 fF. Input figures are the setup and hold at the pin against
 the block's clock pin. The insertion is the models' clock tree path, and
 the output figures are the table values at 20 fF, without the pin's own
@@ -121,50 +121,50 @@ capacitance.
      - Typical
      - Fast
    * - ``core_clk`` insertion, min to max
-     - 1.913 to 2.346
-     - 1.197 to 1.453
-     - 0.792 to 0.963
+     - 1.997 to 2.424
+     - 1.249 to 1.520
+     - 0.827 to 1.032
    * - ``utp_clk`` insertion, min to max
-     - 1.063 to 1.442
-     - 0.663 to 0.880
-     - 0.435 to 0.558
+     - 1.074 to 1.517
+     - 0.663 to 0.922
+     - 0.435 to 0.584
    * - UTOPIA inputs, worst setup / hold
-     - 0.486 / 0.616
-     - 0.230 / 0.406
-     - 0.103 / 0.286
+     - 0.250 / 0.654
+     - 0.092 / 0.412
+     - 0.015 / 0.281
    * - UTOPIA outputs, clock to output
-     - 2.680 to 3.498
-     - 1.630 to 2.122
-     - 1.044 to 1.335
+     - 2.710 to 3.464
+     - 1.652 to 2.113
+     - 1.066 to 1.339
    * - configuration inputs, worst setup / hold
-     - 1.000 / 1.643
-     - 0.541 / 1.028
-     - 0.283 / 0.681
+     - 0.872 / 1.301
+     - 0.462 / 0.813
+     - 0.231 / 0.528
    * - configuration outputs, clock to output
-     - 2.665 to 3.616
-     - 1.657 to 2.208
-     - 1.093 to 1.411
+     - 2.796 to 3.786
+     - 1.740 to 2.314
+     - 1.148 to 1.480
    * - ``frm_ready``, setup / hold
-     - 0.966 / 1.353
-     - 0.512 / 0.869
-     - 0.256 / 0.602
+     - 0.760 / 1.027
+     - 0.398 / 0.676
+     - 0.194 / 0.484
    * - frame outputs, clock to output
-     - 2.733 to 3.260
-     - 1.708 to 2.021
-     - 1.133 to 1.323
+     - 2.846 to 3.392
+     - 1.780 to 2.109
+     - 1.183 to 1.390
    * - lookup inputs, worst setup / hold
-     - -0.693 / 1.570
-     - -0.467 / 0.992
-     - -0.317 / 0.667
+     - -0.780 / 1.578
+     - -0.526 / 1.002
+     - -0.360 / 0.676
    * - lookup outputs, clock to output
-     - 2.723 to 3.731
-     - 1.697 to 2.288
-     - 1.117 to 1.476
+     - 2.836 to 3.768
+     - 1.770 to 2.318
+     - 1.168 to 1.500
 
 The models leave out the SDC's 5% derates. With them, flat timing of the
-same database needs up to 0.239 ns more setup and 0.177 ns more hold at
-the inputs, and up to 0.189 ns later clock to output, than the models show
-at slow (run gating2). Every figure grows by 5% of the delay that it spans,
+same database needs up to 0.247 ns more setup and 0.187 ns more hold at
+the inputs, and up to 0.191 ns later clock to output, than the models show
+at slow (run release11b). Every figure grows by 5% of the delay that it spans,
 which is the data path and the block's clock tree together. Typical
 therefore needs about 0.6 of the slow margins, and fast about 0.4. The
 table gives the largest increase of any arc in each group, in ns.
@@ -177,44 +177,45 @@ table gives the largest increase of any arc in each group, in ns.
      - Typical
      - Fast
    * - UTOPIA inputs, setup / hold
-     - 0.125 / 0.125
+     - 0.124 / 0.124
      - 0.076 / 0.076
      - 0.048 / 0.048
    * - UTOPIA outputs, clock to output
-     - 0.177
-     - 0.108
+     - 0.175
+     - 0.107
      - 0.068
    * - configuration inputs, setup / hold
-     - 0.239 / 0.177
-     - 0.146 / 0.107
-     - 0.093 / 0.069
+     - 0.247 / 0.187
+     - 0.151 / 0.113
+     - 0.097 / 0.071
    * - configuration outputs, clock to output
-     - 0.183
-     - 0.112
-     - 0.072
-   * - ``frm_ready``, setup / hold
-     - 0.232 / 0.123
-     - 0.143 / 0.077
-     - 0.092 / 0.052
-   * - frame outputs, clock to output
-     - 0.165
-     - 0.102
-     - 0.067
-   * - lookup inputs, setup / hold
-     - 0.146 / 0.146
-     - 0.091 / 0.091
-     - 0.060 / 0.060
-   * - lookup outputs, clock to output
-     - 0.189
-     - 0.116
+     - 0.191
+     - 0.117
      - 0.075
+   * - ``frm_ready``, setup / hold
+     - 0.235 / 0.165
+     - 0.145 / 0.103
+     - 0.093 / 0.068
+   * - frame outputs, clock to output
+     - 0.171
+     - 0.107
+     - 0.070
+   * - lookup inputs, setup / hold
+     - 0.149 / 0.149
+     - 0.093 / 0.093
+     - 0.061 / 0.061
+   * - lookup outputs, clock to output
+     - 0.191
+     - 0.117
+     - 0.076
    * - reset pins, setup
-     - 0.153
-     - 0.093
-     - 0.060
+     - 0.161
+     - 0.099
+     - 0.064
 
 A 5% late cell derate at the chip scales the models' clock-to-output arcs
-and matches flat timing to within 2 ps at every output. Setup and hold
+and matched flat timing to within 2 ps at every output on the views of
+run gating2; that comparison was not repeated on run release11b. Setup and hold
 arcs are timing checks, and a cell derate does not scale them, so the chip
 must allow the input margins itself. The reset figures count the
 synchronizer's clock latency, as the arcs do. The block's own bound leaves
@@ -336,12 +337,12 @@ Data and valid are registered at the pins in both directions. On
 in which it is sampled, so ``frm_ready`` and ``cfg_out_ready`` drive load
 enables through a buffer tree. The lookup response has no ready.
 
-Measured on the A0 of the release 1.1 build (run gating2, sign-off's own
-extraction): the worst function setup slack is +0.378 ns at slow, from
-the logic reset of ``u_core_reset`` into a statistics counter, and the
-worst hold slack +0.050 ns at fast, over all ports and registers. The B0
-layout of the same run, timed with the B0 budgets and the flow's extraction (``make b0``,
-``flow/scripts/b0_budgets.tcl`` on the B0 database), gives:
+Measured on the A0 of the release 1.1 build (run release11b, sign-off's
+own extraction): the worst function setup slack is +0.352 ns at slow,
+from the configuration address register into a reply word, and the worst
+hold slack +0.080 ns at fast, over all ports and registers. The B0 layout
+of the same run, timed with the B0 budgets and the flow's extraction
+(``make b0``, ``flow/scripts/b0_budgets.tcl`` on the B0 database), gives:
 
 .. list-table::
    :header-rows: 1
@@ -350,17 +351,17 @@ layout of the same run, timed with the B0 budgets and the flow's extraction (``m
      - Setup at slow
      - Hold at fast
    * - frame inputs (4.43 ns)
-     - +0.380 ns
-     - +0.123 ns
+     - +0.483 ns
+     - +0.271 ns
    * - frame outputs (4.43 ns)
-     - +2.564 ns
-     - +0.210 ns
+     - +2.535 ns
+     - +0.214 ns
    * - lookup inputs (4.26 ns), from the east edge
-     - +2.185 ns
-     - +0.070 ns
+     - +2.101 ns
+     - +0.097 ns
    * - lookup outputs (4.26 ns), from the east edge
-     - +2.138 ns
-     - +0.177 ns
+     - +2.176 ns
+     - +0.188 ns
 
 The sign-off's sdc check of the B0 run names the budget that binds each
 lookup port; its figures are in the release record.

@@ -1408,7 +1408,11 @@ while the routes are still global. The repair after routing runs twice.
 Each round buffers at its driver any net that still slews over 1 ns or
 over a pin's limit, mends hold with an aim of +0.08 ns, balances the
 clock (below), and repairs setup up to the margin of +0.25 ns that the
-final layout must keep.
+final layout must keep. Legalization then places only the cells that the
+round added or resized: every other cell is locked, so routed neighbours
+keep their place and their wires. The repair's change is counted as the
+cells that it adds, resizes or moves, against at most 1% of the standard
+cells.
 
 Clock tree
 ----------

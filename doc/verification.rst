@@ -505,7 +505,13 @@ damages a copy of the build and the target must fail:
   each domain, flops and SRAM clock pins together, with skew held to
   0.5 ns (0.1 ns under the limit), and the ten worst clock gate enables
   against the 0.25 ns setup margin. The enable part's fault puts ten
-  delay cells in front of the gate of ``u_cfg.g_counter[0]``. The SDC sets no
+  delay cells in front of a gate of ``u_cfg.g_counter[0]``, found by
+  following each gate's clock through its leaf buffers to the counter's
+  flops. The first version looked for the flops on the gate's own output
+  net, which since release 1.1 drives leaf buffers: on run gating2 the
+  fault's script found no gate, which the command counts as an error,
+  not a catch. The corrected script delays ``core_clk_gate_178`` on the
+  gating2 database and the check fails with -2.697 ns at that enable. The SDC sets no
   clock-path slew limit, so the slew part has nothing to measure and says
   so. Its fault puts delay cells in place of the leaf buffer of
   ``u_mac.lkp_rsp_valid`` and the tree buffer above it, passing over the
