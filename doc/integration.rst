@@ -240,13 +240,13 @@ Clocks
    * - ``core_clk``
      - 117.5 MHz (8.51 ns)
      - the chip's core clock
-     - south edge near the middle, 2.694 ns of insertion delay and
-       0.399 ns of skew at slow (run gating2, limit 3.0 ns and 0.6 ns)
+     - south edge near the middle, 2.767 ns of insertion delay and
+       0.398 ns of skew at slow (run release11b, limit 3.0 ns and 0.6 ns)
    * - ``utp_clk``
      - 50 MHz (20 ns)
      - the chip's UTOPIA clock, which also clocks the DSL block's receive port
-     - north edge at the west end, asynchronous to ``core_clk``, 1.716 ns
-       of insertion and 0.349 ns of skew at slow (run gating2)
+     - north edge at the west end, asynchronous to ``core_clk``, 1.796 ns
+       of insertion and 0.397 ns of skew at slow (run release11b)
 
 Both clocks must run whenever a reset is asserted or released. In shift
 mode the tester drives both pins from one source at 25 MHz (40 ns). The

@@ -99,12 +99,22 @@ repair after routing, with that database's slow extraction::
      - 2.942 ns
      - 0.534 ns
      - 1.861 ns
-   * - gating2 (1.1)
+   * - gating2
      - 0.483 ns
      - 2.703 ns
      - 0.349 ns
      - 1.717 ns
+   * - release11, the database of release11b (1.1)
+     - 0.428 ns
+     - 2.765 ns
+     - 0.431 ns
+     - 1.795 ns
 
 Both domains are within the 0.5 ns that we hold before any repair. The
-``core_clk`` figure leaves only 0.017 ns of it, and the balance stage's
-own reading (0.293 ns) still differs from the extraction by 0.19 ns.
+``core_clk`` figure of gating2 leaves only 0.017 ns of it, and the balance
+stage's own reading (0.293 ns) still differs from the extraction by
+0.19 ns. The release11 row is the first repair round's reading of the
+same slow extraction (``extracted:`` in its log), on the detailed-routed
+database that run release11b starts from. Its balance stage read 0.226 and
+0.239 ns, so the gap to extraction is 0.20 ns on ``core_clk`` and
+0.19 ns on ``utp_clk``, which now leaves 0.069 ns of the 0.5 ns.

@@ -12,7 +12,7 @@ delivered as two revisions, A0 and the B0 ECO.
 
 <img src="runs/release11_a0.png" width="640" alt="Routed A0 layout of release 1.1">
 
-Routed A0 of release 1.1 (run gating2): three macro rows with channel A
+Routed A0 of release 1.1 (run release11b): three macro rows with channel A
 between the north and middle rows and channel B below, UTOPIA at the
 north-west, and configuration, frame output and lookup on the south
 edge. B0 moves the 60 lookup pins to the east edge just north of MAC way
@@ -23,7 +23,7 @@ edge. B0 moves the 60 lookup pins to the east edge just north of MAC way
 | Release | Commit | Status | Main figures |
 |---|---|---|---|
 | 1.0 | `4ee264f` (sign-off inputs of `2667937`) | signed off, A0 and B0 | setup +0.294 ns, hold +0.079 / +0.075 ns, clock-pin slew 112 ps, skew 0.390 / 0.543 ns, 63.0 mW (run release) |
-| 1.1 | the commit that carries this README | not signed off: A0 sign-off fails only on clock-pin slew (8 of 7,826 pins at 178.84 ps, listed as pending); B0 sign-off see below | setup +0.378 ns, hold +0.050 ns, skew 0.399 / 0.349 ns before and after repair within 0.5 ns, 20.29 mW (run gating2); clock-pin slew 178.84 ps misses 150 ps |
+| 1.1 | the commit that carries this README (flow of `1b06c4e`, views of `39275b4`, record of `61a56f3`) | signed off, A0 and B0 (`signoff run --release`: SIGNOFF PASS for both) | setup +0.352 ns, hold +0.080 ns, clock-pin slew 119.54 ps, skew 0.398 / 0.397 ns, 20.90 mW (run release11b) |
 
 Release 1.0 stays buildable from its commit: `git checkout 4ee264f`
 and `make signoff` rebuild it from nothing in `build/signoff/` (about two
@@ -47,77 +47,121 @@ moved below the gap that the north trunk crosses (`doc/spec.rst`, Clock
 gating and Clock tree; `runs/clock_balance.rst`,
 `runs/power_recovery.rst`).
 
-The release build (run gating2) is the RTL of `f8e9c8c` with the flow of
-`e4c0fde`, built in a clean clone with content stamps. Its views were committed from that build, and the sign-off run and the
-project's own checks were made on it. The tree stage's fix for the miss
-below (leaves that carry an SRAM clock pin sized as `sg13g2_buf_8`,
-`a51da3d`) is committed after that build and has not been built.
+How the release build was made (`runs/release11.rst`):
+
+- Run release11 is a clean `make gds` in a new clone at `ed42a75`: the
+  RTL of `f8e9c8c` with the tree stage's SRAM leaves as `sg13g2_buf_8`
+  (`a51da3d`), which took the worst clock-pin slew from 178.84 ps (run
+  gating2) to 119.5 ps. Its sign-off record run failed setup on one
+  endpoint, `scan_in[1]` into a `utp_clk` flop (-6.084 ns at slow): an
+  antenna diode that the global-route stage put on the chain's first net
+  sent the SDC's scan port clock walk to `core_clk`. Its repair after
+  routing also let legalization move 475 routed cells.
+- `9ae918e` makes the walk pass over antenna diodes, and `1b06c4e` locks
+  every cell that the repair did not add or resize during its
+  legalization.
+- Run release11b is run release11's database up to detailed routing, with
+  every stage after it (the report of the routed database, both repair
+  rounds, the final report and the GDS) rerun with the Makefile's commands
+  at `1b06c4e`. A clean `make signoff` at this commit reruns the stages
+  before it too. Their inputs differ from run release11's only in the
+  scan port walk, which the constraints run when a stage reads them: a
+  diode stands first on a chain's net only after the global-route stage's
+  antenna repair, which comes after that stage's last timing repair, and
+  detailed routing is not timing-driven. That argument was not checked by
+  a full rebuild at `1b06c4e`: a clean rebuild at `1b06c4e` in another
+  clone (run release11c) reproduced run release11's databases up to
+  detailed routing: every instance's cell, place and orientation after
+  global and detailed routing, the route guides, and the detailed-routed
+  database's slow extraction line for line, apart from the clone's path
+  (which Yosys writes into two net names) and the SPEF's date. Its repair
+  stages had not ended when the runs stopped, so the final databases were
+  not compared.
+- The views of both revisions were committed from run release11b
+  (`39275b4`), the record renewed with `--record` on the checks that carry
+  recorded figures (`61a56f3`), and then `signoff run --release` judged
+  both revisions, with the project's own checks beside it.
 
 | Target | Specification | A0 | B0 | Run |
 |---|---|---|---|---|
-| Power (typical, workload, extracted) | goal at most 50.0 mW | 20.29 mW: clock network 8.55, flops 5.05, logic 1.21, SRAMs 5.49 (1.0: 63.0) | 20.29 mW | gating2 |
-| Flops behind clock gates | 70% of `core_clk` flops | 5,844 of 6,502 (89.9%) behind 148 gates, copied to 625; 7,077 of 7,825 flops in all | same netlist | gating2 |
-| Core clock, setup at slow (func) | 8.51 ns, margin +0.25 ns | +0.378 ns | +0.379 ns | gating2 |
-| Hold at fast, both modes | margin +0.03 ns | func +0.050 ns, shift +0.050 ns | func +0.050 ns, shift +0.050 ns | gating2 |
-| Shift mode setup | 40 ns | +5.172 ns at slow | +5.172 ns | gating2 |
-| Skew before the repair after routing | 0.5 ns (limit 0.6) | core_clk 0.483 ns, utp_clk 0.349 ns (extracted detailed-routed database) |  | gating2 |
-| Skew | 0.5 ns (limit 0.6) | core_clk 0.399 ns, utp_clk 0.349 ns (`check_clocks`, flow extraction) | same tree as A0; `check_clocks` on B0 not run | gating2 |
-| Insertion delay | at most 3.0 ns | core_clk 2.694 ns, utp_clk 1.716 ns | same tree as A0 | gating2 |
-| Repair after routing | at most 1% of standard cells | 266 of 49,371 (0.54%): 84 clock pads, 13 buffers, 50 hold buffers, 119 resized |  | gating2 |
-| Clock gate enables, ten worst at slow | margin +0.25 ns | worst +1.374 ns (`u_cfg.u_gate_reply_word2`), all 696 gate copies timed |  | gating2 |
-| Clock-pin slew | 150 ps at typical, margin 135 ps | **missed**: 178.84 ps, 8 of 7,826 pins, on two leaves that carry SRAM clock pins | **missed**: 178.84 ps, the same 8 pins | gating2 |
-| Port budgets | UTOPIA 9.0 ns, cfg 3.83 ns, frm 3.40 ns (B0 4.43 ns), lkp 3.40 ns (B0 4.26 ns) | met in sign-off; B0 budgets on the A0 all met (`b0_budgets`) | frame in +0.380 / +0.123 ns, lookup in +2.185 / +0.070 ns, lookup out +2.138 / +0.177 ns (setup / hold, flow extraction) | gating2 |
-| B0 change | at most 4% of standard cells |  | 93 moved of 49,518 (0.19%), 0 added or resized, 152 nets rerouted | gating2 |
-| Routing | no overflow, no marker | 0 overflow, 0 router markers, 0 antenna faults | sign-off routing check passed | gating2 |
-| Outline | frozen | die 4294.08 x 1073.52 um, 50.29% at the floorplan | same | gating2 |
-| Cells after routing |  | 49,518 standard cells, 2,508,145 um2 with the SRAMs (57%) |  | gating2 |
-| Static IR drop | 2% per rail | 0.13% (1.52 mV) VSS, 0.12% VDD | 0.12% (1.46 mV) VDD | gating2 |
-| DRC | no marker | not judged: the sign-off DRC (58 minutes in 1.0) had not ended when the session's runs stopped | not judged: the run was stopped before its DRC ended | gating2 |
-| LVS | clean | 13 of 13 items; SRAMs as the kit's black boxes | not judged: as DRC | gating2 |
-| Hand-off views | LEF, Liberty at 3 corners; models within 20 ps of flat timing | `views/a0`, rebuilt 4 of 4; models within 1.1 ps of flat timing at every port and corner (`check_models`) | `views/b0`, rebuilt 4 of 4; model check on B0 not run | gating2 |
-| Scan | 25 MHz shift, 8 chains, within 20% | 8 chains of 978 or 979 flops, one lockup latch; flush and capture simulations pass (473,632 bits compared) | shift and capture on the B0 netlist not run | gating2 |
+| Power (typical, workload, extracted) | goal at most 50.0 mW | 20.90 mW: clock network 9.14, flops 5.05, logic 1.21, SRAMs 5.49 (1.0: 63.0) | 20.89 mW | release11b |
+| Flops behind clock gates | 70% of `core_clk` flops | 5,844 of 6,502 (89.9%) behind 148 gates, copied to 625; 7,077 of 7,825 flops in all | same netlist | release11b |
+| Core clock, setup at slow (func) | 8.51 ns, margin +0.25 ns | +0.352 ns | +0.352 ns | release11b |
+| Hold at fast, both modes | margin +0.03 ns | func +0.080 ns, shift +0.080 ns | +0.080 ns | release11b |
+| Shift mode setup | 40 ns | +5.056 ns at slow | +5.056 ns | release11b |
+| Skew before the repair after routing | 0.5 ns (limit 0.6) | core_clk 0.428 ns, utp_clk 0.431 ns (extracted detailed-routed database) |  | release11 (same database) |
+| Skew | 0.5 ns (limit 0.6) | core_clk 0.398 ns, utp_clk 0.397 ns (`check_clocks`, sign-off parasitics) | core_clk 0.402 ns, utp_clk 0.397 ns (`check_clocks`, sign-off parasitics) | release11b |
+| Insertion delay | at most 3.0 ns | core_clk 2.767 ns, utp_clk 1.796 ns | core_clk 2.767 ns, utp_clk 1.796 ns | release11b |
+| Repair after routing | at most 1% of standard cells added, moved or resized | 192 of 51,243 (0.37%): 16 clock pads, 14 buffers on long or slow nets, 89 hold buffers, 10 diodes, 63 resized, none moved |  | release11b |
+| Clock gate enables, ten worst at slow | margin +0.25 ns | worst +1.097 ns (`u_cfg.u_gate_reply_word2`), all 696 gate copies timed | worst +1.097 ns, all 696 gate copies timed | release11b |
+| Clock-pin slew | 150 ps at typical, margin 135 ps | 119.54 ps, 0 of 7,826 pins over (worst `u_mac.g_lq_entry[2].mac[41]`); SRAM clock pins 88.5 ps (own probe, flow extraction) | 119.54 ps, 0 of 7,826 pins over | release11b |
+| Port budgets | UTOPIA 9.0 ns, cfg 3.83 ns, frm 3.40 ns (B0 4.43 ns), lkp 3.40 ns (B0 4.26 ns) | met in sign-off; B0 budgets on the A0 all met (`b0_budgets`) | frame in +0.483 / +0.271 ns, lookup in +2.101 / +0.097 ns, lookup out +2.176 / +0.188 ns (setup / hold, flow extraction) | release11b |
+| B0 change | at most 4% of standard cells |  | 94 of 51,182 (0.18%): 95 cells moved, one of them a diode, none added or resized; 154 nets rerouted | release11b |
+| Routing | no overflow, no marker | 0 overflow; sign-off routing 6 of 6 items (0 opens, shorts or rule violations) and antenna 1 of 1 | sign-off routing 6 of 6 items and antenna 1 of 1 | release11b |
+| Outline | frozen | die 4294.08 x 1073.52 um, 50.29% at the floorplan | same | release11b |
+| Cells after routing |  | 51,182 standard cells and 61 antenna diodes, cell area 917,491 um2 |  | release11b |
+| Static IR drop | 2% per rail | 0.132% (1.58 mV) VDD, 0.126% (1.51 mV) VSS | 0.132% (1.59 mV) VDD, 0.126% (1.51 mV) VSS | release11b |
+| DRC | no marker | 3 of 3 items, 590 KLayout rules, no marker | 3 of 3 items, 590 KLayout rules, no marker | release11b |
+| LVS | clean | 13 of 13 items (198,185 instances, 52,054 nets, 251 ports); SRAMs as the kit's black boxes | 13 of 13 items (198,187 instances) | release11b |
+| Hand-off views | LEF, Liberty at 3 corners; models within 20 ps of flat timing | `views/a0`, rebuilt 4 of 4; models within 1.0 ps of flat timing at every port and corner (`check_models`) | `views/b0`, rebuilt 4 of 4; models within 1.0 ps | release11b |
+| Scan | 25 MHz shift, 8 chains, within 20% | 8 chains of 978 or 979 flops, one lockup latch; flush and capture simulations pass (473,632 bits compared) | flush and capture pass on the B0 netlist | release11b |
 | Cell rate, fairness, `VC_CLOSE`, bubbles, lookup latency | 27 cycles, N-1 cells, 10,100 cycles, 0, 5 cycles | 27, 3, 2,618, 0, 4 (locked bench, unchanged) |  | bench `+test=workload` |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20 |  | gating2 |
-| Coverage | 90% lines and branches | 98.82% of lines, 98.38% of branches |  | gating2 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20 |  | release11b |
+| Coverage | 90% lines and branches | 98.82% of lines, 98.38% of branches |  | release11b |
 
-On that build `signoff run signoff/kakapo_iwu.toml` ended in
-one failure, clock-pin slew (`FAIL clocks 14 of 16 items passed`: 178.84 ps at typical on 8 of 7,826 pins), with DRC and the fault tests still running when the session's runs stopped. Every other check that ended passed, LVS (13 of 13) and the power goal included
-(`runs/release11.rst`), and every own check passed: the timing models
-against flat timing at three corners, the four-state reset, the
-floorplan, the clocks (skew, insertion and gate enables), TopMetal2,
-scan shift and capture, and the B0 budgets on A0. The B0 sign-off run, on the B0 ECO of the same A0, listed the same slew item as open (`OPEN clocks`) and passed every other check that it finished, the frozen check (8 of 8) and LVS (13 of 13) included; its DRC and B0's own checks had not run when the runs stopped. Release 1.1
-is therefore **not signed off**. 1.0 stays the signed-off release until
-a build with the tree stage's fix passes `make signoff`.
+`signoff run --release` ended in `SIGNOFF PASS kakapo_iwu: 32 passed;
+not applicable: frozen, levels` and `SIGNOFF PASS kakapo_iwu-b0: 32
+passed; not applicable: levels, faults`, with the power goal (20.897 and
+20.894 mW), the 9 fault tests of the project's own checks and the record
+check (21 of 21) among them, and nothing open in `signoff/pending`. Every
+own check passed on A0 and B0: the timing models against flat timing at
+three corners (within 1.0 ps), the four-state reset, the floorplan, the
+clocks (skew, insertion and gate enables), TopMetal2, scan shift and
+capture, the B0 budgets on A0, and B0's change check (0.18%). Release 1.1
+is **signed off** (`runs/release11.rst`). The runs were made on run
+release11b as described above, not by one `make signoff` from a clean
+checkout.
 
 Known weaknesses and open items:
 
-- **Clock-pin slew is missed** (178.84 ps at typical against 150 ps, 8 of
-  7,826 pins, run gating2), listed in `signoff/pending`. The tree stage
-  hangs each SRAM clock pin on the nearest leaf of seven flops, sized as
-  `sg13g2_buf_2`, and does not resize it. With `sg13g2_buf_8` on those 13
-  leaves, on the same wires and parasitics, the worst pin reads 119 ps.
-  The fix is committed in the tree stage (`a51da3d`) and needs a new
-  build and sign-off. 1.0 stays the signed-off release until then.
-- `signoff run --release` was not run for 1.1, and `runs/signoff.csv`
-  still holds the record of release 1.0, because the 1.1 sign-off runs,
-  started with `--record`, had not ended when the session's runs stopped.
-- The balance stage pads 2,048 leaf groups before routing (most of them
-  behind gates), and its own reading of the `core_clk` tree (0.293 ns)
-  still misses the extraction (0.483 ns before repair) by 0.19 ns, which
-  leaves 0.017 ns to the 0.5 ns that we hold (`runs/clock_balance.rst`).
+- Release 1.1 was judged on run release11b, which reran only the stages
+  after detailed routing at `1b06c4e`; the clean rebuild at that commit
+  matched it through detailed routing, and its later stages were not
+  compared (above). A `make signoff` from a clean checkout of this commit
+  has not run to its end.
+- Yosys writes the checkout's path into two net names (a function's
+  source line in `iwu_rx`), so databases built in different folders differ
+  in those names.
+- The tree's inner pins are not held to a slew limit: the SDC sets no
+  `set_max_transition -clock_path`, and the sign-off clock slew check
+  reads the sinks' clock pins only. Read at typical on run release11b's
+  final database with the flow's extraction, 1,115 of 21,192 clock tree
+  pins are over 135 ps, the worst 354 ps at the clock input of
+  `core_clk_gate_13`, which the tree builder's upper-level buffer
+  `clkbuf_4_5_0_core_clk_south_net` reaches over about 700 um of wire.
+- The balance stage pads 3,736 leaf groups before routing, 1,690 more
+  than in run gating2, which cost 0.6 mW of clock power; why the SRAM
+  leaves' `sg13g2_buf_8` brought that many was not traced. Its own
+  reading of the `core_clk` tree (0.226 ns) misses the extraction before
+  repair (0.428 ns) by 0.20 ns (`runs/clock_balance.rst`).
+- The setup repair after routing aims at +0.25 ns on the flow's
+  extraction and reports that it cannot repair every endpoint to that
+  aim; it stops after 63 resizes. Sign-off reads +0.352 ns.
 - The flow's constraints leave `scan_en` free, so the setup repair after
   routing also works on its paths into the scan enables, which sign-off
-  holds constant; part of its 119 resizes serve them.
+  holds constant.
 - Three mutants survive (27 of 30 and 20 of 20 meet the bars): a clock
   gate's test enable stuck at 0, which only a shifting test can see and
-  the locked bench has none; the `probe_busy` case of `config_used`; and
-  `cnt_oversize` without its reset (`doc/verification.rst`).
+  the locked bench has none (the scan shift and capture simulations catch
+  a wrong test enable in the netlist); the `probe_busy` case of
+  `config_used`; and `cnt_oversize` without its reset
+  (`doc/verification.rst`).
 - Scan capture cannot find a wrong test enable on the gate of a counter
   that steps only when enabled, since the open gate loads the same value;
   the capture fault uses a skid-word gate for that reason.
 - The timing models leave out the SDC's 5% derates, so a chip timed with
   them must keep the margins that `doc/integration.rst` gives per port
-  (up to 0.239 ns of setup and 0.177 ns of hold at slow).
+  (up to 0.247 ns of setup and 0.187 ns of hold at slow).
 - DRC runs the kit's main and extra rules; density is not checked.
 - PHYs that take turns on the UTOPIA port get one cell every 28 cycles,
   because each change of PHY costs a selection cycle, and learning and
