@@ -118,3 +118,58 @@ same slow extraction (``extracted:`` in its log), on the detailed-routed
 database that run release11b starts from. Its balance stage read 0.226 and
 0.239 ns, so the gap to extraction is 0.20 ns on ``core_clk`` and
 0.19 ns on ``utp_clk``, which now leaves 0.069 ns of the 0.5 ns.
+
+Balance pads of release 1.1
+---------------------------
+
+The balance stage of run release11 left 3,736 leaf-group pads, 1,690 more
+than run gating2, for the same RTL and the same tree stage apart from
+the SRAM leaves' ``sg13g2_buf_8``. Both runs' tree-stage databases were
+read again with the balance stage's own set-up (the fitted layer values,
+one full global route, slow corner), and the latest ``core_clk`` sink
+traced back to the root, stage by stage:
+
+.. list-table:: Latest ``core_clk`` sink on the balance stage's first global route
+   :header-rows: 1
+
+   * - Run
+     - Latest sink
+     - ``u_cfg.mac_wmac[17]``
+     - Global route of ``clknet_4_11_0_core_clk_south_net``
+     - Slew at ``clkbuf_leaf_76_core_clk_south_net/A``
+   * - gating2
+     - 2.772 ns (``u_buf.of_mem[9]``)
+     - 2.522 ns
+     - 1,108.8 um
+     - 0.205 ns
+   * - release11
+     - 2.878 ns (``u_cfg.mac_wmac``)
+     - 2.878 ns
+     - 2,606.4 um
+     - 0.514 ns
+
+- Along that path the two tree-stage databases are the same: every cell,
+  its master and its place from the root to the flop, and the loads of
+  the four nets nearest the flop. The arrivals agree to 3 ps up to the
+  input of ``clkbuf_4_11_0_core_clk_south_net``.
+- The difference is one net's global route. The net from
+  ``clkbuf_4_11_0_core_clk_south_net`` to its six leaf buffers ran
+  2,606 um in run release11 and 1,109 um in run gating2. That adds
+  0.13 ns in the buffer and 0.13 ns on the wire, and the slower slew at
+  the leaf buffer's input (0.514 against 0.205 ns) adds 0.09 ns through
+  it, 0.356 ns in all at the flop.
+- The stage pads every leaf group to within 0.25 ns of a target, and the
+  target is the latest sink of this first route, held for every round so
+  that a pad that makes a sink later does not restart the balance. The
+  detour set it 0.106 ns later than in run gating2. The later rounds'
+  routes did not repeat the detour (the latest sink read 2.775 to
+  2.837 ns), but the target did not move, so leaf groups were padded up
+  to 2.628 ns, where a target at the later rounds' latest sink (about
+  2.81 ns) would have asked for about 2.56 ns. The balanced tree
+  read 2.558 to 2.784 ns against gating2's 2.505 to 2.798 ns.
+- So the extra pads come from a route choice of the global router, not
+  from the SRAM leaves' own delay. The SRAM leaves changed other nets,
+  and the router then chose another route for this net. A target that
+  drops to a round's latest sink when that is earlier, or a first route
+  checked for clock nets far longer than their Steiner length, would
+  remove the excess. Neither is in the flow of release 1.1.

@@ -139,11 +139,17 @@ Known weaknesses and open items:
   pins are over 135 ps, the worst 354 ps at the clock input of
   `core_clk_gate_13`, which the tree builder's upper-level buffer
   `clkbuf_4_5_0_core_clk_south_net` reaches over about 700 um of wire.
-- The balance stage pads 3,736 leaf groups before routing, 1,690 more
-  than in run gating2, which cost 0.6 mW of clock power; why the SRAM
-  leaves' `sg13g2_buf_8` brought that many was not traced. Its own
-  reading of the `core_clk` tree (0.226 ns) misses the extraction before
-  repair (0.428 ns) by 0.20 ns (`runs/clock_balance.rst`).
+- The balance stage puts 3,736 pads in front of leaf groups before
+  routing, 1,690 more than in run gating2, which cost 0.6 mW of clock
+  power. The cause is one
+  net's global route: the stage pads every leaf group to within 0.25 ns
+  of a target held at the latest sink of its first global route, and in
+  run release11 that route took `clknet_4_11_0_core_clk_south_net` over
+  2,606 um (run gating2: 1,109 um, same cells and places), which set the
+  target 0.106 ns later (2.878 ns at `u_cfg.mac_wmac`). Later rounds did
+  not repeat the detour, but the target stayed (`runs/clock_balance.rst`,
+  Balance pads of release 1.1). Its own reading of the `core_clk` tree
+  (0.226 ns) misses the extraction before repair (0.428 ns) by 0.20 ns.
 - The setup repair after routing aims at +0.25 ns on the flow's
   extraction and reports that it cannot repair every endpoint to that
   aim; it stops after 63 resizes. Sign-off reads +0.352 ns.
