@@ -46,15 +46,11 @@ stands first on a scan chain's net, so every earlier stage, and that
 stage's timing repair, saw the same clocks with either version; detailed
 routing is not timing-driven, and the route repair change touches only
 the stages that were rerun. A clean ``make signoff`` at ``1b06c4e``
-therefore rebuilds the same databases by that argument, which was not
-confirmed by a complete rebuild: a clean rebuild at ``1b06c4e`` in another
-clone (run release11c) reproduced run release11's databases up to
-detailed routing: every instance's cell, place and orientation after
-global and detailed routing, the route guides, and the detailed-routed
-database's slow extraction line for line, apart from the clone's path
-(which Yosys writes into two net names) and the SPEF's date. Its repair
-stages had not ended when the runs stopped, so the final databases were
-not compared.
+therefore rebuilds the same databases by that argument. A clean rebuild
+at ``1b06c4e`` in another clone (run release11c) first reproduced run
+release11's databases up to detailed routing, and run release11d (below)
+then rebuilt the whole design from a clean checkout of ``7fdda17`` and
+reached the same final databases.
 
 Repair after routing on run release11b (detailed-routed against final
 database, fill cells left out)::
@@ -71,6 +67,41 @@ committed (``39275b4``), the record was renewed with
 ``signoff run --only lock,design,bench,size,structure,placement,exceptions,slack,power,routing,constrained --record``
 on both revisions (``61a56f3``), and ``signoff run --release`` then
 judged each revision, with the project's own checks beside it.
+
+Run release11d is ``make signoff`` in a new clone of ``7fdda17`` with an
+empty build folder, at 4 threads and 8 for routing: synthesis to GDS,
+views, the B0 ECO and B0 views, and both revisions' sign-off runs and own
+checks (A0 and B0 chains side by side). It took 307 minutes on 15 cores
+(DRC, run for both revisions at once, took 6,454 s and 6,721 s).
+Compared with run release11b:
+
+- ``final.def`` and ``final.v`` of A0 and of B0, and A0's
+  ``5_3_repair.def``, are the same files once the clone's path in two net
+  names of ``iwu_rx`` (``u_rx.johnson_next$func$...``, from Yosys) is
+  replaced; the detailed-routed slow extraction and the route guides
+  differ only there too.
+- Each revision's GDS has the same geometry: ``strmcmp -np`` (properties
+  left out) finds no difference, and without ``-np`` only the net-name
+  properties of those two nets' shapes differ.
+- The LEF and the Liberty at slow, typical and fast of both revisions are
+  byte for byte the committed ``views/a0`` and ``views/b0``.
+- Every figure of each sign-off report (102 for A0, 107 for B0) equals run
+  release11b's, apart from the RTL simulation's run time.
+
+Its sign-off runs (``make signoff``'s own ``signoff run``, which compares
+the record) ended::
+
+    PASS  drc          3 of 3 items passed, 6454 s
+    PASS  faults       9 of 9 items passed, 373 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS kakapo_iwu: 32 passed; not applicable: frozen, levels
+    PASS  drc          3 of 3 items passed, 6721 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS kakapo_iwu-b0: 32 passed; not applicable: levels, faults
+
+and every own check of both chains passed, with the figures listed below
+for run release11b.
 
 Sign-off
 --------

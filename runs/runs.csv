@@ -36,3 +36,4 @@ gating2_b0,RTL,final,0.30,0.00,0.08,0,not judged,4609781,not read,57,B0 ECO on t
 release11,RTL,final,-6.084,-6.08,0.080,0,not run,4609781,not read,57,clean build at ed42a75 (gated RTL of f8e9c8c; SRAM leaves as sg13g2_buf_8): clock-pin slew 119.5 ps at typical (own probe); sign-off record run failed setup on scan_in[1] into a utp_clk flop (-6.084 ns): an antenna diode on the chain's first net sent the scan port clock walk to core_clk; legalization after the repair moved 475 routed cells (1.34% changed)
 release11b,RTL,final,0.352,0.00,0.080,0,see release record,4609781,917491,57,release 1.1 build: run release11's detailed-routed database with the stages after routing rerun at 1b06c4e (scan port walk past antenna diodes; unchanged cells locked in the repair's legalization); 20.90 mW; repair after routing 192 of 51243 cells (0.37%) with none moved
 release11b_b0,RTL,final,0.352,0.00,0.080,0,see release record,4609781,917540,57,B0 ECO on the release11b A0: 95 cells moved (1 diode) and none added or resized; 154 nets rerouted; 20.89 mW; B0 budgets met
+release11d,RTL,final,0.352,0.00,0.080,0,see release record,4609781,917491,57,make signoff from a clean checkout of 7fdda17: A0 and B0 final.def and final.v equal to run release11b's apart from the clone path in two net names; GDS geometry equal; views equal to the committed ones; every sign-off figure equal apart from the RTL simulation time; SIGNOFF PASS for A0 and B0 and every own check passed

@@ -63,20 +63,17 @@ How the release build was made (`runs/release11.rst`):
 - Run release11b is run release11's database up to detailed routing, with
   every stage after it (the report of the routed database, both repair
   rounds, the final report and the GDS) rerun with the Makefile's commands
-  at `1b06c4e`. A clean `make signoff` at this commit reruns the stages
-  before it too. Their inputs differ from run release11's only in the
-  scan port walk, which the constraints run when a stage reads them: a
-  diode stands first on a chain's net only after the global-route stage's
-  antenna repair, which comes after that stage's last timing repair, and
-  detailed routing is not timing-driven. That argument was not checked by
-  a full rebuild at `1b06c4e`: a clean rebuild at `1b06c4e` in another
-  clone (run release11c) reproduced run release11's databases up to
-  detailed routing: every instance's cell, place and orientation after
-  global and detailed routing, the route guides, and the detailed-routed
-  database's slow extraction line for line, apart from the clone's path
-  (which Yosys writes into two net names) and the SPEF's date. Its repair
-  stages had not ended when the runs stopped, so the final databases were
-  not compared.
+  at `1b06c4e`.
+- Run release11d is `make signoff` in a new clone at `7fdda17` with an
+  empty build folder (4 threads, 8 for routing; 307 minutes on 15 cores,
+  with both revisions' DRC side by side). It rebuilt run release11b: the A0 and B0
+  `final.def` and `final.v` are the same files apart from the clone's path,
+  which Yosys writes into two net names in `iwu_rx`; the GDS of each
+  revision has the same geometry (`strmcmp -np`, only the net-name
+  properties differ); and the rebuilt LEF and Liberty of A0 and B0 are
+  byte for byte the committed `views/a0` and `views/b0`. Its sign-off runs
+  ended in SIGNOFF PASS for both revisions, with the record check of
+  `runs/signoff.csv` (21 of 21), and every own check passed.
 - The views of both revisions were committed from run release11b
   (`39275b4`), the record renewed with `--record` on the checks that carry
   recorded figures (`61a56f3`), and then `signoff run --release` judged
@@ -118,20 +115,16 @@ own check passed on A0 and B0: the timing models against flat timing at
 three corners (within 1.0 ps), the four-state reset, the floorplan, the
 clocks (skew, insertion and gate enables), TopMetal2, scan shift and
 capture, the B0 budgets on A0, and B0's change check (0.18%). Release 1.1
-is **signed off** (`runs/release11.rst`). The runs were made on run
-release11b as described above, not by one `make signoff` from a clean
-checkout.
+is **signed off** (`runs/release11.rst`). `make signoff` from a clean
+checkout of `7fdda17` (run release11d) rebuilt the same design and
+repeated the sign-off of both revisions; the later commits change only
+records and documents.
 
 Known weaknesses and open items:
 
-- Release 1.1 was judged on run release11b, which reran only the stages
-  after detailed routing at `1b06c4e`; the clean rebuild at that commit
-  matched it through detailed routing, and its later stages were not
-  compared (above). A `make signoff` from a clean checkout of this commit
-  has not run to its end.
 - Yosys writes the checkout's path into two net names (a function's
   source line in `iwu_rx`), so databases built in different folders differ
-  in those names.
+  in those names and in the GDS's net-name properties (run release11d).
 - The tree's inner pins are not held to a slew limit: the SDC sets no
   `set_max_transition -clock_path`, and the sign-off clock slew check
   reads the sinks' clock pins only. Read at typical on run release11b's
