@@ -31,7 +31,7 @@ release,RTL,final,0.294,0.00,0.079,0,0,4609781,980680,58.7,release build of the 
 release_b0,RTL,final,0.294,0.00,0.075,0,0,4609781,980778,58.7,B0 ECO on the release A0: 94 standard cells moved (0.16%) and none added or resized; SIGNOFF PASS kakapo_iwu-b0 (31 passed); check_eco and own checks pass; views/b0 rebuilt 4 of 4
 release_rebuild,RTL,final,not read,not read,not read,0,not run,4609781,not read,58.7,release 1.0 rebuilt from 9345438 on this machine for the clock study: balance stage read 0.297 ns of core_clk skew; a full global route of its database 0.525 ns; extraction before the repair after routing 0.767 ns; root net 2927 um routed for 1071 um of distance
 gating1,RTL,4_2_balance,not read,not read,not read,not run,not run,4609781,not read,50.3,gated RTL with the root buffer at the pin: trunk pads swung between the trees six times on global-route noise of the root net and the leaf balance padded 1216 of 1653 leaf groups in one round; stopped in the balance stage
-gating2,RTL,final,0.378,0.00,0.050,0,0,4609781,902755,57,first full build of the gated RTL: of f8e9c8c with the flow of e4c0fde; 20.29 mW; extracted skew before the repair 0.483 and 0.349 ns; repair after routing 266 of 49371 cells; sign-off fails only on clock-pin slew (178.84 ps at typical on two leaves with SRAM clock pins); DRC passed in a later signoff run --only drc,faults (3 of 3 items, 5859 s), in which the fault late_gate_enable could not build
+gating2,RTL,final,0.378,0.00,0.050,0,0,4609781,902755,57,"first full build of the gated RTL: of f8e9c8c with the flow of e4c0fde; 20.29 mW; extracted skew before the repair 0.483 and 0.349 ns; repair after routing 266 of 49371 cells; sign-off fails only on clock-pin slew (178.84 ps at typical on two leaves with SRAM clock pins); DRC passed in a later signoff run --only drc,faults (3 of 3 items, 5859 s), in which the fault late_gate_enable could not build"
 gating2_b0,RTL,final,0.30,0.00,0.08,0,not judged,4609781,not read,57,B0 ECO on the gating2 A0: 93 standard cells moved (0.19%) and none added or resized; 152 nets rerouted; flow extraction setup +0.30 and hold +0.08 ns; B0 budgets met
 release11,RTL,final,-6.084,-6.08,0.080,0,not run,4609781,not read,57,clean build at ed42a75 (gated RTL of f8e9c8c; SRAM leaves as sg13g2_buf_8): clock-pin slew 119.5 ps at typical (own probe); sign-off record run failed setup on scan_in[1] into a utp_clk flop (-6.084 ns): an antenna diode on the chain's first net sent the scan port clock walk to core_clk; legalization after the repair moved 475 routed cells (1.34% changed)
 release11b,RTL,final,0.352,0.00,0.080,0,see release record,4609781,917491,57,release 1.1 build: run release11's detailed-routed database with the stages after routing rerun at 1b06c4e (scan port walk past antenna diodes; unchanged cells locked in the repair's legalization); 20.90 mW; repair after routing 192 of 51243 cells (0.37%) with none moved
