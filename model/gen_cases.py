@@ -46,6 +46,8 @@ S_WAIT_UTP = 0x16
 S_CHECK_CFG_BUSY = 0x17
 S_PHY_MASK = 0x18
 S_FAIRNESS = 0x19
+S_CFG_STOP = 0x1A
+S_SCAN = 0x1B
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -311,6 +313,25 @@ class Case:
         if mask4 is not None:
             reply[4] = Word(reply[4].value, reply[4].mask & mask4)
         self.queue_packet(words, reply)
+        return reply
+
+    def scan_request(self, words, pins, cycles):
+        """Send a request's header, then hold scan_en high for some cycles before its other words.
+
+        The pins carry another header word with cfg_in_valid low. Every
+        clock gate is open, so the header register takes that word through
+        the input register and the request buffer, and the register fields
+        take it through the argument word. The block then carries out the
+        pins' header with the request's other words.
+        """
+        self.wait_cfg()
+        self.model.scan_enable(pins)
+        reply = self.model.request([pins] + words[1:])
+        self.collect()
+        self.op(S_CFG_STOP, len(self.cfgin) + 1)
+        self.queue_packet(words, reply)
+        self.flush()
+        self.op(S_SCAN, (cycles << 32) | pins)
         return reply
 
     def mac_write(self, mac, vc, static):
@@ -2413,7 +2434,40 @@ def both_resets():
     return case
 
 
-RUNS = [workload, ready, walks, errors, buffer, config, mac, fairness, core_reset, utp_reset, both_resets]
+def scan():
+    case = Case("scan", 1212, 200)
+    rng = case.rng
+    start(case)
+    vcs = make_vcs(rng, 2, modes=[3, 0])
+
+    case.case("function_before_scan")
+    case.gw_mac(0x020000C0FFEE)
+    case.open_all(vcs)
+    for cell in one_cell_frames(case, vcs, 4):
+        case.add_cell(cell)
+    case.quiet()
+
+    case.case("scan_en_opens_every_gate")
+    held = header_word(OP_REG_WRITE, case.next_tag(), REG_MAX_CELLS)
+    pins = header_word(OP_REG_WRITE, case.next_tag(), REG_REASM_TIMEOUT)
+    case.scan_request([held, 16], pins, 16)
+    for address in range(0, 9):
+        case.reg_read(address)
+    case.wait_cfg()
+
+    case.case("function_after_a_core_reset")
+    case.reset(RESET_CORE, 1000, MIN_RESET_NS)
+    case.wait_reset()
+    case.gw_mac(0x020000C0FFEE)
+    case.open_all(vcs)
+    for cell in one_cell_frames(case, vcs, 4):
+        case.add_cell(cell)
+    case.quiet()
+    case.final()
+    return case
+
+
+RUNS = [workload, ready, walks, errors, buffer, config, mac, fairness, core_reset, utp_reset, both_resets, scan]
 
 
 def main():

@@ -518,6 +518,14 @@ class IwuModel:
             return ST_RANGE
         return ST_DONE
 
+    def scan_enable(self, word):
+        """scan_en opens every clock gate, so the register fields load the argument word in every cycle."""
+        self.gw_mac = ((word & 0xFFFF) << 32) | (word & 0xFFFFFFFF)
+        self.max_cells = word & 0x3F
+        self.reasm_tick = word & 0xFFFF
+        self.reasm_timeout = word & 0xFFFF
+        self.mac_age = word & 0xFFFFFF
+
     def vc_open(self, vc, word1, word2, word3):
         vpi = (word1 >> 24) & 0xFF
         vci = (word1 >> 8) & 0xFFFF

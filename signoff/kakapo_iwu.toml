@@ -37,6 +37,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; functional mode holds the scan enable and test mode low"
 
+# SCAN ENABLE RUN
+# The scan run holds scan_en high in function. On the scanned netlist that
+# shifts every chain, so the run stays out of design.json, whose runs are
+# repeated on the netlists.
+[[extra_bench]]
+top = "iwu_tb"
+files = ["tb/iwu_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=scan"]
+
 # CROSSINGS
 # Reset pins. In func each pin reaches only the first stage of its
 # synchronizers (u_core_reset and u_core_reset_utp for core_rst_n,
