@@ -77,8 +77,9 @@ Testbench
 
 The testbench drives ``core_clk`` at the ``+period_ns`` plusarg and
 ``utp_clk`` at 20 ns, started 3.7 ns late so that the edges of the two
-clocks drift across each other. A script interpreter runs the run's
-commands, and these models work alongside it:
+clocks drift across each other. It holds ``test_mode`` and ``scan_en`` low
+except in the scan run. A script interpreter runs the run's commands, and
+these models work alongside it:
 
 - Four UTOPIA Level 2 PHYs at addresses 0 to 3. A PHY answers a poll with
   ``utp_rx_clav`` in the next cycle, drives a word after each cycle with
@@ -97,8 +98,9 @@ commands, and these models work alongside it:
   the selected PHY skipped in the first two cycles of each cell, as the
   interface note's poll order gives it. The order is learned again from
   the first poll after a reset or a change of ``CTRL.phy_mask``.
-- A request driver with optional idle gaps between words, and a reply
-  checker with a random or patterned ``cfg_out_ready``.
+- A request driver with optional idle gaps between words, which the
+  script can also stop before a given word, and a reply checker with a
+  random or patterned ``cfg_out_ready``.
 - A frame checker with a random or patterned ``frm_ready``. It checks
   ``frm_sop``, ``frm_eop`` and ``frm_bytes`` and every byte of every frame.
   Frames must leave in the order in which their last cells left the PHYs,
@@ -229,6 +231,19 @@ sign-off simulator.
        cell, and the two pins staggered in both orders
      - 140 us
      - 0.07 s
+   * - ``scan``
+     - ``test_mode`` and ``scan_en`` high for 16 core cycles while a
+       ``REG_WRITE`` waits for its value word, with another request header
+       on ``cfg_in_data`` and ``cfg_in_valid`` low, then a core reset and
+       frames of two VCs
+     - 44 us
+     - 0.06 s
+
+The scan run is not one of the runs in ``design.json``. It is an extra
+bench of the sign-off configuration, the same testbench with
+``+test=scan``, because the netlist simulations repeat the runs of
+``design.json`` and on the scanned netlist ``scan_en`` shifts every chain.
+It counts for coverage and mutants, but not at a release.
 
 All resets are 160 ns long, the interface note's minimum, except the
 staggered and long ones. Reset phases are spread over the clock period.
@@ -330,12 +345,18 @@ possible:
   series of back-to-back reads went from 40 to 43 cycles), so only a
   cycle-exact latency would catch it. On an idle block the replies are the
   same to the cycle.
-- 19 (all), ``cnt_oversize`` without its reset. It is a one-cycle pulse,
-  read only by the counter stage, which is itself in reset. The logic
-  reset comes from a flop, so it lasts over at least one clock edge, and
-  at that edge the pulse takes 0 because the sequencer is held in its
-  first state. It differs only with ``test_mode`` high and a reset shorter
-  than a clock cycle, which the interface note rules out.
+- 19 (all), ``cnt_oversize`` without its reset. The flop then loads its
+  next state at every ``core_clk`` edge of a reset, and that is 0 while
+  the sequencer is held in its first state. A pulse that is high when the
+  reset falls is cleared at the first edge inside the reset, while the
+  counter stage that reads it is still in reset. The mutant shows only
+  when a core reset holds no ``core_clk`` edge. In function the logic
+  reset comes from the third flop of ``iwu_reset`` and spans at least one
+  edge. With ``test_mode`` high it follows the pin, which would then have
+  to be low for less than one core period (8.51 ns). The specification
+  requires 160 ns, and its own derivation needs 63 ns (Kakapo-IWU
+  specification, Minimum reset length), so no test within the
+  specification can show it.
 - 103 (control), ``wr_data`` loaded while the write walk waits for its
   grant. It loads word 0 of the cell at the head of the FIFO, which is the
   value that the grant cycle loads anyway, and that word cannot change
@@ -343,22 +364,69 @@ possible:
   the CRC is not enabled and no write walk is in flight.
 
 The gated RTL of release 1.1 changes the text of most units, so the
-default draw is a new one. It catches 27 of 30 mutants over all modules
-and 20 of 20 in control logic, and coverage is 98.82% of lines and
-98.38% of branches (sign-off run of the merged RTL, commit ``f8e9c8c``).
-The three survivors:
+default draw is a new one. Before the scan run the bench caught 27 of 30
+mutants over all modules and 20 of 20 in control logic (sign-off run of
+the merged RTL, commit ``f8e9c8c``). With it the bench catches 28 of 30
+and 20 of 20, and coverage is 98.82% of lines and 98.63% of branches
+(sign-off run of commit ``a04f142``, checks lock, design, bench, coverage
+and mutants). A release counts the runs of ``design.json`` alone, which
+give 27 of 30, 98.82% and 98.4%.
 
-- 5 (all), the test enable of a clock gate stuck at 0. Function holds
-  ``scan_en`` low, so no run of the bench can see it. It needs a test that
-  shifts through the gated flops with ``scan_en`` high, which the locked
-  bench has not. On the netlists the scan shift and scan capture
-  simulations shift through every gate.
-- 14 (all), the ``probe_busy`` case of ``config_used`` inverted, the
-  survivor 3 of the earlier draw in another place of the same logic. It
-  needs a configuration request that meets a waiting cell while the last
-  probe reads are in flight, with the reply order checked against the
-  cell order. The timing of the sequencer may make it unreachable.
-- 19 (all), ``cnt_oversize`` without its reset, as before.
+The scan run catches mutant 5 (all), the test enable of the gate
+``u_cfg.u_gate_request`` stuck at 0. With ``scan_en`` high every gate is
+open (Kakapo-IWU specification, Reset, scan and capture), so in the RTL
+each gated register group loads in every cycle:
+
+- the request header register (opcode, tag and address) from the head of
+  the request buffer;
+- the buffer words from the input register, which takes ``cfg_in_data``
+  in every cycle;
+- the argument words from the buffer head, and the register fields from
+  ``GW_MAC_HI`` to ``MAC_AGE`` from the first argument word.
+
+The run sends the header of a ``REG_WRITE`` to ``MAX_CELLS`` (tag 5) and
+holds back its value word. With ``cfg_in_valid`` low it puts the header
+of a ``REG_WRITE`` to ``REASM_TIMEOUT`` (tag 6) on ``cfg_in_data``, holds
+``test_mode`` and ``scan_en`` high for 16 core cycles, and then sends the
+value word. The block must write the value to ``REASM_TIMEOUT`` and reply
+with tag 6 and address 7, and every register field must hold the word
+that stood on the pins. Mutant 5 leaves the header of the held request in
+place, so the reply carries tag 5 and address 5 and the value goes to
+``MAX_CELLS``, which the run's reply checker reports. The run then resets
+the core, since the open gates have also loaded groups that the
+reference model does not follow (the buffer manager's next free slot and
+free-list tail, for two), and checks frames and every register as the
+other runs do. The scan shift and scan capture simulations cover the
+gates on the netlists.
+
+Two mutants stay, with the reason why no port-level test is sensible or
+possible:
+
+- 14 (all), the case of the idle state inverted in the logic of
+  ``config_used``. The flag then holds in the idle state, where the
+  sequencer chooses between a waiting cell and a configuration operation,
+  and follows the idle state's rule in every other cycle. The mutant
+  check names the case after the branch on ``probe_busy`` that it holds.
+  That branch is never taken in the idle state, because a probe ends 8
+  cycles after its start and the sequencer returns to the idle state 9
+  cycles after a probe start at the earliest, so the mutant needs no
+  probe reads in flight. An RTL copy with the flag changed in this way gives the same
+  trace as the mutant in the config run. The choice then goes the other
+  way in some cases: a request that arrives while a cell is handled can
+  wait behind the next cell and a timeout step, and another can go ahead
+  of a waiting cell. With the reply times printed, three replies of the
+  workload come about 20 cycles later (43 to 48 cycles in place of 23 to
+  33), and one ``VC_CLOSE`` of the config run replies after 2,619 cycles
+  in place of 2,599 (commit ``a04f142``). Every run still passes, no frame
+  changes, and the workload still takes 27 cycles per cell. What the
+  mutant changes is the latency of a reply by about one cell and the cell
+  gap that an operation takes. The interface note fixes
+  neither (Kakapo-IWU interface, Requests that meet), and its one latency
+  bound, 10,100 cycles for ``VC_CLOSE``, is far above the change, so only
+  a cycle-exact latency would catch it, as with survivor 3 of the earlier
+  draw.
+- 19 (all), ``cnt_oversize`` without its reset, for the reason given
+  above.
 
 Four-state check
 ----------------
@@ -589,6 +657,10 @@ Not covered
   checks only that dynamic entries are still found at 2.4 sweeps and gone
   at 6.9 sweeps (``MAC_AGE`` 4), and that a silent frame is dropped after
   its timeout plus one scan.
+- With ``scan_en`` high in the RTL, the gated groups outside the
+  configuration unit's request path and register fields. The scan run
+  resets the core after its window, and the scan shift and capture
+  simulations cover those gates on the netlists.
 - The pattern set. ``scripts/scan_capture`` simulates random patterns.
 - In capture, the SRAM inputs and contents and the masked flops. Both
   resets stay released and ``test_mode`` stays high, so the flops'

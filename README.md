@@ -149,12 +149,15 @@ Known weaknesses and open items:
 - The flow's constraints leave `scan_en` free, so the setup repair after
   routing also works on its paths into the scan enables, which sign-off
   holds constant.
-- Three mutants survive (27 of 30 and 20 of 20 meet the bars): a clock
-  gate's test enable stuck at 0, which only a shifting test can see and
-  the locked bench has none (the scan shift and capture simulations catch
-  a wrong test enable in the netlist); the `probe_busy` case of
-  `config_used`; and `cnt_oversize` without its reset
-  (`doc/verification.rst`).
+- Three mutants survive at a release (27 of 30 and 20 of 20 meet the
+  bars). The clock gate's test enable stuck at 0 is caught by the scan
+  run, which a release does not count: it holds `scan_en` high, so it
+  stands outside `design.json`, whose runs the netlist simulations repeat
+  (the scan shift and capture simulations catch a wrong test enable in
+  the netlist). The idle state's case of `config_used` changes only a
+  reply's latency and the cell gap of an operation, and `cnt_oversize`
+  without its reset needs a reset shorter than the minimum (Kakapo-IWU
+  verification, Mutants).
 - Scan capture cannot find a wrong test enable on the gate of a counter
   that steps only when enabled, since the open gate loads the same value;
   the capture fault uses a skid-word gate for that reason.
