@@ -43,14 +43,9 @@ module iwu_rx #(
 
     // POINTER HELPERS
     // Pointers are Johnson counters of CELLS bits, so one bit changes per
-    // step and 2*CELLS states tell a full FIFO from an empty one.
-    function [CELLS-1:0] johnson_next;
-        input [CELLS-1:0] code;
-        begin
-            johnson_next = {code[CELLS-2:0], ~code[CELLS-1]};
-        end
-    endfunction
-
+    // step and 2*CELLS states tell a full FIFO from an empty one. The next
+    // state is written out where it is used, because Yosys names the
+    // result of a function call after the source file's path.
     function [3:0] johnson_index;
         input [CELLS-1:0] code;
         integer i;
@@ -305,7 +300,7 @@ module iwu_rx #(
         end
     end
 
-    wire [CELLS-1:0] write_ptr_next = johnson_next(write_ptr);
+    wire [CELLS-1:0] write_ptr_next = {write_ptr[CELLS-2:0], ~write_ptr[CELLS-1]};
 
     always @(posedge utp_clk or negedge utp_core_rst_n) begin
         if (!utp_core_rst_n) begin
@@ -411,7 +406,7 @@ module iwu_rx #(
         .sync_out (write_ptr_core)
     );
 
-    wire [CELLS-1:0] read_ptr_next = johnson_next(read_ptr);
+    wire [CELLS-1:0] read_ptr_next = {read_ptr[CELLS-2:0], ~read_ptr[CELLS-1]};
 
     assign cell_valid = (write_ptr_core != read_ptr);
 
