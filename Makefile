@@ -24,7 +24,7 @@ ORFS      = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config
 OPENROAD  = BUILD_DIR=$(BUILD) SDC=flow/sdc/func.sdc openroad -no_init -threads $(THREADS) -exit
 OPENROAD_ROUTE = BUILD_DIR=$(BUILD) SDC=flow/sdc/func.sdc openroad -no_init -threads $(ROUTE_THREADS) -exit
 
-.PHONY: synth floorplan macros pins scan pdn regions global chains place cts balance grt route drt gds images flow-ci correlation early FORCE
+.PHONY: synth floorplan macros pins scan pdn regions spares global chains place cts balance grt route drt gds images flow-ci correlation early FORCE
 
 synth:     $(BUILD)/synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -33,6 +33,7 @@ pins:      $(BUILD)/2_3_pins.odb
 scan:      $(BUILD)/2_4_scan.odb
 pdn:       $(BUILD)/2_5_pdn.odb
 regions:   $(BUILD)/2_6_regions.odb
+spares:    $(BUILD)/2_7_spares.odb
 global:    $(BUILD)/3_1_global.odb
 chains:    $(BUILD)/3_2_chains.odb
 place:     $(BUILD)/3_3_place.odb
@@ -60,14 +61,15 @@ $(BUILD)/stamps/pins: flow/scripts/pins.tcl $(SETUP) FORCE ; $(stamp)
 $(BUILD)/stamps/scan: flow/scripts/scan.tcl $(SETUP) FORCE ; $(stamp)
 $(BUILD)/stamps/pdn: flow/scripts/pdn.tcl $(SETUP) FORCE ; $(stamp)
 $(BUILD)/stamps/regions: flow/scripts/regions.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(BUILD)/stamps/spares: flow/scripts/spares.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/global: flow/scripts/global.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/chains: flow/scripts/chains.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/place: flow/scripts/place.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
-$(BUILD)/stamps/cts: flow/scripts/cts.tcl flow/scripts/leaves.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
-$(BUILD)/stamps/balance: flow/scripts/clock_balance.tcl flow/scripts/balance.tcl flow/scripts/rc_clock.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(BUILD)/stamps/cts: flow/scripts/cts.tcl flow/scripts/leaves.tcl flow/scripts/clock_slew.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(BUILD)/stamps/balance: flow/scripts/clock_balance.tcl flow/scripts/balance.tcl flow/scripts/leaves.tcl flow/scripts/clock_slew.tcl flow/scripts/rc_clock.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/grt: flow/scripts/grt.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/drt: flow/scripts/drt.tcl flow/scripts/report.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
-$(BUILD)/stamps/route_repair: flow/scripts/route_repair.tcl flow/scripts/balance.tcl flow/scripts/report.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(BUILD)/stamps/route_repair: flow/scripts/route_repair.tcl flow/scripts/balance.tcl flow/scripts/leaves.tcl flow/scripts/clock_slew.tcl flow/scripts/report.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/gds: flow/scripts/gds.py FORCE ; $(stamp)
 
 # SYNTHESIS
@@ -100,7 +102,12 @@ $(BUILD)/2_5_pdn.odb: $(BUILD)/2_4_scan.odb $(BUILD)/stamps/pdn
 $(BUILD)/2_6_regions.odb: $(BUILD)/2_5_pdn.odb $(BUILD)/stamps/regions
 	$(OPENROAD) flow/scripts/regions.tcl 2>&1 | tee $(BUILD)/2_6_regions.log
 
-$(BUILD)/3_1_global.odb: $(BUILD)/2_6_regions.odb $(BUILD)/stamps/global
+# Spare cells stand fixed before global placement, so that the placer
+# leaves room for them everywhere.
+$(BUILD)/2_7_spares.odb: $(BUILD)/2_6_regions.odb $(BUILD)/stamps/spares
+	$(OPENROAD) flow/scripts/spares.tcl 2>&1 | tee $(BUILD)/2_7_spares.log
+
+$(BUILD)/3_1_global.odb: $(BUILD)/2_7_spares.odb $(BUILD)/stamps/global
 	$(OPENROAD) flow/scripts/global.tcl 2>&1 | tee $(BUILD)/3_1_global.log
 
 $(BUILD)/3_2_chains.odb: $(BUILD)/3_1_global.odb $(BUILD)/stamps/chains

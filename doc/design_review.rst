@@ -532,3 +532,219 @@ working found before the review.
      - The reference has no scan: the synthesized netlist before scan,
        with its gates modelled on their enable alone.
      - scan capture simulation and its fault test
+
+Findings on the tapeout base plan
+---------------------------------
+
+Release 1.2 puts spare cells into the base layers and holds every pin of
+both clock trees to 0.25 ns. The plan was first worked through with
+figures from the kit's slow and typical Liberty and the fitted clock wire
+capacitance, and these faults were found and fixed in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A gate copy (``sg13g2_slgcp_1``, drive 1) driving five
+       ``sg13g2_buf_2`` leaf buffers over up to 120 um has about 47 fF
+       on its output, 0.31 ns at slow, and about 0.5 ns at the full span.
+       A ``sg13g2_buf_1`` branch buffer is no stronger. Spacing or drive
+       on the upper tree does not reach these nets.
+     - high
+     - Each gate copy and each branch buffer drives one ``sg13g2_buf_4``
+       beside it, and that buffer drives the leaf buffers. The tree stage
+       reports the slew at slow of every kind of tree net.
+     - own clock check at every tree pin, three corners, both modes
+   * - S2
+     - A spare clock gate has its enable tied, so it has no setup slack.
+       The own clock check stops at the first gate enable without slack,
+       before its slew section, the enable fault's expected failure never
+       prints, and the tree stage moves the spare gate and builds leaves
+       for it.
+     - high
+     - Spares carry one name prefix. The clock check's enable list and
+       the tree stage pass over spare gates, which keep their place and
+       their clock pin on the clock net. The spare registers' clock pins
+       stay in the skew and slew figures, and the balance stage pads a
+       spare gate like a leaf group.
+     - own clock check and its faults on a build with spares
+   * - S3
+     - Spare registers placed before the chain stage are scan flops. The
+       chain stage stitches them into a chain, or stops on one whose clock
+       is stopped, and the capture simulation's reference, the netlist
+       without scan, has no spares, so capture fails either way.
+     - medium
+     - The spare registers stay off the chains. The chain stage and the
+       capture simulation find them by the prefix, and the capture check
+       holds them to zero as a class of their own. Its planted fault
+       still fails it.
+     - scan shift and capture simulations on both final netlists
+   * - S4
+     - Every input is driven by ``sg13g2_buf_4`` outside the block, and
+       the ``core_clk`` pin reaches the root buffer in channel B over
+       about 800 um (124 to 138 fF with the root's input), about 0.25 ns
+       at slow before the wire's resistance.
+     - medium
+     - A ``sg13g2_buf_16`` on the first row inside each clock pin is the
+       tree's first cell. The insertion delay counts it, and the
+       integration note states the clock input slew that the block
+       assumes.
+     - own clock check; sign-off electrical check
+   * - S5
+     - The balance stage judges the clock nets on its own global routes,
+       and the repair after routing leaves clock nets alone, so a detour
+       that the route stage's global route makes later reaches sign-off
+       unmended. In run release11 one net of the balance stage's first
+       route ran 2,606 um against 1,109 um on the same places in run
+       gating2, 0.514 ns at slow at the next leaf buffer's input.
+     - medium
+     - The route stage compares every clock net's global route with its
+       bounding box and routes a detour again before detailed routing.
+       The repair after routing gives a clock net over 0.24 ns at slow a
+       stronger driver, within its 1%. The balance stage's target drops
+       with each round's latest sink.
+     - own clock check on the final layout; repair count in the release
+       record
+   * - S6
+     - About 1,000 spare cells in the bases of the B0 change count and
+       the count of the repair after routing loosen the 4% and 1% limits
+       by about 40 and 10 cells.
+     - low
+     - Both counts take their base without the spares and say so.
+     - B0 change check; repair count in the release record
+   * - S7
+     - With the spare gate's enable tied low the timer carries the tie's
+       constant through the gate, so both spare registers have no clock
+       arrival. The balance stage then reads them as infinitely early and
+       pads their gate in every round, and the spare registers drop out
+       of the skew figures (run base12, balance stage).
+     - medium
+     - The first spare register's output drives the gate's enable. Reset
+       holds it at 0, so the gate stays closed, but the timer sees a
+       clocked register and times the enable.
+     - tree and balance stage reports on a build with spares; own clock
+       check
+
+Review of the tapeout base flow
+-------------------------------
+
+The plan and the flow that implements it were then read by a reviewer
+with no part in either, working concrete cases on the databases of run
+base12 (trials of the tree stage and global routes of its result with the
+balance stage's fitted clock values) and table-and-wire estimates from
+the kit's Liberty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the spare gate's enable and test enable tied low, the timer
+       holds its output at 0, and the 152 spare registers read an arrival
+       of ``-INF``. The own clock check fails skew as infinite, and the
+       balance stage pads every spare group in every round (456 pads for
+       76 groups), so a spare register put to use would clock about
+       0.37 ns after its neighbours.
+     - high
+     - As row S7: the first spare register drives the gate's enable, and
+       reset holds it at 0. The timer then clocks both registers and the
+       gate stays closed, so they draw no clock power (a gate tied open
+       would cost about 0.4 mW).
+     - every sink arrival finite in the balance stage log and the own
+       clock check; pads on spare gates in the release record
+   * - R2
+     - The tree stage judged the tree before its timing repair, whose
+       legalization then moved tree cells. A fresh session on run
+       base12's tree-stage database read 4 upper nets over 0.25 ns (worst
+       0.465 ns) where the stage's last report read none. A cut fed its
+       buffer from the old net at the far loads' centre, so the driver
+       still drove wire out to them.
+     - medium
+     - The tree stage reads and repairs the tree again after its last
+       legalization. A cut's buffer stands half way from the driver to
+       the far loads' centre, so both nets get shorter.
+     - tree stage slew report; own clock check at slow
+   * - R3
+     - An SRAM clock pin joined the nearest ungated leaf after the tree
+       was built, and only 136 of 1,638 ``core_clk`` leaves are ungated.
+       The hash joined a leaf 802 um away, with two other SRAMs on it
+       (0.333 ns at slow), and a further cut would have put it a level
+       below the flops, against the SRAM hold figures.
+     - medium
+     - The SRAM clock pins are ungated sinks of the leaf level, grouped
+       by placement with the flops near them before the tree is built,
+       each leaf that takes one made ``sg13g2_buf_8``. The tree stage
+       prints each SRAM's leaf.
+     - tree stage report; own clock check slew and skew at the SRAM
+       clock pins; SRAM hold at sign-off
+   * - R4
+     - The ``utp_clk`` leaf that spans the middle row is split, and the
+       new buffer is fed from the leaf's input, an upper net in channel
+       B, which then runs round bank 3 (1,577 um for a 638 um box,
+       0.310 ns at slow, 0.264 ns with ``sg13g2_buf_16``). It is the only
+       clock net that the route stage's detour rule flags on that trial,
+       and a second route cannot take it off its way round the bank.
+     - medium
+     - Not changed in 1.2. The repair after routing cuts the net where it
+       stays over 0.23 ns once extracted. Splitting the ``utp_clk``
+       sinks by the row before the tree, as the ``core_clk`` trunk does,
+       is the lasting fix.
+     - own clock check at slow on the final layout
+   * - R5
+     - Groups take ``utp_clk`` west of bank 3 and ``core_clk`` east of
+       it, but 468 of the 1,323 UTOPIA flops stand east of that line, up
+       to 560 um from a ``utp_clk`` spare register, and the hash read
+       flops are up to 637 um from a ``core_clk`` one.
+     - medium
+     - Not changed in 1.2. A spare gate's clock pin is a metal
+       connection, so a metal-only change can move it to the nearest
+       leaf net of the other clock, balanced by a pad on the same metal
+       layers only if a spare buffer is at hand. The spare list gives
+       each gate's clock.
+     - spare list of the release database
+   * - R6
+     - The 190 um grid missed the configuration gap (76 um between the
+       halos of the CRC context and the link list), so its port
+       registers stood up to 296 um from a group.
+     - low
+     - Each gap of the south row that is wide enough gets a group at its
+       centre unless one stands within 100 um (81 groups).
+     - own floorplan check, spare pitch
+   * - R7
+     - Mending clock nets over 0.24 ns at slow after routing is looser
+       than sign-off's 150 ps at typical at the flops' clock pins (about
+       0.231 ns at slow by the kit's ratio).
+     - low
+     - The repair after routing mends clock nets over 0.23 ns at slow,
+       and the own clock check's typical session reads every pin.
+     - sign-off clock-pin slew; own clock check at typical
+   * - R8
+     - The tree stage judged the 826 um ``core_clk`` pin net on the
+       placement estimate, which puts it on Metal2 (2.49 ohm/um), read
+       0.245 ns and added a ``sg13g2_buf_16`` repeater that the routed
+       net does not need, 0.17 ns in front of every sink.
+     - low
+     - The tree stage passes over the pin buffers' nets, which the
+       balance stage judges on global routes.
+     - tree and balance stage latency reports; own clock check insertion
+   * - R9
+     - The balance stage's slew repair acts on one global route at a
+       time, and one net read 0.170 ns and then 1.300 ns on two routes
+       one resize apart. A change made on the bad route stays.
+     - low
+     - Not changed in 1.2. A stronger driver on such a net costs little,
+       and a cut is balanced by the pads that follow. The route stage's
+       detour rule guards the route that is kept.
+     - route stage detour report; own clock check skew on the final
+       layout

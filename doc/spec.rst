@@ -1129,6 +1129,110 @@ macros and ports by name and derive every position from the outline, with
 the rules above. The first trial placement decides the final split of the
 418 um between the channels.
 
+Spare cells
+-----------
+
+From release 1.2 the base layers carry spare cells, so that a late fix
+can be made in the metal layers alone. A group holds what a metal-only
+change usually needs, a term of logic, a multiplexer, an inversion, a
+buffer and a register with its clock gate.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``sg13g2_nand2_2``
+     - 2
+     - terms of logic
+   * - ``sg13g2_nor2_2``
+     - 1
+     - term of logic
+   * - ``sg13g2_a21oi_2``
+     - 1
+     - and-or term
+   * - ``sg13g2_mux2_2``
+     - 1
+     - multiplexer
+   * - ``sg13g2_inv_4``
+     - 1
+     - inversion
+   * - ``sg13g2_buf_4``
+     - 1
+     - buffering, or a longer net
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - registers
+   * - ``sg13g2_slgcp_1``
+     - 1
+     - the registers' clock gate
+   * - ``sg13g2_tielo``
+     - 3
+     - ties, eight inputs each at most (the fanout limit)
+
+Every spare instance is named ``spare_<group>_<index>``, the index
+counting the group's cells in the order of the table from the registers
+(0 and 1), the tie (2) and the gate (3), and no other instance name
+begins with ``spare_``. Every stage and every check of our
+own finds the spares by that prefix alone.
+
+- Sites. A grid of 190 um in x and 175 um in y over the whole core, so
+  that neighbouring groups stand at most 200 um apart. A site that falls
+  on a macro, its 10 um halo or its read-flop strip moves up or down by
+  up to 60 um, or is dropped. A loop region may hold a group, which the
+  placer works round as it does a macro. Each gap of the south row wide
+  enough for a group gets one at its centre unless a site stands within
+  100 um, which puts a group in the configuration gap. Channels A and B, the west
+  region and the east end all get groups. A group takes two rows, about
+  37 um wide, and is fixed (``FIRM``) before global placement, so the
+  placer and every legalization work round it.
+- Ties. Every input is tied low but the gate's enable. The registers sit
+  in reset with their scan enable low, and the first register's output
+  drives the gate's enable, so reset holds the gate closed in every mode.
+  The gate's test enable is tied low. Every other output is left open.
+- Clock. The gate's clock pin is on the group's domain, ``utp_clk`` for
+  groups west of the middle row's banks and ``core_clk`` elsewhere, and
+  its output clocks the group's two registers. With its enable tied low
+  the timer would carry the tie's constant through the gate and leave
+  both registers without a clock (run base12's balance stage read no
+  arrival at them), whereas a register's output is not a constant to the
+  timer, so the registers are clocked and the enable has a setup check
+  of its own. Since the gate stays closed the registers draw no clock
+  power. The gate's own clock pin switches in every cycle, about
+  2.6 uW for each group at typical. The tree builder sees a spare gate's
+  clock pin as it sees a working gate's, and the balance stage pads it
+  like any leaf group, so a spare register that a change puts to use is
+  already on a balanced clock. The spare registers' clock pins are in
+  the skew and slew figures.
+- Scan. The spare registers are scan flops but stay off the chains, since
+  they hold no state of the design. A change that puts one to use can
+  stitch it into a chain by metal. The chain stage skips them, the scan
+  shift simulation does not see them, and the capture simulation checks
+  that they hold zero and compares them with nothing, because the
+  reference netlist has no spares.
+- Repairs. The logic spares and their ties are ``dont_touch``, so no
+  repair resizes, buffers or removes them. The registers and the gate are
+  left free because the tree stages connect their clock pins, and no
+  timing path reaches them.
+- Equivalence and LVS. The spares reach no port and no register of the
+  design, so equivalence with the synthesized netlist and the RTL is not
+  affected. LVS sees them in both the layout and the netlist.
+- B0. The B0 change leaves every spare cell as it stands, and its change
+  count and the count of the repair after routing both take their base
+  without the spares.
+- List. Every routed database gets a list of the spare instances, with
+  cell, place, orientation, tied inputs and open outputs, beside it
+  (``<database>_spares.txt``), for the metal-only changes of a later
+  release.
+
+In run base12b the spare stage places 81 groups of 13 cells, 1,053
+cells and 22,045 um2, 2.0% of the standard cells, with every group within
+195 um of its nearest neighbour. They are not logic added to
+reach a size and are reported apart from the design's cell figures. At
+the floorplan they add 0.50 points of utilization to the 50.29% of
+release 1.1.
+
 SRAM hold
 ---------
 
@@ -1418,19 +1522,20 @@ Clock tree
 ----------
 
 ``core_clk`` enters at the south edge in the configuration gap, near the
-middle of the block. The pin drives a root buffer in channel B below the
-gap between banks 4 and 5, and the root buffer drives two trunk buffers.
+middle of the block. The pin drives a pin buffer on the first row, whose
+net runs to two trunk buffers below and above the gap between banks 4
+and 5 (release 1.1 had a root buffer below the gap in the pin's place).
 The sinks in channel A, above the middle macro row, form the north tree
 and all others the south tree, since the gaps and ends of the middle row
-open onto channel B. The south trunk buffer stands beside the root
-buffer, and the north trunk buffer stands in channel A at the mouth of the
-same gap. All three stand fixed on their rows. Only the 240 um net
-between the root and the north trunk buffer crosses the middle row, and
-it does so inside the gap. The long net from the pin is common to both
-trees. With the root buffer at the pin (release 1.0), the net to the
-north trunk buffer ran 2.9 mm round a bank for 1.1 mm of distance, and
-its global route, and with it the north tree's delay, changed by up to
-0.6 ns from one route to the next (run gating1).
+open onto channel B. The south trunk buffer stands in channel B below
+the gap, and the north trunk buffer stands in channel A at its mouth.
+They and the pin buffer stand fixed on their rows. Only the 240 um branch
+of the pin buffer's net between the two trunk buffers crosses the middle
+row, and it does so inside the gap. The long net from the pin is common
+to both trees. With the root buffer at the pin (release 1.0), the net to
+the north trunk buffer ran 2.9 mm round a bank for 1.1 mm of distance,
+and its global route, and with it the north tree's delay, changed by up
+to 0.6 ns from one route to the next (run gating1).
 
 Below each trunk buffer the tree builder makes its own tree down to the
 gates and branch buffers, with clusters of 7 at most and a buffer every
@@ -1458,7 +1563,7 @@ tree within the 0.5 ns that we hold.
 Each repair round after detailed routing reads the two trees' median
 arrivals from the extraction, and while one runs more than 0.06 ns after
 the other, it takes out that trunk's pad next to the trunk buffer, the
-first pad on the root's net excepted. It then pads only leaf groups more
+first pad on the pin buffer's net excepted. It then pads only leaf groups more
 than 0.40 ns ahead of the latest extracted sink. In release 1.0 the
 repair padded 828 of 934 leaf groups with a window of 0.30 ns.
 
@@ -1469,7 +1574,7 @@ repair padded 828 of 934 leaf groups with a window of 0.30 ns.
   clock gates one level above the leaves (see Clock gating). The tree
   builder makes the levels above them.
 - About 7,000 sinks need about 7 levels of tree below the trunk buffers,
-  and the root and trunk add 2 more. A level at the slow corner takes
+  and the pin buffer and trunk add 2 more. A level at the slow corner takes
   about 0.25 ns (``sg13g2_buf_8`` at fanout 8 with its wire, or a 300 um
   hop), so the insertion delay is about 2.3 ns against the 3.0 ns limit.
 - Skew is at most 0.6 ns at the slow corner. The tree is built for a slew
@@ -1485,8 +1590,8 @@ repair padded 828 of 934 leaf groups with a window of 0.30 ns.
   clock pins slewed 405 ps at typical.
 
 ``utp_clk`` enters at the north edge among the UTOPIA pins and has a small
-local tree in the west region (about 1,350 sinks at depth 3, 4 levels,
-about 1.0 ns). Its skew is at most 0.6 ns. The two trees are not balanced
+local tree in the west region (about 1,350 sinks, 1.796 ns of insertion
+at slow in release 1.1 with the gates and their leaves). Its skew is at most 0.6 ns. The two trees are not balanced
 against each other. In ``func`` the clocks are asynchronous, and in
 ``shift`` the lockup latch and the capture procedure below absorb the
 difference in insertion delay.
@@ -1495,9 +1600,105 @@ The project's own scripts measure skew and insertion delay of each domain
 on the final layout, because the sign-off command's figures count one
 level's registers only. ``scripts/check_clocks`` reads the latest rising
 arrival at every flop and SRAM clock pin from the timer at the slow
-corner in ``func``, with extracted parasitics. The SDC sets no slew limit
-on the clock paths, so there is no clock-path slew check, and the script
-says so.
+corner in ``func``, with extracted parasitics, and the slew at every pin
+of both trees at each corner and mode (see Clock transition limit).
+
+Clock transition limit
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the SDC holds every pin of both clock trees to 0.25 ns
+(``set_max_transition -clock_path`` in both modes), from the first cell
+at each clock pin through buffers, gates and pads to the flop, latch and
+SRAM clock pins, at every corner. In release 1.1 only the sinks had a
+limit (150 ps at typical, from sign-off), and 1,115 of 21,192 tree pins
+were over 135 ps at typical, the worst 354 ps at a gate's clock pin
+driven over 700 um of wire.
+
+- Why 0.25 ns. The kit's transitions at slow are 1.54 times those at
+  typical for every buffer and gate of the tree, so sign-off's 150 ps at
+  the sinks is about 0.23 ns at slow. 0.25 ns at slow, about 0.16 ns at
+  typical, holds the inner pins close to what the sinks already meet. At
+  slow each 0.1 ns of input slew adds about 0.045 ns to the next stage's
+  delay, so at 0.25 ns a stage is at most about 0.1 ns slower than from a
+  sharp input, against 0.2 ns and more behind 1.1's slowest pins. The 5%
+  derates and the balance stage's wire estimate then act on smaller
+  delays, and a net that detours shows as a slew miss rather than as
+  skew alone.
+- Build at slow. The tables give the load that each cell drives to
+  0.25 ns at slow: ``sg13g2_slgcp_1`` and ``sg13g2_buf_1`` about 38 fF,
+  ``sg13g2_buf_2`` about 76 fF, ``sg13g2_buf_4`` about 150 fF,
+  ``sg13g2_buf_8`` about 300 fF and ``sg13g2_buf_16`` about 600 fF,
+  before the wire's resistance. The tree is built level by level to stay
+  under about 0.20 ns on the placement estimate.
+
+.. list-table:: Tree levels at slow
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Load
+     - Design slew
+   * - clock pin
+     - ``sg13g2_buf_16`` on the first row inside the pin
+     - for ``core_clk`` the net to the two trunk buffers, about 840 um to
+       the south one and 240 um on through the gap, about 230 fF
+     - 0.15 ns
+   * - trunks
+     - ``sg13g2_buf_16``
+     - the tree builder's top level
+     - under 0.15 ns
+   * - upper tree
+     - ``sg13g2_buf_8`` and ``sg13g2_buf_4`` from the tree builder,
+       clusters of seven, a buffer every 300 um
+     - up to 300 um of wire and seven inputs
+     - repaired to 0.20 ns
+   * - gate or branch
+     - ``sg13g2_slgcp_1`` or ``sg13g2_buf_1``
+     - one ``sg13g2_buf_4`` beside it, about 6 fF
+     - 0.05 ns
+   * - gate drive
+     - ``sg13g2_buf_4``
+     - five leaf buffers within 120 um, up to 75 fF
+     - 0.14 ns
+   * - leaf
+     - ``sg13g2_buf_2``, ``sg13g2_buf_8`` where an SRAM clock pin joins
+     - seven flops within 80 um, about 50 fF
+     - 0.17 ns
+
+- The kit's clock gates have drive 1 only, so a gate drives nothing but
+  its ``sg13g2_buf_4``. A gate copy that drove five leaf buffers over up
+  to 120 um reached 0.3 to 0.5 ns at slow (the 0.33 ns on five flops
+  recorded under Gates in the tree is the same effect). The branch buffer
+  of the ungated flops gets the same buffer behind it, so gated and free
+  branches keep the same two cells.
+- The tree stage walks the tree after it is built, and again after its
+  last legalization, and gives any net over 0.20 ns at slow on the
+  placement estimate a stronger driver, one step a round. Where the
+  driver is a gate, a branch buffer or already ``sg13g2_buf_16``, the net
+  is cut instead: a buffer of the driver's size (``sg13g2_buf_4`` behind
+  a gate) takes the farther half of the loads, or the only one, and
+  stands half way from the driver to them. The pin buffers' nets are
+  left to global routes, because the estimate puts them on Metal2. The
+  balance stage does the same on global routes at 0.22 ns, the repair
+  after routing on the extraction at 0.23 ns.
+- Insertion delay. The gate and its buffer (about 0.17 and 0.22 ns at
+  slow) take the time of the 1.1 gate with its five leaf buffers (about
+  0.39 ns), and the sharper input speeds up the leaf buffer by about
+  0.05 ns. For ``core_clk`` the pin buffer takes the level of 1.1's root
+  buffer. With both, the latest sink read 3.119 ns on the balance stage's
+  first route in run base12. We expect about 2.8 ns for ``core_clk``
+  against the 3.0 ns limit (1.1: 2.767 ns). For ``utp_clk`` the pin
+  buffer is a new level, about 0.2 ns on 1.1's 1.796 ns.
+- Clock input. The block assumes the limits' ``sg13g2_buf_4`` at each
+  clock pin, driving the pin buffer's 16 fF input with about 0.05 ns of
+  transition at slow. The integration note gives the slew at which the
+  chip must deliver each clock.
+
+The route stage checks every clock net's global route against its
+bounding box. A net that runs over one and a half times its box and
+300 um beyond it is routed again before detailed routing. In run
+release11 one net of the balance stage's first route went round a bank,
+2,606 um against 1,109 um on the same places in run gating2.
 
 Clock gating
 ------------
@@ -1572,16 +1773,24 @@ the tree's levels would add about 0.3 ns at the slow corner.
 
 - Before the tree is built, the flops of each gate are cut by placement
   into leaf groups of seven at most within 80 um, each on a
-  ``sg13g2_buf_4`` leaf buffer at the group's centre. The leaf buffers
-  are cut into groups of eight at most within 200 um, and each group gets
-  its own copy of the gate, with the same enable and test enable.
-- A gate drives leaf buffers and no flop. A ``sg13g2_slgcp_1`` driving
+  ``sg13g2_buf_2`` leaf buffer at the group's centre. The leaf buffers
+  are cut into groups of five at most within 120 um, and each group gets
+  its own copy of the gate, with the same enable and test enable. With
+  eight within 200 um the gates ran 0.09 ns (``core_clk``) and 0.38 ns
+  (``utp_clk``) behind the branch buffers at the median.
+- A gate drives no flop and no leaf buffer. A ``sg13g2_slgcp_1`` driving
   five scan flops and their wire slewed 0.16 ns at slow at the median and
-  up to 0.33 ns in a trial of the tree stage, against the 135 ps that we
-  allow at the clock pins at typical.
-- The ungated flops get the same two levels, with a ``sg13g2_buf_2``
-  branch buffer in the gate's place. A leaf of ungated flops can take one
-  SRAM clock pin later within the fanout of 8.
+  up to 0.33 ns in a trial of the tree stage. From release 1.2 each gate
+  copy drives one ``sg13g2_buf_4`` beside it, which drives the leaf
+  buffers (see Clock transition limit).
+- The ungated flops get the same levels, with a ``sg13g2_buf_1`` branch
+  buffer, whose output stage is the gate's, and its ``sg13g2_buf_4`` in
+  the gate's place. The SRAM clock pins are ungated sinks of this level,
+  grouped with the flops near them, and a leaf that takes one becomes
+  ``sg13g2_buf_8``: as ``sg13g2_buf_2`` such a leaf slewed 179 ps at
+  typical at its flops in run gating2.
+- Spare gates keep their place and their clock pin on the clock net, and
+  drive their two registers straight (see Spare cells).
 - No group spans the middle macro row, for the reason given above for
   the trunk.
 - The tree builder then builds the levels above from the gate clock pins
@@ -1711,7 +1920,7 @@ simulation shifts a pattern through every chain.
 Capture procedure
 ~~~~~~~~~~~~~~~~~
 
-The two clock trees differ by about 2 ns in insertion delay, so a capture
+The two clock trees differ by about 1 ns in insertion delay, so a capture
 that pulsed both from one source would race across the crossings. Each
 pattern therefore pulses one domain only. The functional paths between
 the domains keep their ``func`` bounds in ``shift``, without a hold check,

@@ -37,3 +37,5 @@ release11,RTL,final,-6.084,-6.08,0.080,0,not run,4609781,not read,57,clean build
 release11b,RTL,final,0.352,0.00,0.080,0,see release record,4609781,917491,57,release 1.1 build: run release11's detailed-routed database with the stages after routing rerun at 1b06c4e (scan port walk past antenna diodes; unchanged cells locked in the repair's legalization); 20.90 mW; repair after routing 192 of 51243 cells (0.37%) with none moved
 release11b_b0,RTL,final,0.352,0.00,0.080,0,see release record,4609781,917540,57,B0 ECO on the release11b A0: 95 cells moved (1 diode) and none added or resized; 154 nets rerouted; 20.89 mW; B0 budgets met
 release11d,RTL,final,0.352,0.00,0.080,0,see release record,4609781,917491,57,make signoff from a clean checkout of 7fdda17: A0 and B0 final.def and final.v equal to run release11b's apart from the clone path in two net names; GDS geometry equal; views equal to the committed ones; every sign-off figure equal apart from the RTL simulation time; SIGNOFF PASS for A0 and B0 and every own check passed
+decap_fill,RTL,final,not read,not read,not read,0,0 in Metal1 Activ GatPoly and Cont tables,4609781,not read,57,release11d A0 final.odb with its fill replaced by 2583 sg13g2_decap_8 and 9423 sg13g2_decap_4 ahead of plain fill; M1.b 0; no Via1 landing within 0.44 um of a decap finger; see the record Decap cells as fill after routing
+decap_fill_max,RTL,final,not read,not read,not read,0,0 in Metal1 Activ GatPoly Cont NWell and pSD tables,4609781,not read,57,release11d A0 final.odb filled with the platform list: 121006 sg13g2_decap_8 and 10532 sg13g2_decap_4; M1.b 0; no Via1 landing within 0.44 um of a decap finger; plain fill kept in the flow

@@ -2,17 +2,19 @@ source flow/scripts/setup.tcl
 read_db $build/3_1_global.odb
 set ::flow_scan_free 1
 read_constraints $sdc
+source flow/scripts/query.tcl
 
 set block [ord::get_db_block]
 set chain_count 8
 
 # SCAN FLOPS BY DOMAIN
 # A flop's domain is the clock that reaches its clock pin, through clock
-# gates too. No flop may be left out.
+# gates too. No flop may be left out, and the spare registers stay off
+# the chains.
 set utp_flops {}
 set core_flops {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+    if {[[$inst getMaster] findMTerm SCD] eq "NULL" || [is_spare $inst]} continue
     set clocks [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"] clocks]
     set names [lmap clock $clocks {get_name $clock}]
     set box [$inst getBBox]

@@ -36,6 +36,20 @@ proc route_and_estimate {} {
 pin_access
 route_and_estimate
 report_core_clk "global route"
+
+# TREE SLEW
+# The tree stage held every tree net to 0.20 ns at slow on the placement
+# estimate. On global routes, with the fitted clock capacitance, a net
+# over 0.22 ns gets a stronger driver before anything is balanced.
+source flow/scripts/leaves.tcl
+source flow/scripts/clock_slew.tcl
+report_clock_slews "global route" 0.25
+for {set round 1} {$round <= 2} {incr round} {
+    if {[repair_clock_slews 0.22 clock_slew] == 0} break
+    detailed_placement
+    route_and_estimate
+}
+report_clock_slews "tree repaired, global route" 0.25
 for {set round 1} {$round <= 6} {incr round} {
     set padded [pad_early_trunk 0.05 sg13g2_buf_8 trunk_pad]
     if {$padded == 0} break
@@ -43,9 +57,15 @@ for {set round 1} {$round <= 6} {incr round} {
     route_and_estimate
 }
 report_core_clk "trunks balanced"
+# The target starts at the latest sink of this route and drops to each
+# later round's latest sink when that is earlier, so that one route's
+# detour does not hold it. In run release11 a held target took 1,690
+# more pads than run gating2 on the same tree. It never rises, so a sink
+# made later by a pad does not start the balance again.
 foreach {clock prefix} {core_clk clock_pad utp_clk utp_pad} {
     set target [clock_latest $clock]
     for {set round 1} {$round <= 6} {incr round} {
+        set target [expr {min($target, [clock_latest $clock])}]
         set padded [pad_early_leaves $clock 0.25 sg13g2_buf_2 $prefix $target]
         if {$padded == 0} break
         detailed_placement
@@ -54,6 +74,7 @@ foreach {clock prefix} {core_clk clock_pad utp_clk utp_pad} {
     }
 }
 report_core_clk "balanced"
+report_clock_slews "balanced, global route" 0.25
 check_placement -verbose
 
 write_db $build/4_2_balance.odb

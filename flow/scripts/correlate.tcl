@@ -6,7 +6,7 @@
 source flow/scripts/setup.tcl
 read_db $::env(DB)
 set block [ord::get_db_block]
-set ::clock_tree_built [expr {[$block findInst core_clk_root] ne "NULL"}]
+set ::clock_tree_built [expr {[$block findInst core_clk_north] ne "NULL"}]
 read_constraints $sdc
 source flow/scripts/rc.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers

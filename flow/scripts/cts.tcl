@@ -10,32 +10,78 @@ estimate_parasitics -placement
 
 set block [ord::get_db_block]
 
-# SRAM CLOCK PINS
-# The tree builder puts macro clock pins on a tree of their own, which runs
-# ahead of the registers. They are taken off the clock before the tree is
-# built and hung on the register tree afterwards.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set pin [$inst findITerm A_CLK]
-    lappend sram_clocks [list $inst [[$pin getNet] getName]]
-    $pin disconnect
-}
-
 # LEAF LEVELS
 # Leaf buffers take seven sinks, so that each can take one SRAM clock pin
 # later within the Liberty fanout of 8. A gate or a branch buffer drives
-# five leaf buffers at most within 120 um: with eight within 200 um the
-# gates ran 0.09 ns (core_clk) and 0.38 ns (utp_clk) behind the branch
-# buffers at the median. The branch buffer is sg13g2_buf_1, whose output
-# stage is the gate's, 0.04 ns faster at the same load.
+# five leaf buffers at most within 120 um, through its sg13g2_buf_4: with
+# eight within 200 um the gates ran 0.09 ns (core_clk) and 0.38 ns
+# (utp_clk) behind the branch buffers at the median. The branch buffer is
+# sg13g2_buf_1, whose output stage is the gate's.
 source flow/scripts/leaves.tcl
+set ::branch_drive sg13g2_buf_4
 set middle_high [ord::dbu_to_microns [[[macro u_buf_bank3] getBBox] yMax]]
 foreach clock {core_clk utp_clk} {
     build_leaf_level [[$block findBTerm $clock] getNet] sg13g2_buf_2 sg13g2_buf_1 $middle_high
 }
+
+# SRAM LEAVES
+# An SRAM clock pin is a sink of the leaf level like an ungated flop, so it
+# sits at the flops' depth and the tree builder sees only its branch. Its
+# leaf becomes sg13g2_buf_8: a sg13g2_buf_2 leaf that drove an SRAM clock
+# pin and seven flops slewed 179 ps at typical at its flops in run
+# gating2, and 119 ps as sg13g2_buf_8 on the same wires. In 1.1 the SRAMs
+# joined the nearest ungated leaf after the tree was built, which for the
+# hash was 802 um away in run base12.
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set net [[$inst findITerm A_CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf [$iterm getInst]
+            $leaf swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+            puts "[$inst getName] on [$leaf getName], [expr {[llength [$net getITerms]] - 2}] other sinks"
+        }
+    }
+}
 detailed_placement
 estimate_parasitics -placement
+
+# PIN BUFFERS
+# The outside drives each clock pin as sg13g2_buf_4 does, which slews over
+# the tree's limit at slow across the 800 um from the core_clk pin to the
+# root. A sg13g2_buf_16 on the first row inside each clock pin is the
+# tree's first cell, and everything that the pin drove hangs on it.
+proc pin_buffer {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set core [$block getCoreArea]
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set inst [odb::dbInst_create $block $master ${port}_pin_buffer]
+    set site_x [expr {[$core xMin] + (($x - [$core xMin] - [$master getWidth] / 2) / 480) * 480}]
+    set top [expr {[$box yMin] > [$core yMax]}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {($top && [$row_box yMax] == [$core yMax]) || (!$top && [$row_box yMin] == [$core yMin])} {
+            $inst setOrient [$row getOrient]
+            $inst setLocation $site_x [$row_box yMin]
+        }
+    }
+    $inst setPlacementStatus FIRM
+    set output [odb::dbNet_create $block ${port}_pin_net]
+    $output setSigType CLOCK
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    return $output
+}
+set core_clk_net [pin_buffer core_clk]
+set utp_clk_net [pin_buffer utp_clk]
 
 # CORE_CLK TRUNK
 # The middle macro row separates channel A from channel B, and a clock
@@ -48,14 +94,16 @@ estimate_parasitics -placement
 # buffer stands in channel A at the mouth of the gap between banks 4 and
 # 5, so one net crosses the row, through the gap.
 #
-# The root buffer stands in channel B below that gap, beside the south
-# trunk buffer, and the net from the pin to it is common to both trees.
-# With the root at the pin, the net to the north trunk buffer ran 2.9 mm
-# (1.9 mm of it on Metal5) for 1.1 mm of distance in run release_rebuild,
-# and global routes of it differed by up to 0.6 ns of north-tree delay
-# from one round to the next, far more than any pad.
-set clock_port [$block findBTerm core_clk]
-set clock_net [$clock_port getNet]
+# The pin buffer's net runs to the south trunk buffer in channel B below
+# that gap and on through the gap to the north one, and is common to both
+# trees. In 1.1 a root buffer stood there and took its own level, which
+# the pin buffer now takes: with both, the latest sink read 3.119 ns on
+# the balance stage's first route (run base12). With the root at the pin
+# (1.0), its net to the north trunk buffer ran 2.9 mm (1.9 mm of it on
+# Metal5) for 1.1 mm of distance in run release_rebuild, and global
+# routes of it differed by up to 0.6 ns of north-tree delay from one
+# round to the next, far more than any pad.
+set clock_net $core_clk_net
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set middle_row [list [macro u_buf_bank3] [macro u_buf_bank4] [macro u_buf_bank5]]
 set middle_low [ord::dbu_to_microns [[[lindex $middle_row 0] getBBox] yMin]]
@@ -87,12 +135,12 @@ proc trunk_buffer {name x y input} {
 }
 
 set sinks [$clock_net getITerms]
-set root_net [trunk_buffer core_clk_root [expr {$gap_x - 4.0}] [expr {$middle_low - 60.0}] $clock_net]
-set north_net [trunk_buffer core_clk_north [expr {$gap_x - 4.0}] [expr {$middle_high + 10.0}] $root_net]
-set south_net [trunk_buffer core_clk_south [expr {$gap_x - 4.0}] [expr {$middle_low - 40.0}] $root_net]
+set north_net [trunk_buffer core_clk_north [expr {$gap_x - 4.0}] [expr {$middle_high + 10.0}] $clock_net]
+set south_net [trunk_buffer core_clk_south [expr {$gap_x - 4.0}] [expr {$middle_low - 40.0}] $clock_net]
 set north 0
 set south 0
 foreach iterm $sinks {
+    if {[$iterm isOutputSignal]} continue
     lassign [$iterm getAvgXY] found x y
     $iterm disconnect
     if {[ord::dbu_to_microns $y] > $middle_high} {
@@ -109,7 +157,7 @@ puts "core_clk trunk: $north sinks north and $south south of y $middle_high um, 
 # The builder makes a tree only on the nets named, so the leaf nets keep
 # the groups made above. A buffer every 300 um along the trunk keeps
 # core_clk under 2.3 ns of insertion; at 150 um it reached 3.1.
-set tree_nets [list [$north_net getName] [$south_net getName] utp_clk]
+set tree_nets [list [$north_net getName] [$south_net getName] [$utp_clk_net getName]]
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -buf_list {sg13g2_buf_8 sg13g2_buf_4} \
     -sink_clustering_enable -sink_clustering_size 7 -sink_clustering_max_diameter 80 \
     -distance_between_buffers 300 -repair_clock_nets
@@ -240,43 +288,6 @@ foreach inst [$block getInsts] {
 }
 puts "$leaf_splits clock leaves split across the middle row, $leaf_moves leaf buffers moved across it"
 
-# SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin joins the nearest leaf net of its own clock, so it
-# sits at the depth of the flops.
-foreach entry $sram_clocks {
-    lassign $entry inst clock_net
-    set pin [$inst findITerm A_CLK]
-    lassign [$pin getAvgXY] found x y
-    set nearest ""
-    set nearest_distance 1e30
-    foreach leaf [$block getInsts] {
-        if {![string match ${clock_net}_leaf_* [$leaf getName]]} continue
-        set leaf [$leaf findITerm X]
-        set net [$leaf getNet]
-        if {[llength [$net getITerms]] > 8} continue
-        lassign [$leaf getAvgXY] found leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $nearest_distance} {
-            set nearest $net
-            set nearest_distance $distance
-        }
-    }
-    if {$nearest eq ""} {
-        utl::error FLW 10 "no leaf of $clock_net for [$inst getName]"
-    }
-    $pin connect $nearest
-
-    # A leaf that takes an SRAM clock pin drives it and seven flops over a
-    # longer net. As sg13g2_buf_2 it slewed 179 ps at typical at its flops
-    # in run gating2, and 119 ps as sg13g2_buf_8 on the same wires.
-    foreach iterm [$nearest getITerms] {
-        if {[$iterm isOutputSignal]} {
-            [$iterm getInst] swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-        }
-    }
-    puts "[$inst getName] on [$nearest getName], [ord::dbu_to_microns $nearest_distance] um"
-}
-
 # LEGALIZE THE TREE
 detailed_placement
 estimate_parasitics -placement
@@ -290,6 +301,23 @@ report_clock_latency -scene slow
 report_clock_latency -scene fast
 report_worst_slack -max
 report_worst_slack -min
+
+# TREE SLEW
+# Each net of the tree is held to 0.20 ns at slow on the placement
+# estimate, below the 0.25 ns limit, since routes round the macro rows
+# come out longer. The pin buffers' nets are left to the balance stage's
+# global routes: the estimate puts the 826 um core_clk net on Metal2 and
+# read 0.245 ns, where the routed net reads about 0.12 ns, and a repeater
+# there adds a level in front of every sink.
+source flow/scripts/clock_slew.tcl
+report_clock_slews "tree, placement" 0.25
+for {set round 1} {$round <= 3} {incr round} {
+    if {[repair_clock_slews 0.20 clock_slew *_pin_buffer] == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+report_clock_slews "tree repaired, placement" 0.25
+write_db $build/4_1_cts_tree.odb
 
 # REPAIR
 # Timed on global routes: a net between channel A and channel B runs round
@@ -307,8 +335,9 @@ report_worst_slack -min
 # of which had read over 0.9 ns here. The flow's own goal of 1 ns buffers
 # them while the routes are still global.
 adjust_route_layers
-global_route -congestion_iterations 30 -allow_congestion
+global_route -congestion_iterations 30 -allow_congestion -verbose -congestion_report_file $build/4_1_cts_congestion.rpt
 estimate_parasitics -global_routing
+report_clock_slews "tree, global route" 0.25
 report_worst_slack -max
 report_worst_slack -min
 set_max_transition 1.0 [current_design]
@@ -325,6 +354,16 @@ global_connect
 check_supplies
 check_constraints
 estimate_parasitics -placement
+
+# The legalization above also moves tree cells, by up to 144 um in run
+# release11, so the tree is read once more.
+report_clock_slews "tree legalized, placement" 0.25
+for {set round 1} {$round <= 2} {incr round} {
+    if {[repair_clock_slews 0.20 clock_slew *_pin_buffer] == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+}
+report_clock_slews "tree legalized and repaired, placement" 0.25
 
 # SUMMARY
 report_clock_latency -scene slow

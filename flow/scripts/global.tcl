@@ -1,5 +1,5 @@
 source flow/scripts/setup.tcl
-read_db $build/2_6_regions.odb
+read_db $build/2_7_spares.odb
 set ::flow_scan_free 1
 read_constraints $sdc
 source flow/scripts/rc.tcl

@@ -25,6 +25,77 @@ proc check_overflow {report} {
 }
 check_overflow $congestion
 
+# CLOCK DETOURS
+# The balance stage judged the clock nets on routes of its own, and the
+# repair after routing mends a clock net only by its driver. A clock net
+# whose route here runs over one and a half times its bounding box and
+# 300 um beyond it is routed again. In run release11 one net went round a
+# bank over 2,606 um, against 1,109 um on the same places in run gating2.
+proc clock_routes {file} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} { lappend names [$net getName] }
+    }
+    utl::suppress_message GRT 237
+    report_wire_length -net $names -global_route -file $file
+    utl::unsuppress_message GRT 237
+    set detours {}
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {![regexp {^grt: (\S+) ([0-9.]+) } $line - name length]} continue
+        set net [$block findNet $name]
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            lappend xs $x
+            lappend ys $y
+        }
+        foreach bterm [$net getBTerms] {
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        set box [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        if {$length > 1.5 * $box + 300.0} {
+            lappend detours [list $net $length $box]
+        }
+    }
+    close $channel
+    return $detours
+}
+set detours [clock_routes $build/5_1_grt_clock_routes.txt]
+foreach detour $detours {
+    lassign $detour net length box
+    puts [format "clock detour %s: %.0f um routed, %.0f um box" [$net getName] $length $box]
+}
+if {[llength $detours]} {
+    global_route -start_incremental
+    foreach detour $detours {
+        set net [lindex $detour 0]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+    }
+    global_route -end_incremental -congestion_report_file $congestion
+    check_overflow $congestion
+    set after [dict create]
+    foreach detour [clock_routes $build/5_1_grt_clock_routes_again.txt] {
+        dict set after [[lindex $detour 0] getName] [lindex $detour 1]
+    }
+    foreach detour $detours {
+        lassign $detour net length box
+        set name [$net getName]
+        puts [format "clock detour %s routed again: %s" $name \
+            [expr {[dict exists $after $name] ? [format "still %.0f um" [dict get $after $name]] : "within bounds"}]]
+    }
+}
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns -max

@@ -4,11 +4,15 @@
 # Before the tree is built, the flops of each gate are cut by placement
 # into leaf groups of seven on a leaf buffer, and the leaf buffers into
 # groups of five at most on a copy of the gate. The ungated flops get the
-# same two levels, with a branch buffer in the gate's place. The tree
-# builder then sees only gate clock pins and branch buffer inputs. No
-# group spans the middle macro row. A gate drives leaf buffers and no flop,
-# because a sg13g2_slgcp_1 driving five scan flops and their wire slewed
-# 0.16 ns at slow at the median and up to 0.33 ns.
+# same levels, with a branch buffer in the gate's place. The tree builder
+# then sees only gate clock pins and branch buffer inputs. No group spans
+# the middle macro row.
+#
+# The kit's gates have drive 1 only. A sg13g2_slgcp_1 driving five leaf
+# buffers over up to 120 um slews 0.3 to 0.5 ns at slow, over the tree's
+# 0.25 ns limit, so each gate copy and each branch buffer drives one
+# sg13g2_buf_4 beside it, and that buffer drives the leaf buffers.
+# Spare gates keep their clock pin on the clock net and get no leaves.
 
 # Halves a list of {iterm x y} along its longer side until each part holds
 # at most limit entries within a span of 80 um, the cluster diameter that
@@ -100,6 +104,20 @@ proc move_sinks {group net} {
     }
 }
 
+# The strong buffer behind a gate copy or a branch buffer, standing beside
+# it at its group's centre.
+proc drive_group {net name group} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::branch_drive]
+    set inst [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    place_leaf $inst $group
+    move_sinks $group $output
+}
+
 proc new_buffer {master name input group} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
@@ -139,7 +157,7 @@ proc build_leaf_level {clock_net leaf_master branch_master row_high} {
     set ungated {}
     set gates {}
     foreach iterm [$clock_net getITerms] {
-        if {[$iterm isOutputSignal]} continue
+        if {[$iterm isOutputSignal] || [is_spare [$iterm getInst]]} continue
         if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
             lappend gates [$iterm getInst]
         } else {
@@ -152,6 +170,7 @@ proc build_leaf_level {clock_net leaf_master branch_master row_high} {
 
     # GATED BRANCHES
     set copies 0
+    set drives 0
     foreach gate $gates {
         set gated_net [[$gate findITerm GCLK] getNet]
         set entries [lmap iterm [$gated_net getITerms] {
@@ -166,7 +185,8 @@ proc build_leaf_level {clock_net leaf_master branch_master row_high} {
             }
         }
         place_leaf $gate [lindex $groups 0]
-        move_sinks [lindex $groups 0] $gated_net
+        drive_group $gated_net ${prefix}_gate_drive_$drives [lindex $groups 0]
+        incr drives
         foreach group [lrange $groups 1 end] {
             set copy [odb::dbInst_create $block [$gate getMaster] ${prefix}_gate_$copies]
             set net [odb::dbNet_create $block ${prefix}_gated_$copies]
@@ -176,7 +196,8 @@ proc build_leaf_level {clock_net leaf_master branch_master row_high} {
             }
             [$copy findITerm GCLK] connect $net
             place_leaf $copy $group
-            move_sinks $group $net
+            drive_group $net ${prefix}_gate_drive_$drives $group
+            incr drives
             incr copies
         }
     }
@@ -188,7 +209,7 @@ proc build_leaf_level {clock_net leaf_master branch_master row_high} {
         if {[llength $side] == 0} continue
         foreach group [cut_groups $side 5 120.0] {
             set net [new_buffer $branch_buffer ${prefix}_branch_$branches $clock_net $group]
-            move_sinks $group $net
+            drive_group $net ${prefix}_branch_drive_$branches $group
             incr branches
         }
     }

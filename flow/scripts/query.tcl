@@ -107,3 +107,17 @@ proc box_of {inst} {
     set box [$inst getBBox]
     list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]
 }
+
+# SPARE CELLS
+# Every spare cell's name begins with spare_, and no other instance's does.
+proc spare_cells {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+proc is_spare {inst} {
+    string match spare_* [$inst getName]
+}

@@ -5,8 +5,8 @@
 source flow/scripts/setup.tcl
 read_db $::env(DB)
 set block [ord::get_db_block]
-# The tree stage names the core_clk root buffer core_clk_root.
-set ::clock_tree_built [expr {[$block findInst core_clk_root] ne "NULL"}]
+# The tree stage names the core_clk trunk buffers core_clk_north and core_clk_south.
+set ::clock_tree_built [expr {[$block findInst core_clk_north] ne "NULL"}]
 read_constraints $sdc
 source flow/scripts/rc.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -56,3 +56,38 @@ report_worst_slack -min
 report_tns -min
 puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
 report_design_area
+
+# SPARE CELLS
+# Apart from the design's cell figures. A routed database gets the list of
+# spares, their places and their free pins, for a metal-only change.
+source flow/scripts/query.tcl
+set spare_area 0.0
+set spares [spare_cells]
+foreach inst $spares {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+puts [format "spare cells: %d, %.0f um2" [llength $spares] $spare_area]
+if {$routed} {
+    set list [open ${prefix}_spares.txt w]
+    puts $list "# instance cell x_um y_um orient tied_inputs open_outputs"
+    foreach inst $spares {
+        lassign [$inst getLocation] x y
+        set tied {}
+        set open {}
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] == 1)} {
+                lappend open [$mterm getName]
+            } elseif {[$iterm isInputSignal] && $net ne "NULL" && [string match spare_*_low [$net getName]]} {
+                lappend tied [$mterm getName]
+            }
+        }
+        puts $list [format "%s %s %.2f %.2f %s %s %s" [$inst getName] [[$inst getMaster] getName] \
+            [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$inst getOrient] \
+            [expr {[llength $tied] ? [join $tied ,] : "-"}] [expr {[llength $open] ? [join $open ,] : "-"}]]
+    }
+    close $list
+}

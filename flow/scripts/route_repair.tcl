@@ -8,6 +8,7 @@ read_db $build/$source.odb
 set ::flow_scan_free 1
 set ::clock_tree_built 1
 read_constraints $sdc
+source flow/scripts/query.tcl
 source flow/scripts/rc.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -94,9 +95,9 @@ proc trunk_medians {} {
 }
 
 # The pad that drives the trunk buffer, if another pad drives that pad.
-# The first pad, on the root's long net, stays: without it the net would
-# need new parasitics before the next median is read, and the pad-to-pad
-# nets are about 12 um, so their parasitics stand as they are.
+# The first pad, on the pin buffer's long net, stays: without it the net
+# would need new parasitics before the next median is read, and the
+# pad-to-pad nets are about 12 um, so their parasitics stand as they are.
 proc trunk_driver {inst} {
     foreach iterm [[[$inst findITerm A] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -159,6 +160,16 @@ for {set round 0} {$round < 4} {incr round} {
 report_core_clk "extracted"
 pad_early_leaves core_clk 0.40 sg13g2_buf_2 clock_pad
 pad_early_leaves utp_clk 0.40 sg13g2_buf_2 utp_pad
+
+# CLOCK SLEW
+# The repair below leaves clock nets alone, so a tree net over 0.23 ns at
+# slow once extracted gets a stronger driver here, or a second buffer
+# where its driver is already the strongest. 0.23 ns at slow is sign-off's
+# 150 ps at typical at the flops' clock pins.
+source flow/scripts/leaves.tcl
+source flow/scripts/clock_slew.tcl
+report_clock_slews "extracted" 0.25
+repair_clock_slews 0.23 clock_mend
 
 repair_design -slew_margin 10 -cap_margin 10
 
@@ -253,6 +264,34 @@ foreach inst $locked {
 }
 puts "legalized with [llength $locked] cells locked"
 
+# CHANGE COUNT
+# Added, resized and moved standard cells against the standard cells of
+# the routed database, fill, diodes and spares aside.
+set base 0
+foreach name [dict keys $before] {
+    if {[regexp {^(FILLER_|spare_)} $name] || [string match sg13g2_fill_* [dict get $before_master $name]] ||
+        [dict get $before_master $name] eq "sg13g2_antennanp" || [string match RM_IHPSG13_* [dict get $before_master $name]]} continue
+    incr base
+}
+set added 0
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [is_spare $inst] || $master eq "sg13g2_antennanp" || [string match sg13g2_fill_* $master]} continue
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before_master $name] ne $master} {
+        incr resized
+    } elseif {[dict get $before $name] ne [$inst getLocation]} {
+        incr moved
+    }
+}
+set changed [expr {$added + $resized + $moved}]
+puts [format "repair change: %d added, %d resized, %d moved, %d of %d standard cells (%.2f%%, limit 1%%)" \
+    $added $resized $moved $changed $base [expr {100.0 * $changed / $base}]]
+
 # WIRES TO REBUILD
 set touched {}
 foreach inst [$block getInsts] {
@@ -305,8 +344,10 @@ while {[check_antennas] && $rounds < 3} {
 check_antennas -report_file $build/${target}_antennas.rpt
 
 # FILL
-# Plain fill only, because the decap cells break Metal1 spacing (M1.b).
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decap cells first, plain fill in the gaps of one or two sites. Placed
+# after routing on the release 1.1 database they broke no Metal1 spacing
+# (M1.b) and LVS passed (run record Decap cells as fill after routing).
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 check_supplies

@@ -14,4 +14,8 @@ set_timing_derate -late  1.05 -net_delay
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
+
+# Every pin of both trees, the first cell at each clock pin down to the
+# flop and SRAM clock pins, at every corner.
+set_max_transition -clock_path 0.25 [all_clocks]
 source /opt/signoff/sdc.tcl
