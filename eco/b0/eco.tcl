@@ -345,7 +345,7 @@ while {[check_antennas] && $rounds < 3} {
 check_antennas -report_file $build/eco_antennas.rpt
 
 # FILL
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 check_supplies
