@@ -458,6 +458,17 @@ script fail on a copy of the placed netlist in which one scan input of
 chain 3 was tied low. That chain then lost 146 of its 300 bits, and the
 other seven passed.
 
+The spare registers (every instance named ``spare_``) are on no chain.
+Before the simulation the script counts the scan flops of the netlist
+apart from the spare registers and fails unless the chain lengths of the
+log add up to that count. On the placed netlist of run r12 (written from
+its ``3_3_place.odb``) the chains held 7,825 flops with 152 spare
+registers off them, and every chain passed. On a copy in which
+``spare_40_1`` was renamed ``extra_40_1`` the script stopped with
+``SCAN FAIL the chains hold 7825 flops, the netlist 7826 scan flops
+besides 151 spare registers``. The final netlist of release 1.1 (run
+release11b), which has no spares, passed as before.
+
 Scan capture
 ------------
 
@@ -504,6 +515,17 @@ Any other flop that captures from the other domain fails the check. The
 flops of the domain that is not pulsed must hold their loaded values and
 are compared as well.
 
+The spare registers form a class of their own, found by their ``spare_``
+prefix. The synthesized netlist has no spares, so they are not compared
+with it, and they must be on no chain. Each must be clocked from a clock
+pin through its spare gate alone. Their clear (``RESET_B``), data and scan
+inputs are tied low, so every spare register must read 0 with
+``RESET_B`` low after every capture. Verilator sees no edge on a constant
+net, so the bench applies the clear once before the first shift where
+``RESET_B`` reads low, as a four-state simulator does at time zero. A
+spare register whose clear is not tied low then fails even where its
+random starting state happens to be 0.
+
 .. list-table:: Bits of one pattern on the final netlist of release 1.0
    :header-rows: 1
 
@@ -544,6 +566,17 @@ enable on the gate of a counter that steps only when enabled. On the
 detailed-routed netlist of run gating2 the check passed (473,632 bits
 compared, 27,168 masked) and failed on the skid-word fault with 122
 bits.
+
+On the placed netlist of run r12, with 76 spare groups, the check passed
+with 473,632 bits compared and 27,168 masked, and the 152 spare registers
+(116 on ``core_clk``, 36 on ``utp_clk``) read 0 after each of the 64
+captures. The skid-word fault there tied the SCE of
+``u_cfg.g_skid_word[0].u_gate.u_cell`` to ``test_mode`` and the check
+failed with 494 bits. On a copy in which the ``RESET_B`` of
+``spare_40_1`` was joined to ``core_rst_n``, which the bench holds high,
+the check failed with ``SCAN CAPTURE FAIL 64 spare register states out of
+reset or not 0``, once for each capture, while every compared bit
+agreed.
 
 Sign-off
 --------

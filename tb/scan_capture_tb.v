@@ -13,13 +13,15 @@ module scan_capture_tb;
     localparam MASK_READ = 2;
     localparam MASK_SRAM = 3;
 
-    // FLOPS, LONGEST, PATTERNS, LENGTHS and CLASSES of the netlist, and the
-    // tasks deposit and read_reference, written by scripts/scan_capture
+    // FLOPS, SPARES, LONGEST, PATTERNS, LENGTHS and CLASSES of the netlist,
+    // and the tasks deposit, read_reference, clear_spares and check_spares,
+    // written by scripts/scan_capture
     `include "scan_capture_sizes.vh"
 
     reg loaded   [0:FLOPS-1];   // pattern in the chains
     reg expected [0:FLOPS-1];   // reference after capture
     reg next     [0:FLOPS-1];   // pattern being shifted in
+    integer spare_errors;       // spare registers out of reset or not 0
 
     `include "scan_capture_tasks.vh"
 
@@ -277,6 +279,10 @@ module scan_capture_tb;
                 $display("BENCH FAIL pattern %0d: %0d reference flops of the other domain changed", pattern, hold_errors);
                 bench_errors = bench_errors + 1;
             end
+
+            // Spare registers
+            check_spares(pattern);
+            $display("SPARES pattern %0d checked %0d errors %0d", pattern, SPARES, spare_errors);
         end
     endtask
 
@@ -304,6 +310,7 @@ module scan_capture_tb;
             $finish;
         end
         #(PERIOD);
+        clear_spares;
 
         unloading = 1'b0;
         domain_utp = 1'b0;
