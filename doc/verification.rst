@@ -601,6 +601,29 @@ damages a copy of the build and the target must fail:
   be at most 52.5%, the sizing of the frozen outline; that item failed at
   53.38% on a copy of the floorplan with 3,000 more ``sg13g2_buf_16``
   cells, and reads 50.29% for the gated RTL.
+
+  The spare groups are reported apart from the design's cells: their
+  count, cells and area, each group's mix of 13 cells (two
+  ``sg13g2_sdfrbpq_1``, one ``sg13g2_slgcp_1``, seven logic cells and
+  three ``sg13g2_tielo``), the distance from each group to its nearest
+  neighbour group (at most 200 um, centre to centre), and no spare cell in
+  a macro halo or in an SRAM read-flop strip (20 um deep beyond the 10 um
+  halo along the macro's ``A_DOUT`` edge, the strip of the placement
+  stage). The floorplan's utilization with the spare area added must be
+  at most 52%, and no spare register may be on a chain. On the placed
+  database of run r12 it reported 76 groups, 988 cells and 20,684 um2,
+  50.76% at the floorplan with spares and 54.81% placed without them, and
+  it failed on the pitch: ``spare_51`` at the south edge stands 257.6 um
+  from its nearest group, since the spare stage dropped the sites around
+  it. A copy of that database with ``spare_10_5`` moved into the strip
+  above bank 3, the tie ``spare_20_12`` removed and 2,500
+  ``sg13g2_buf_16`` named ``spare_900_*`` added failed the utilization at
+  53.33%, the mix (``spare_20``, ``spare_900``) and the keep-out
+  (``spare_10_5 inside the read-flop strip of
+  u_buf.u_buf_bank3.u_macro``). A copy with ``spare_40_1`` stitched into
+  chain 0 failed with ``1 of 152 spare registers on a chain``. The
+  moved-bank fault still fails ``columns`` on run r12. A build without
+  spares, such as release 1.1, fails the spare items.
 - ``make check-clocks`` (``scripts/check_clocks``) on the final database,
   with the command's slow-corner parasitics: skew and insertion delay of
   each domain, flops and SRAM clock pins together, with skew held to
