@@ -677,9 +677,20 @@ simulation of the B0 netlist measures the lookup latency again. Then
 table does not name: no flop, latch or SRAM moved, resized or removed,
 every clock-tree cell (each cell between a clock port and the register
 and SRAM clock pins) of the same cell type, place and orientation, and
-at most 4% of the A0 standard cells added, resized or moved. It prints
+at most 4% of the A0 standard cells added, resized or moved. The base
+of that share leaves out fill, antenna diodes and the spare cells, and
+the script prints it with the spare count. Every spare cell of A0 must
+stand in B0 with the same master, place, orientation, placement status
+and pin connections, every net named ``spare_`` (the ties and the gated
+clocks) must join the same pins, and B0 may add no spare cell. It prints
 the figures. We saw it fail on a copy of the B0 database in which one
-lookup input flop was moved by one site. ``scripts/check_clocks``,
+lookup input flop was moved by one site. With the placed database of
+run r12 as both A0 and B0 it passed with a base of 42,903 cells and 988
+spare cells aside. A copy with ``spare_12_4`` moved by one site and pin
+A of ``spare_30_5`` moved to the tie net of group 31 failed with ``FAIL
+spare cells 988 in A0, 988 in B0, 304 spare nets, 4 changed``. On
+release 1.1 (run release11b and its B0) it passed as before, 94 of
+51,182 cells moved (0.18%). ``scripts/check_clocks``,
 ``scripts/check_tm2`` and ``scripts/scan_shift`` then run on the B0 build
 as on A0, the last with A0's chain log, since B0 keeps the chains.
 
