@@ -182,12 +182,14 @@ flow-ci: place
 check-floorplan:
 	PLACED=$(BUILD)/3_3_place.odb $(OPENROAD) scripts/check_floorplan
 
-# The slow-corner parasitics are the flow's own unless CLOCK_SPEF names
-# others. Where none is found the script extracts its own.
-CLOCK_SPEF ?= $(BUILD)/final_slow.spef
+# Each corner's parasitics are the flow's own (the nominal extraction for
+# typ) unless CLOCK_SPEFS names others. A file that is named but missing
+# fails the check. clock_spefs gives the files of a sign-off run's folder.
+CLOCK_SPEFS ?= slow=$(BUILD)/final_slow.spef typ=$(BUILD)/final.spef fast=$(BUILD)/final_fast.spef
+clock_spefs  = slow=$(1)/parasitics/*slow*.spef typ=$(1)/parasitics/*typ*.spef fast=$(1)/parasitics/*fast*.spef
 
 check-clocks:
-	DB=$(BUILD)/final.odb SPEF=$$(ls $(CLOCK_SPEF) 2>/dev/null | head -n 1) $(OPENROAD) scripts/check_clocks
+	DB=$(BUILD)/final.odb CLOCK_SPEFS='$(CLOCK_SPEFS)' $(OPENROAD) scripts/check_clocks
 
 check-tm2:
 	$(PYTHON_EXE) scripts/check_tm2 $(BUILD)/final.gds
@@ -319,7 +321,7 @@ signoff-b0:
 	status=0; \
 	signoff run signoff/kakapo_iwu_b0.toml -D build=$(B0_BUILD) -D start=$(B0_START) --out $(SIGNOFF_B0_OUT) $(RECORD) || status=1; \
 	START_DB=$(B0_START)/final.odb DB=$(B0_BUILD)/final.odb $(B0_OPENROAD) scripts/check_eco || status=1; \
-	DB=$(B0_BUILD)/final.odb SPEF=$$(ls $(SIGNOFF_B0_OUT)/parasitics/*slow*.spef 2>/dev/null | head -n 1) \
+	DB=$(B0_BUILD)/final.odb CLOCK_SPEFS='$(call clock_spefs,$(SIGNOFF_B0_OUT))' \
 	    $(B0_OPENROAD) scripts/check_clocks || status=1; \
 	$(PYTHON_EXE) scripts/check_tm2 $(B0_BUILD)/final.gds || status=1; \
 	scripts/scan_shift $(B0_BUILD)/final.v $(B0_START)/3_2_chains.log || status=1; \
@@ -354,8 +356,8 @@ cases:
 # chains run side by side: A0's hand-off views, sign-off run and own checks,
 # one after the other, and the B0 ECO on that A0 with its hand-off views,
 # its own sign-off run and checks. Every check runs even after another has failed (make -k), and
-# the target fails if any did. check_clocks reads the command's slow-corner
-# parasitics. After a change that moves the main figures, RECORD=--record
+# the target fails if any did. check_clocks reads the command's parasitics
+# of each corner. After a change that moves the main figures, RECORD=--record
 # renews runs/signoff.csv from the run.
 
 SIGNOFF_BUILD    = build/signoff/kakapo_iwu
@@ -372,7 +374,7 @@ signoff:
 	$(MAKE) -k -j2 signoff-a0-chain signoff-b0-chain
 
 signoff-a0-chain:
-	$(MAKE) -k -j1 BUILD=$(SIGNOFF_BUILD) CLOCK_SPEF='$(SIGNOFF_OUT)/parasitics/*slow*.spef' $(SIGNOFF_CHECKS)
+	$(MAKE) -k -j1 BUILD=$(SIGNOFF_BUILD) CLOCK_SPEFS='$(call clock_spefs,$(SIGNOFF_OUT))' $(SIGNOFF_CHECKS)
 
 signoff-b0-chain:
 	$(MAKE) B0_START=$(SIGNOFF_BUILD) B0_BUILD=$(SIGNOFF_B0_BUILD) b0

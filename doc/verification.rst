@@ -624,24 +624,70 @@ damages a copy of the build and the target must fail:
   chain 0 failed with ``1 of 152 spare registers on a chain``. The
   moved-bank fault still fails ``columns`` on run r12. A build without
   spares, such as release 1.1, fails the spare items.
-- ``make check-clocks`` (``scripts/check_clocks``) on the final database,
-  with the command's slow-corner parasitics: skew and insertion delay of
-  each domain, flops and SRAM clock pins together, with skew held to
-  0.5 ns (0.1 ns under the limit), and the ten worst clock gate enables
-  against the 0.25 ns setup margin. The enable part's fault puts ten
-  delay cells in front of a gate of ``u_cfg.g_counter[0]``, found by
-  following each gate's clock through its leaf buffers to the counter's
-  flops. The first version looked for the flops on the gate's own output
-  net, which since release 1.1 drives leaf buffers: on run gating2 the
-  fault's script found no gate, which the command counts as an error,
-  not a catch. The corrected script delays ``core_clk_gate_178`` on the
-  gating2 database and the check fails with -2.697 ns at that enable. The SDC sets no
-  clock-path slew limit, so the slew part has nothing to measure and says
-  so. Its fault puts delay cells in place of the leaf buffer of
-  ``u_mac.lkp_rsp_valid`` and the tree buffer above it, passing over the
-  balance pads; on the closure build the check then read 1.532 ns of
-  skew. An earlier version that replaced a pad added too little delay
-  and passed (run closure).
+- ``make check-clocks`` (``scripts/check_clocks``) on the final database.
+  Each corner reads the parasitics that ``CLOCK_SPEFS`` names: by default
+  the flow's ``final_slow.spef``, the nominal ``final.spef`` for typical
+  and ``final_fast.spef``, and in ``make signoff`` the command's own files
+  of each corner, for A0 and for B0. A named file that is missing fails
+  the check. Without ``CLOCK_SPEFS`` the script extracts the routing
+  itself. It measures:
+
+  - skew and insertion delay of each domain at slow in func, with flops,
+    spare registers and SRAM clock pins together, and skew held to 0.5 ns
+    (0.1 ns under the limit). It prints the spare registers' spread and
+    the earliest other sink on a line of their own;
+  - the ten worst clock gate enables against the 0.25 ns setup margin.
+    The spare gates are passed over and counted, since a spare gate never
+    opens. Each must have SCE tied low and GATE tied low or driven by a
+    spare register whose clear is tied low, or the check fails;
+  - the slew at every pin of both trees, walked from each clock pin
+    through buffers, gates (the spare gates too) and muxes to every flop,
+    spare register and SRAM clock pin, against the smallest
+    ``set_max_transition -clock_path`` of the SDC (0.25 ns). Slow, typical
+    and fast are judged in both modes, one session each, and each line
+    gives the mode, the corner, the pin count (and how many belong to
+    spare cells), the count over the limit and the worst pin.
+
+  The enable part's fault puts ten delay cells in front of a gate of
+  ``u_cfg.g_counter[0]``, found by following each gate's clock through
+  its leaf buffers to the counter's flops. The first version looked for
+  the flops on the gate's own output net, which since release 1.1 drives
+  leaf buffers: on run gating2 the fault's script found no gate, which the
+  command counts as an error, not a catch. The corrected script delays
+  ``core_clk_gate_178`` on the gating2 database and the check fails with
+  -2.697 ns at that enable. The skew part's fault puts delay cells in
+  place of the two tree buffers above the leaf buffer of
+  ``u_mac.lkp_rsp_valid``, passing over the balance pads; on the closure
+  build the check then read 1.532 ns of skew. An earlier version that
+  replaced a pad added too little delay and passed (run closure). The
+  slew part's fault (``tests/faults/weak_clock_buffer.tcl``) makes the
+  ``sg13g2_buf_4`` drive buffer of a gate copy or branch buffer with the
+  most leaf buffers on the longest net a ``sg13g2_buf_1``.
+
+  On the final database of release 1.1 (run release11b, with the
+  command's parasitics of each corner) skew and insertion read as
+  before (``core_clk`` 0.398 ns, ``utp_clk`` 0.397 ns), and the slew part
+  failed at every corner in both modes: 873 of 21,192 tree pins over
+  0.25 ns at slow, 31 at typical and one at fast, the worst 0.466 ns at
+  ``core_clk_gate_13/CLK`` on a ``sg13g2_buf_8`` net of 0.34 pF of wire.
+
+  On the tree database of run r12 (``4_1_cts.odb``, placement estimate,
+  before the balance stage) the walk covered 15,697 tree pins, 304 of
+  them on spare cells, and found 10 over the limit at slow (worst
+  0.381 ns at ``clock_slew_20/A``). The 76 spare gates were passed over
+  and the worst of 715 enables read 1.500 ns. The spare registers arrived
+  from 2.202 to 2.856 ns on ``core_clk``, ahead of every other sink
+  (2.383 ns), and from 1.439 to 1.582 ns on ``utp_clk`` (others from
+  1.638 ns), so they widen both domains' skew until the balance stage
+  pads them. These are not sign-off figures. Every fault found its
+  target in the new tree and no spare cell: the enable fault delayed
+  ``core_clk_gate_196`` and the check failed with -3.089 ns at that
+  enable, the skew fault replaced ``core_clk_branch_drive_55`` and
+  ``core_clk_branch_55`` and ``core_clk`` skew rose from 0.978 to
+  1.440 ns, and the slew fault weakened ``core_clk_gate_drive_109`` (5
+  leaf buffers over 199.9 um of half perimeter), whose output then slewed
+  0.290 ns at slow, so the count over rose from 10 to 16 at slow in both
+  modes while typical and fast stayed at 10.
 - ``make check-tm2`` (``scripts/check_tm2``) on the GDS: no shape on
   TopMetal2. Its fault adds a 10 by 60 um TopMetal2 rectangle to the top
   cell.

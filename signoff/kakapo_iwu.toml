@@ -122,14 +122,21 @@ name = "slow_clock_branch"
 build = "DB=$build/final.odb openroad -no_init -threads 4 -exit tests/faults/slow_clock_branch.tcl"
 command = "make check-clocks BUILD=$build"
 says = "FAIL skew"
-needs = ["$build/final.odb", "$build/final_slow.spef"]
+needs = ["$build/final.odb", "$build/final_slow.spef", "$build/final.spef", "$build/final_fast.spef"]
 
 [[fault]]
 name = "late_gate_enable"
 build = "DB=$build/final.odb openroad -no_init -threads 4 -exit tests/faults/late_gate_enable.tcl"
 command = "make check-clocks BUILD=$build"
 says = "FAIL enables"
-needs = ["$build/final.odb", "$build/final_slow.spef"]
+needs = ["$build/final.odb", "$build/final_slow.spef", "$build/final.spef", "$build/final_fast.spef"]
+
+[[fault]]
+name = "weak_clock_buffer"
+build = "DB=$build/final.odb openroad -no_init -threads 4 -exit tests/faults/weak_clock_buffer.tcl"
+command = "make check-clocks BUILD=$build"
+says = "FAIL slew"
+needs = ["$build/final.odb", "$build/final_slow.spef", "$build/final.spef", "$build/final_fast.spef"]
 
 [[fault]]
 name = "tm2_shape"
