@@ -576,7 +576,11 @@ failed with 494 bits. On a copy in which the ``RESET_B`` of
 ``spare_40_1`` was joined to ``core_rst_n``, which the bench holds high,
 the check failed with ``SCAN CAPTURE FAIL 64 spare register states out of
 reset or not 0``, once for each capture, while every compared bit
-agreed.
+agreed. On the netlist of the tree database of run r12, in which each
+spare gate's GATE is driven by the first register of its group, the
+check passed on the same figures and the skid-word fault, again on
+``u_cfg.g_skid_word[0].u_gate.u_cell`` above its drive and leaf buffers,
+failed with 208 bits.
 
 Sign-off
 --------
@@ -656,9 +660,11 @@ damages a copy of the build and the target must fail:
   command counts as an error, not a catch. The corrected script delays
   ``core_clk_gate_178`` on the gating2 database and the check fails with
   -2.697 ns at that enable. The skew part's fault puts delay cells in
-  place of the two tree buffers above the leaf buffer of
-  ``u_mac.lkp_rsp_valid``, passing over the balance pads; on the closure
-  build the check then read 1.532 ns of skew. An earlier version that
+  place of the first two clock buffers above ``u_mac.lkp_rsp_valid``
+  that are not ``sg13g2_buf_2``, passing over the balance pads (on the
+  closure build its leaf buffer and the tree buffer above it, since
+  release 1.2 its drive buffer and branch buffer); on the closure build
+  the check then read 1.532 ns of skew. An earlier version that
   replaced a pad added too little delay and passed (run closure). The
   slew part's fault (``tests/faults/weak_clock_buffer.tcl``) makes the
   ``sg13g2_buf_4`` drive buffer of a gate copy or branch buffer with the

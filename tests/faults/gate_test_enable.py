@@ -33,7 +33,7 @@ for level in range(8):
         gate = driver
         break
     net = pins["A"]
-if gate is None:
+if gate is None or gate.lstrip("\\").startswith("spare_"):
     sys.exit(f"no clock gate above {flop} in {netlist}")
 
 cell, pins, start, end = instances[gate]

@@ -23,7 +23,7 @@ proc clock_sinks {net} {
 }
 set gate ""
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1" || [string match spare_* [$inst getName]]} continue
     foreach name [clock_sinks [[$inst findITerm GCLK] getNet]] {
         # The database escapes the brackets of a name.
         if {[string match {u_cfg.g_counter?0?.value*} [string map {\\ ""} $name]]} {

@@ -1,7 +1,8 @@
-# deliberate test bug: delay cells in place of the clock buffers above the
-# flop behind lkp_rsp_valid, the leaf buffer and the tree buffer that
-# drives it. Pads of the balance stage (sg13g2_buf_2) on the way are
-# passed over, since a delay cell in place of a pad adds too little.
+# deliberate test bug: delay cells in place of the first two clock buffers
+# above the flop behind lkp_rsp_valid that are not sg13g2_buf_2, which are
+# its branch's drive buffer and branch buffer. Its leaf buffer and the
+# pads of the balance stage (sg13g2_buf_2) on the way are passed over,
+# since a delay cell in place of a pad adds too little.
 read_db $::env(DB)
 set block [ord::get_db_block]
 
@@ -29,7 +30,7 @@ set pin [$flop findITerm CLK]
 set swapped 0
 for {set level 0} {$level < 6 && $swapped < 2} {incr level} {
     set driver [driver_of $pin]
-    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [string match spare_* [$driver getName]]} {
         error "no clock buffer above [$flop getName] at level $level"
     }
     set pin [$driver findITerm A]
