@@ -733,8 +733,8 @@ at most 4% of the A0 standard cells added, resized or moved. The base
 of that share leaves out fill, antenna diodes and the spare cells, and
 the script prints it with the spare count. Every spare cell of A0 must
 stand in B0 with the same master, place, orientation, placement status
-and pin connections, every net named ``spare_`` (the ties and the gated
-clocks) must join the same pins, and B0 may add no spare cell. It prints
+and pin connections, every net named ``spare_`` (the ties, the gate
+enables and the gated clocks) must join the same pins, and B0 may add no spare cell. It prints
 the figures. We saw it fail on a copy of the B0 database in which one
 lookup input flop was moved by one site. With the placed database of
 run r12 as both A0 and B0 it passed with a base of 42,903 cells and 988
