@@ -461,7 +461,7 @@ other seven passed.
 The spare registers (every instance named ``spare_``) are on no chain.
 Before the simulation the script counts the scan flops of the netlist
 apart from the spare registers and fails unless the chain lengths of the
-log add up to that count. On the placed netlist of run r12 (written from
+log add up to that count. On the placed netlist of run base12 (written from
 its ``3_3_place.odb``) the chains held 7,825 flops with 152 spare
 registers off them, and every chain passed. On a copy in which
 ``spare_40_1`` was renamed ``extra_40_1`` the script stopped with
@@ -567,7 +567,7 @@ detailed-routed netlist of run gating2 the check passed (473,632 bits
 compared, 27,168 masked) and failed on the skid-word fault with 122
 bits.
 
-On the placed netlist of run r12, with 76 spare groups, the check passed
+On the placed netlist of run base12, with 76 spare groups, the check passed
 with 473,632 bits compared and 27,168 masked, and the 152 spare registers
 (116 on ``core_clk``, 36 on ``utp_clk``) read 0 after each of the 64
 captures. The skid-word fault there tied the SCE of
@@ -576,7 +576,7 @@ failed with 494 bits. On a copy in which the ``RESET_B`` of
 ``spare_40_1`` was joined to ``core_rst_n``, which the bench holds high,
 the check failed with ``SCAN CAPTURE FAIL 64 spare register states out of
 reset or not 0``, once for each capture, while every compared bit
-agreed. On the netlist of the tree database of run r12, in which each
+agreed. On the netlist of the tree database of run base12, in which each
 spare gate's GATE is driven by the first register of its group, the
 check passed on the same figures and the skid-word fault, again on
 ``u_cfg.g_skid_word[0].u_gate.u_cell`` above its drive and leaf buffers,
@@ -615,7 +615,7 @@ damages a copy of the build and the target must fail:
   halo along the macro's ``A_DOUT`` edge, the strip of the placement
   stage). The floorplan's utilization with the spare area added must be
   at most 52%, and no spare register may be on a chain. On the placed
-  database of run r12 it reported 76 groups, 988 cells and 20,684 um2,
+  database of run base12 it reported 76 groups, 988 cells and 20,684 um2,
   50.76% at the floorplan with spares and 54.81% placed without them, and
   it failed on the pitch: ``spare_51`` at the south edge stands 257.6 um
   from its nearest group, since the spare stage dropped the sites around
@@ -626,7 +626,7 @@ damages a copy of the build and the target must fail:
   (``spare_10_5 inside the read-flop strip of
   u_buf.u_buf_bank3.u_macro``). A copy with ``spare_40_1`` stitched into
   chain 0 failed with ``1 of 152 spare registers on a chain``. The
-  moved-bank fault still fails ``columns`` on run r12. A build without
+  moved-bank fault still fails ``columns`` on run base12. A build without
   spares, such as release 1.1, fails the spare items.
 - ``make check-clocks`` (``scripts/check_clocks``) on the final database.
   Each corner reads the parasitics that ``CLOCK_SPEFS`` names: by default
@@ -677,7 +677,7 @@ damages a copy of the build and the target must fail:
   0.25 ns at slow, 31 at typical and one at fast, the worst 0.466 ns at
   ``core_clk_gate_13/CLK`` on a ``sg13g2_buf_8`` net of 0.34 pF of wire.
 
-  On the tree database of run r12 (``4_1_cts.odb``, placement estimate,
+  On the tree database of run base12 (``4_1_cts.odb``, placement estimate,
   before the balance stage) the walk covered 15,697 tree pins, 304 of
   them on spare cells, and found 10 over the limit at slow (worst
   0.381 ns at ``clock_slew_20/A``). The 76 spare gates were passed over
@@ -737,7 +737,7 @@ and pin connections, every net named ``spare_`` (the ties, the gate
 enables and the gated clocks) must join the same pins, and B0 may add no spare cell. It prints
 the figures. We saw it fail on a copy of the B0 database in which one
 lookup input flop was moved by one site. With the placed database of
-run r12 as both A0 and B0 it passed with a base of 42,903 cells and 988
+run base12 as both A0 and B0 it passed with a base of 42,903 cells and 988
 spare cells aside. A copy with ``spare_12_4`` moved by one site and pin
 A of ``spare_30_5`` moved to the tie net of group 31 failed with ``FAIL
 spare cells 988 in A0, 988 in B0, 304 spare nets, 4 changed``. On
