@@ -248,6 +248,15 @@ Clocks
      - north edge at the west end, asynchronous to ``core_clk``, 1.796 ns
        of insertion and 0.397 ns of skew at slow (run release11b)
 
+From release 1.2 the block's constraints hold every pin of both clock
+trees to a transition of 0.25 ns at every corner and in both modes
+(``set_max_transition -clock_path``). Each clock pin drives one
+``sg13g2_buf_16`` (16 fF) on the first row inside the pin, the tree's
+first cell. The views and the block's timing assume the limits' driver,
+``sg13g2_buf_4``, at each clock pin, about 0.05 ns of transition at slow.
+The chip should deliver each clock with at most 0.25 ns of transition at
+slow, so that its own tree meets the same limit at the block's edge.
+
 Both clocks must run whenever a reset is asserted or released. In shift
 mode the tester drives both pins from one source at 25 MHz (40 ns). The
 block's constraints declare no clock groups. Every crossing inside the
@@ -781,6 +790,44 @@ Test
   is in the specification's test section.
 - The SRAMs have no BIST connection. Their BIST pins are tied off inside
   the block.
+
+Spare cells
+-----------
+
+From release 1.2 both revisions carry spare cells in their base layers
+for metal-only changes. They are 81 groups of 13 cells, fixed on a grid of
+190 um by 175 um over the standard-cell area, so that no group stands more
+than 200 um from its neighbours, with one more in each gap of the south
+macro row that is wide enough (run base12b). They take 22,045 um2, 2.0% of
+the standard cells, and are not part of the design's cell figures.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cells
+     - As placed
+   * - 2 ``sg13g2_nand2_2``, 1 ``sg13g2_nor2_2``, 1 ``sg13g2_a21oi_2``,
+       1 ``sg13g2_mux2_2``, 1 ``sg13g2_inv_4``, 1 ``sg13g2_buf_4``
+     - inputs tied low, outputs open
+   * - 2 ``sg13g2_sdfrbpq_1``
+     - reset, data, scan data and scan enable tied low; the first
+       register's output drives the gate's enable
+   * - 1 ``sg13g2_slgcp_1``
+     - clock pin on ``utp_clk`` west of the middle row's banks and on
+       ``core_clk`` elsewhere, test enable tied low, output on the two
+       registers' clock pins; closed while the first register is reset
+   * - 3 ``sg13g2_tielo``
+     - the ties, eight inputs each at most
+
+Every spare instance's name begins with ``spare_``. Every routed database
+has a list beside it (``final_spares.txt`` for the final one) with each
+spare's cell, place, orientation, tied inputs and open outputs. A change
+connects a spare by cutting its inputs from the tie nets and routing its
+pins in the metal layers. A spare register is put to use together with its
+gate, whose enable is then taken from the first register and given the
+function's enable, and the gate's clock pin can be moved to a leaf net of
+the other clock where that is nearer. The spare registers are not on the
+scan chains.
 
 Configuration after reset
 -------------------------

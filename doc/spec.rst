@@ -1522,16 +1522,19 @@ Clock tree
 ----------
 
 ``core_clk`` enters at the south edge in the configuration gap, near the
-middle of the block. The pin drives a pin buffer on the first row, whose
-net runs to two trunk buffers below and above the gap between banks 4
-and 5 (release 1.1 had a root buffer below the gap in the pin's place).
+middle of the block. The pin drives a pin buffer on the first row (from
+release 1.2), which drives a root buffer in channel B below the gap
+between banks 4 and 5, and the root buffer drives two trunk buffers.
 The sinks in channel A, above the middle macro row, form the north tree
 and all others the south tree, since the gaps and ends of the middle row
-open onto channel B. The south trunk buffer stands in channel B below
-the gap, and the north trunk buffer stands in channel A at its mouth.
-They and the pin buffer stand fixed on their rows. Only the 240 um branch
-of the pin buffer's net between the two trunk buffers crosses the middle
-row, and it does so inside the gap. The long net from the pin is common
+open onto channel B. The south trunk buffer stands beside the root
+buffer, and the north trunk buffer stands in channel A at the mouth of the
+same gap. All four stand fixed on their rows. Only the 240 um net
+between the root and the north trunk buffer crosses the middle row, and
+it does so inside the gap. Without the root (run base12b) the pin
+buffer's net ran on through the gap, slewed over 0.22 ns on global
+routes, and the balance stage's repeater on it, 180 um west of the gap,
+reached the north trunk buffer round a bank at 0.718 ns. The long net from the pin is common
 to both trees. With the root buffer at the pin (release 1.0), the net to
 the north trunk buffer ran 2.9 mm round a bank for 1.1 mm of distance,
 and its global route, and with it the north tree's delay, changed by up
@@ -1563,7 +1566,7 @@ tree within the 0.5 ns that we hold.
 Each repair round after detailed routing reads the two trees' median
 arrivals from the extraction, and while one runs more than 0.06 ns after
 the other, it takes out that trunk's pad next to the trunk buffer, the
-first pad on the pin buffer's net excepted. It then pads only leaf groups more
+first pad on the root's net excepted. It then pads only leaf groups more
 than 0.40 ns ahead of the latest extracted sink. In release 1.0 the
 repair padded 828 of 934 leaf groups with a window of 0.30 ns.
 
@@ -1574,7 +1577,7 @@ repair padded 828 of 934 leaf groups with a window of 0.30 ns.
   clock gates one level above the leaves (see Clock gating). The tree
   builder makes the levels above them.
 - About 7,000 sinks need about 7 levels of tree below the trunk buffers,
-  and the pin buffer and trunk add 2 more. A level at the slow corner takes
+  and the pin buffer, root and trunk add 3 more. A level at the slow corner takes
   about 0.25 ns (``sg13g2_buf_8`` at fanout 8 with its wire, or a 300 um
   hop), so the insertion delay is about 2.3 ns against the 3.0 ns limit.
 - Skew is at most 0.6 ns at the slow corner. The tree is built for a slew
@@ -1640,12 +1643,12 @@ driven over 700 um of wire.
      - Design slew
    * - clock pin
      - ``sg13g2_buf_16`` on the first row inside the pin
-     - for ``core_clk`` the net to the two trunk buffers, about 840 um to
-       the south one and 240 um on through the gap, about 230 fF
+     - for ``core_clk`` the net to the root buffer, about 840 um,
+       160 fF with the root's input
      - 0.15 ns
-   * - trunks
+   * - root and trunks
      - ``sg13g2_buf_16``
-     - the tree builder's top level
+     - two trunk buffers, then the tree builder's top level
      - under 0.15 ns
    * - upper tree
      - ``sg13g2_buf_8`` and ``sg13g2_buf_4`` from the tree builder,
@@ -1684,11 +1687,12 @@ driven over 700 um of wire.
 - Insertion delay. The gate and its buffer (about 0.17 and 0.22 ns at
   slow) take the time of the 1.1 gate with its five leaf buffers (about
   0.39 ns), and the sharper input speeds up the leaf buffer by about
-  0.05 ns. For ``core_clk`` the pin buffer takes the level of 1.1's root
-  buffer. With both, the latest sink read 3.119 ns on the balance stage's
-  first route in run base12. We expect about 2.8 ns for ``core_clk``
-  against the 3.0 ns limit (1.1: 2.767 ns). For ``utp_clk`` the pin
-  buffer is a new level, about 0.2 ns on 1.1's 1.796 ns.
+  0.05 ns. The pin buffer is a new level in both trees, about 0.13 ns
+  at slow, while the net behind it, which the outside drove in 1.1, gets
+  faster. In run base12b, with a repeater in the pin buffer's net in
+  place of the root, the balance stage ended at 2.874 ns for
+  ``core_clk`` on global routes (1.1: 2.784 ns, 2.767 ns at sign-off)
+  and 1.852 ns for ``utp_clk``, against the 3.0 ns limit.
 - Clock input. The block assumes the limits' ``sg13g2_buf_4`` at each
   clock pin, driving the pin buffer's 16 fF input with about 0.05 ns of
   transition at slow. The integration note gives the slew at which the

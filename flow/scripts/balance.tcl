@@ -93,11 +93,10 @@ proc pad_early_leaves {clock window cell prefix {target 0.0}} {
 }
 
 # TRUNK BALANCE
-# The north tree hangs on the pin buffer's long net through the gap
-# between banks 4 and 5 and arrives after the south one. Each call puts
-# one buffer in front of the earlier trunk buffer, when the median
-# arrivals of the two trees' sinks lie more than the window apart, and
-# returns 1 if it did.
+# The north tree hangs on a long root net through the gap between banks 4
+# and 5 and arrives after the south one. Each call puts one buffer in front
+# of the earlier trunk buffer, when the median arrivals of the two trees'
+# sinks lie more than the window apart, and returns 1 if it did.
 proc median {values} {
     set sorted [lsort -real $values]
     lindex $sorted [expr {[llength $sorted] / 2}]

@@ -39,12 +39,13 @@ report_core_clk "global route"
 
 # TREE SLEW
 # The tree stage held every tree net to 0.20 ns at slow on the placement
-# estimate. On global routes, with the fitted clock capacitance, a net
-# over 0.22 ns gets a stronger driver before anything is balanced.
+# estimate, by stronger drivers. On global routes, with the fitted clock
+# capacitance, a net over 0.22 ns gets a stronger driver, or is cut,
+# before anything is balanced.
 source flow/scripts/leaves.tcl
 source flow/scripts/clock_slew.tcl
 report_clock_slews "global route" 0.25
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= 3} {incr round} {
     if {[repair_clock_slews 0.22 clock_slew] == 0} break
     detailed_placement
     route_and_estimate

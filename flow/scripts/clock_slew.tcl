@@ -40,6 +40,18 @@ proc clock_tree_nets {} {
     return $found
 }
 
+proc on_macro {x y} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$x > [ord::dbu_to_microns [$box xMin]] - 12.0 && $x < [ord::dbu_to_microns [$box xMax]] + 12.0 &&
+            $y > [ord::dbu_to_microns [$box yMin]] - 12.0 && $y < [ord::dbu_to_microns [$box yMax]] + 12.0} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc net_slew {net} {
     set worst 0.0
     foreach iterm [$net getITerms] {
@@ -91,11 +103,13 @@ proc report_clock_slews {label limit} {
 
 # A net over the limit gets a stronger driver, one step a round. A net
 # whose driver is a gate, a branch buffer or already sg13g2_buf_16 is cut
-# instead: a new buffer of the driver's size (sg13g2_buf_4 behind a gate)
-# takes the loads farther from the driver, half of them, or the only one.
+# instead, unless only resizing is asked for: a new buffer (sg13g2_buf_8
+# behind a sg13g2_buf_16, sg13g2_buf_4 behind a gate, else the driver's
+# size) takes the loads farther from the driver, half of them, or the
+# only one.
 set ::clock_ladder {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-proc repair_clock_slews {limit prefix {skip ""}} {
+proc repair_clock_slews {limit prefix {skip ""} {resize_only 0}} {
     set block [ord::get_db_block]
     set resized 0
     set cut 0
@@ -103,15 +117,19 @@ proc repair_clock_slews {limit prefix {skip ""}} {
         lassign $entry net driver
         if {$driver eq "port" || [string match spare_* [$driver getName]]} continue
         if {$skip ne "" && [string match $skip [$driver getName]]} continue
-        if {[net_slew $net] <= $limit} continue
+        set slew [net_slew $net]
+        if {$slew <= $limit} continue
         set master [[$driver getMaster] getName]
         set step [lsearch $::clock_ladder $master]
         set kind [clock_net_kind $driver]
         if {$step >= 0 && $step < [llength $::clock_ladder] - 1 && $kind ne "branch"} {
             $driver swapMaster [[ord::get_db] findMaster [lindex $::clock_ladder [expr {$step + 1}]]]
+            puts [format "clock slew %s: %.3f ns, %s made %s" [$net getName] $slew [$driver getName] \
+                [lindex $::clock_ladder [expr {$step + 1}]]]
             incr resized
             continue
         }
+        if {$resize_only} continue
         set loads {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
@@ -131,12 +149,22 @@ proc repair_clock_slews {limit prefix {skip ""}} {
             set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
         }
         # The new buffer stands half way from the driver to the far
-        # half's centre, so that both nets get shorter.
+        # half's centre, so that both nets get shorter, or at that centre
+        # where half way falls on a macro.
         lassign [leaf_centre $far] far_x far_y
         lassign [$driver getLocation] driver_x driver_y
-        set middle [list [list {} [expr {($far_x + [ord::dbu_to_microns $driver_x]) / 2}] \
-            [expr {($far_y + [ord::dbu_to_microns $driver_y]) / 2}]]]
-        set buffer_master [expr {$step >= 0 ? $master : "sg13g2_buf_4"}]
+        set middle_x [expr {($far_x + [ord::dbu_to_microns $driver_x]) / 2}]
+        set middle_y [expr {($far_y + [ord::dbu_to_microns $driver_y]) / 2}]
+        if {[on_macro $middle_x $middle_y]} {
+            set middle_x $far_x
+            set middle_y $far_y
+        }
+        set middle [list [list {} $middle_x $middle_y]]
+        switch -- $master {
+            sg13g2_buf_16 { set buffer_master sg13g2_buf_8 }
+            sg13g2_buf_1 { set buffer_master sg13g2_buf_1 }
+            default { set buffer_master [expr {$step >= 0 ? $master : "sg13g2_buf_4"}] }
+        }
         set index 0
         while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] ${prefix}_$index]
@@ -145,6 +173,8 @@ proc repair_clock_slews {limit prefix {skip ""}} {
         [$inst findITerm A] connect $net
         [$inst findITerm X] connect $output
         place_leaf $inst $middle
+        puts [format "clock slew %s: %.3f ns, %d of %d loads on %s at %.0f, %.0f um" [$net getName] $slew \
+            [llength $far] [llength $loads] [$inst getName] $middle_x $middle_y]
         foreach load $far {
             set iterm [lindex $load 0]
             $iterm disconnect

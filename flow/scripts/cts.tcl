@@ -94,15 +94,16 @@ set utp_clk_net [pin_buffer utp_clk]
 # buffer stands in channel A at the mouth of the gap between banks 4 and
 # 5, so one net crosses the row, through the gap.
 #
-# The pin buffer's net runs to the south trunk buffer in channel B below
-# that gap and on through the gap to the north one, and is common to both
-# trees. In 1.1 a root buffer stood there and took its own level, which
-# the pin buffer now takes: with both, the latest sink read 3.119 ns on
-# the balance stage's first route (run base12). With the root at the pin
-# (1.0), its net to the north trunk buffer ran 2.9 mm (1.9 mm of it on
-# Metal5) for 1.1 mm of distance in run release_rebuild, and global
-# routes of it differed by up to 0.6 ns of north-tree delay from one
-# round to the next, far more than any pad.
+# The root buffer stands in channel B below that gap, beside the south
+# trunk buffer, and the pin buffer's net to it is common to both trees.
+# Without the root, the pin buffer's net ran on through the gap to the
+# north trunk buffer and slewed over 0.22 ns on global routes, and the
+# balance stage's repeater on it, 180 um west of the gap, reached the
+# north trunk buffer round a bank (0.718 ns, run base12b). With the root
+# at the pin (1.0), its net to the north trunk buffer ran 2.9 mm (1.9 mm
+# of it on Metal5) for 1.1 mm of distance in run release_rebuild, and
+# global routes of it differed by up to 0.6 ns of north-tree delay from
+# one round to the next, far more than any pad.
 set clock_net $core_clk_net
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 set middle_row [list [macro u_buf_bank3] [macro u_buf_bank4] [macro u_buf_bank5]]
@@ -135,8 +136,9 @@ proc trunk_buffer {name x y input} {
 }
 
 set sinks [$clock_net getITerms]
-set north_net [trunk_buffer core_clk_north [expr {$gap_x - 4.0}] [expr {$middle_high + 10.0}] $clock_net]
-set south_net [trunk_buffer core_clk_south [expr {$gap_x - 4.0}] [expr {$middle_low - 40.0}] $clock_net]
+set root_net [trunk_buffer core_clk_root [expr {$gap_x - 4.0}] [expr {$middle_low - 60.0}] $clock_net]
+set north_net [trunk_buffer core_clk_north [expr {$gap_x - 4.0}] [expr {$middle_high + 10.0}] $root_net]
+set south_net [trunk_buffer core_clk_south [expr {$gap_x - 4.0}] [expr {$middle_low - 40.0}] $root_net]
 set north 0
 set south 0
 foreach iterm $sinks {
@@ -305,14 +307,16 @@ report_worst_slack -min
 # TREE SLEW
 # Each net of the tree is held to 0.20 ns at slow on the placement
 # estimate, below the 0.25 ns limit, since routes round the macro rows
-# come out longer. The pin buffers' nets are left to the balance stage's
-# global routes: the estimate puts the 826 um core_clk net on Metal2 and
-# read 0.245 ns, where the routed net reads about 0.12 ns, and a repeater
-# there adds a level in front of every sink.
+# come out longer, by stronger drivers only. The estimate puts every wire
+# on Metal2 (2.5 ohm/um), so nets are cut only on the balance stage's
+# global routes: cut here, the tree stage of run base12b put 15
+# sg13g2_buf_16 repeaters on the north tree. The pin buffers' nets are
+# left to the balance stage too: the estimate read the 826 um core_clk
+# net at 0.245 ns, where the routed net reads about 0.12 ns.
 source flow/scripts/clock_slew.tcl
 report_clock_slews "tree, placement" 0.25
 for {set round 1} {$round <= 3} {incr round} {
-    if {[repair_clock_slews 0.20 clock_slew *_pin_buffer] == 0} break
+    if {[repair_clock_slews 0.20 clock_slew *_pin_buffer 1] == 0} break
     detailed_placement
     estimate_parasitics -placement
 }
@@ -359,7 +363,7 @@ estimate_parasitics -placement
 # release11, so the tree is read once more.
 report_clock_slews "tree legalized, placement" 0.25
 for {set round 1} {$round <= 2} {incr round} {
-    if {[repair_clock_slews 0.20 clock_slew *_pin_buffer] == 0} break
+    if {[repair_clock_slews 0.20 clock_slew *_pin_buffer 1] == 0} break
     detailed_placement
     estimate_parasitics -placement
 }

@@ -95,9 +95,9 @@ proc trunk_medians {} {
 }
 
 # The pad that drives the trunk buffer, if another pad drives that pad.
-# The first pad, on the pin buffer's long net, stays: without it the net
-# would need new parasitics before the next median is read, and the
-# pad-to-pad nets are about 12 um, so their parasitics stand as they are.
+# The first pad, on the root's long net, stays: without it the net would
+# need new parasitics before the next median is read, and the pad-to-pad
+# nets are about 12 um, so their parasitics stand as they are.
 proc trunk_driver {inst} {
     foreach iterm [[[$inst findITerm A] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
