@@ -136,28 +136,45 @@ proc repair_clock_slews {limit prefix {skip ""} {resize_only 0}} {
             lassign [$iterm getAvgXY] found x y
             lappend loads [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         }
+        # Loads on both sides of the middle macro row are cut by the row,
+        # the side away from the driver going to the new buffer. Cut by
+        # distance, both halves of one utp_clk net kept loads across bank 3
+        # and the buffer stood on the bank (run base12c).
+        lassign [$driver getLocation] driver_x driver_y
+        set driver_x [ord::dbu_to_microns $driver_x]
+        set driver_y [ord::dbu_to_microns $driver_y]
+        lassign [box_of [macro u_buf_bank3]] - row_low - row_high
+        set above {}
+        set below {}
+        foreach load $loads {
+            if {[lindex $load 2] > $row_high} { lappend above $load } else { lappend below $load }
+        }
         if {[llength $loads] < 2} {
             set far $loads
+        } elseif {[llength $above] && [llength $below]} {
+            set far [expr {$driver_y > $row_high ? $below : $above}]
         } else {
-            lassign [$driver getLocation] driver_x driver_y
-            set driver_x [ord::dbu_to_microns $driver_x]
-            set driver_y [ord::dbu_to_microns $driver_y]
             set ranked [lsort -real -index 3 [lmap load $loads {
                 lassign $load iterm x y
                 list $iterm $x $y [expr {-abs($x - $driver_x) - abs($y - $driver_y)}]
             }]]
             set far [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]]
         }
+
         # The new buffer stands half way from the driver to the far
-        # half's centre, so that both nets get shorter, or at that centre
-        # where half way falls on a macro.
+        # loads' centre, so that both nets get shorter. Where that falls
+        # on a macro or across the middle row it stands at the far load
+        # nearest that centre, which is free ground.
         lassign [leaf_centre $far] far_x far_y
-        lassign [$driver getLocation] driver_x driver_y
-        set middle_x [expr {($far_x + [ord::dbu_to_microns $driver_x]) / 2}]
-        set middle_y [expr {($far_y + [ord::dbu_to_microns $driver_y]) / 2}]
-        if {[on_macro $middle_x $middle_y]} {
-            set middle_x $far_x
-            set middle_y $far_y
+        set middle_x [expr {($far_x + $driver_x) / 2}]
+        set middle_y [expr {($far_y + $driver_y) / 2}]
+        if {[on_macro $middle_x $middle_y] || ($driver_y > $row_high) != ($far_y > $row_high)} {
+            set nearest [lindex [lsort -real -index 3 [lmap load $far {
+                lassign $load iterm x y
+                list $iterm $x $y [expr {abs($x - $far_x) + abs($y - $far_y)}]
+            }]] 0]
+            set middle_x [lindex $nearest 1]
+            set middle_y [lindex $nearest 2]
         }
         set middle [list [list {} $middle_x $middle_y]]
         switch -- $master {

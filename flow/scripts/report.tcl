@@ -70,11 +70,12 @@ foreach inst $spares {
 puts [format "spare cells: %d, %.0f um2" [llength $spares] $spare_area]
 if {$routed} {
     set list [open ${prefix}_spares.txt w]
-    puts $list "# instance cell x_um y_um orient tied_inputs open_outputs"
+    puts $list "# instance cell x_um y_um orient tied_inputs open_outputs clock"
     foreach inst $spares {
         lassign [$inst getLocation] x y
         set tied {}
         set open {}
+        set clock -
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -84,10 +85,13 @@ if {$routed} {
             } elseif {[$iterm isInputSignal] && $net ne "NULL" && [string match spare_*_low [$net getName]]} {
                 lappend tied [$mterm getName]
             }
+            if {[$mterm getName] eq "CLK" && $net ne "NULL"} {
+                set clock [$net getName]
+            }
         }
-        puts $list [format "%s %s %.2f %.2f %s %s %s" [$inst getName] [[$inst getMaster] getName] \
+        puts $list [format "%s %s %.2f %.2f %s %s %s %s" [$inst getName] [[$inst getMaster] getName] \
             [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$inst getOrient] \
-            [expr {[llength $tied] ? [join $tied ,] : "-"}] [expr {[llength $open] ? [join $open ,] : "-"}]]
+            [expr {[llength $tied] ? [join $tied ,] : "-"}] [expr {[llength $open] ? [join $open ,] : "-"}] $clock]
     }
     close $list
 }

@@ -23,13 +23,61 @@ edge. B0 moves the 60 lookup pins to the east edge just north of MAC way
 | Release | Commit | Status | Main figures |
 |---|---|---|---|
 | 1.0 | `4ee264f` (sign-off inputs of `2667937`) | signed off, A0 and B0 | setup +0.294 ns, hold +0.079 / +0.075 ns, clock-pin slew 112 ps, skew 0.390 / 0.543 ns, 63.0 mW (run release) |
-| 1.1 | the commit that carries this README (flow of `1b06c4e`, views of `39275b4`, record of `61a56f3`) | signed off, A0 and B0 (`signoff run --release`: SIGNOFF PASS for both) | setup +0.352 ns, hold +0.080 ns, clock-pin slew 119.54 ps, skew 0.398 / 0.397 ns, 20.90 mW (run release11b) |
+| 1.1 | `d88e38f` (flow of `1b06c4e`, views of `39275b4`, record of `61a56f3`) | signed off, A0 and B0 (`signoff run --release`: SIGNOFF PASS for both) | setup +0.352 ns, hold +0.080 ns, clock-pin slew 119.54 ps, skew 0.398 / 0.397 ns, 20.90 mW (run release11b) |
+| 1.2 | in progress on `main` | not signed off: built through routing in trial runs, no release run yet | spare cells and the clock tree's 0.25 ns transition limit; figures below |
 
-Release 1.0 stays buildable from its commit: `git checkout 4ee264f`
-and `make signoff` rebuild it from nothing in `build/signoff/` (about two
-and a half hours at 4 threads, 8 for routing) and judge both revisions
-with the configurations and locked limits of that commit. Its README
-gives its figures and open items.
+Releases 1.0 and 1.1 stay buildable from their commits: `git checkout
+4ee264f` (or `d88e38f`) and `make signoff` rebuild the release from
+nothing in `build/signoff/` (two and a half to five hours at 4 threads,
+8 for routing) and judge both revisions with the configurations and
+locked limits of that commit. Its README gives its figures and open
+items. Release 1.1 is the signed-off release until 1.2 is.
+
+## Release 1.2 (in progress)
+
+Release 1.2 readies the base layers for metal-only changes and holds the
+clock tree to a transition limit, with the function, outline, macro
+placement, pins and every 1.1 target kept (`doc/spec.rst`, Spare cells
+and Clock transition limit; `doc/design_review.rst`, Findings on the
+tapeout base plan and Review of the tapeout base flow).
+
+- Spare cells: 81 groups of 13 cells (two scan registers and their clock
+  gate, nand, nor, and-or, mux, inverter, buffer and three ties), fixed
+  before global placement on a 190 x 175 um grid and in the south row's
+  gaps, 22,045 um2 and 2.0% of the standard cells, reported apart from the
+  design's figures. Every spare is named `spare_`, its inputs are tied
+  low, and the gate's enable comes from the first register, which reset
+  holds at 0, so the registers are clocked for the timer and draw no clock
+  power. They stay off the scan chains. Each routed database has a spare
+  list beside it.
+- Clock transition limit: 0.25 ns at every pin of both trees at every
+  corner and in both modes (`set_max_transition -clock_path` in
+  `flow/sdc/environment.sdc`). Each clock pin drives a `sg13g2_buf_16`,
+  every gate copy and branch buffer drives a `sg13g2_buf_4` that drives
+  its leaves, the SRAM clock pins are leaves of their own, and each stage
+  from the tree to the repair after routing reads and mends the tree's
+  slews. `check_clocks` reads every tree pin at three corners in both
+  modes with the sign-off parasitics, and `make signoff` fails where one
+  is over.
+- The balance stage's target drops with each round's latest sink, and the
+  route stage routes a clock net again when its global route runs far
+  beyond its box (on release 1.1's route stage it finds the three nets
+  behind the slowest tree pins).
+- Decap cells fill the rows after routing (`runs/decap_fill.rst`: no
+  marker in the Metal1 and front-end tables and LVS clean on release 1.1
+  with them).
+- `iwu_rx` writes its pointers' next state out in place of a function, so
+  no net name carries the checkout's path.
+- The bench's scan run catches the clock gate's test enable stuck at 0
+  (mutant 5).
+
+Status at this commit: trial runs base12 (its spare gates still had a
+tied enable) and base12b built the design through placement, the tree and
+the balance stage with the 1.2 flow, and run base12c rebuilds the tree
+with the root buffer restored (`runs/release12.rst`). No 1.2 database has
+passed sign-off yet, and the release run (`make signoff` from a clean
+checkout, then `signoff run --release` on both revisions) is still to
+come.
 
 ## Release 1.1
 
@@ -120,50 +168,56 @@ checkout of `7fdda17` (run release11d) rebuilt the same design and
 repeated the sign-off of both revisions; the later commits change only
 records and documents.
 
-Known weaknesses and open items:
+## Known weaknesses and open items
 
-- Yosys writes the checkout's path into two net names (a function's
-  source line in `iwu_rx`), so databases built in different folders differ
-  in those names and in the GDS's net-name properties (run release11d).
-- The tree's inner pins are not held to a slew limit: the SDC sets no
-  `set_max_transition -clock_path`, and the sign-off clock slew check
-  reads the sinks' clock pins only. Read at typical on run release11b's
-  final database with the flow's extraction, 1,115 of 21,192 clock tree
-  pins are over 135 ps, the worst 354 ps at the clock input of
-  `core_clk_gate_13`, which the tree builder's upper-level buffer
-  `clkbuf_4_5_0_core_clk_south_net` reaches over about 700 um of wire.
-- The balance stage puts 3,736 pads in front of leaf groups before
-  routing, 1,690 more than in run gating2, which cost 0.6 mW of clock
-  power. The cause is one
-  net's global route: the stage pads every leaf group to within 0.25 ns
-  of a target held at the latest sink of its first global route, and in
-  run release11 that route took `clknet_4_11_0_core_clk_south_net` over
-  2,606 um (run gating2: 1,109 um, same cells and places), which set the
-  target 0.106 ns later (2.878 ns at `u_cfg.mac_wmac`). Later rounds did
-  not repeat the detour, but the target stayed (`runs/clock_balance.rst`,
-  Balance pads of release 1.1). Its own reading of the `core_clk` tree
-  (0.226 ns) misses the extraction before repair (0.428 ns) by 0.20 ns.
+
+- Release 1.2 is not signed off. Its release run is open, and so are the
+  figures that only that run gives: setup and hold at sign-off, skew and
+  insertion with the sign-off parasitics, the clock tree's slew at every
+  pin at three corners, power and IR drop with the spares and decaps, DRC
+  and LVS of the new GDS, equivalence with the spare registers in the
+  netlist, the views and models of both revisions and the B0 change count.
+- Release 1.1's weaknesses that 1.2 addresses, until its release run
+  shows them gone: the tree's inner pins were not held to a slew limit (on
+  run release11b's final database at slow, with the flow's extraction,
+  187 tree nets slew over 0.25 ns, 176 of them gate outputs, the worst
+  0.466 ns on `clknet_4_5_0_core_clk_south_net`); Yosys wrote the
+  checkout's path into two net names; the balance stage held its target
+  at the latest sink of its first global route, which put 3,736 pads in
+  front of leaf groups, 1,690 more than in run gating2 (0.6 mW).
+- The balance stage of run base12b still put 4,075 pads in: its tree had
+  the north tree 0.7 ns behind the south one (a repeater in the pin
+  buffer's net, since replaced by the root buffer), and its global routes
+  of rounds 4 to 6 put some sinks at 3.5 ns, which the final route did
+  not repeat. The balance stage's own reading misses the extraction (by
+  0.20 ns in release 1.1).
+- The `utp_clk` leaf that spans the middle row is split, and the split's
+  feed runs round bank 3 (review row R4). The repair after routing mends
+  that net where it stays over 0.23 ns.
+- A spare group takes `utp_clk` west of bank 3 and `core_clk` east of it,
+  but the domains overlap, so a register fix in channel B's west part
+  finds a spare register of the other clock first (review row R5). A
+  metal-only change can move the spare gate's clock pin to the other
+  clock.
 - The setup repair after routing aims at +0.25 ns on the flow's
-  extraction and reports that it cannot repair every endpoint to that
-  aim; it stops after 63 resizes. Sign-off reads +0.352 ns.
+  extraction and stopped short of that aim in release 1.1 (sign-off read
+  +0.352 ns).
 - The flow's constraints leave `scan_en` free, so the setup repair after
   routing also works on its paths into the scan enables, which sign-off
   holds constant.
-- Three mutants survive at a release (27 of 30 and 20 of 20 meet the
-  bars). The clock gate's test enable stuck at 0 is caught by the scan
-  run, which a release does not count: it holds `scan_en` high, so it
-  stands outside `design.json`, whose runs the netlist simulations repeat
-  (the scan shift and capture simulations catch a wrong test enable in
-  the netlist). The idle state's case of `config_used` changes only a
-  reply's latency and the cell gap of an operation, and `cnt_oversize`
-  without its reset needs a reset shorter than the minimum (Kakapo-IWU
-  verification, Mutants).
+- Two mutants survive the default draw (28 of 30 and 20 of 20 with the
+  scan run; 27 of 30 at a release, which counts `design.json`'s runs
+  only). The scan run holds `scan_en` high, so it stands outside
+  `design.json`, whose runs the netlist simulations repeat. The idle
+  state's case of `config_used` changes only a reply's latency and the
+  cell gap of an operation, and `cnt_oversize` without its reset needs a
+  reset shorter than the minimum (Kakapo-IWU verification, Mutants).
 - Scan capture cannot find a wrong test enable on the gate of a counter
   that steps only when enabled, since the open gate loads the same value;
   the capture fault uses a skid-word gate for that reason.
 - The timing models leave out the SDC's 5% derates, so a chip timed with
   them must keep the margins that `doc/integration.rst` gives per port
-  (up to 0.247 ns of setup and 0.187 ns of hold at slow).
+  (up to 0.247 ns of setup and 0.187 ns of hold at slow in 1.1).
 - DRC runs the kit's main and extra rules; density is not checked.
 - PHYs that take turns on the UTOPIA port get one cell every 28 cycles,
   because each change of PHY costs a selection cycle, and learning and
