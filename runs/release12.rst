@@ -94,3 +94,129 @@ Run base12c takes run base12b's placement and rebuilds the tree at
 balance stage's first route read ``core_clk`` from 1.883 to 2.677 ns
 (1.1: 2.104 to 2.878 ns), and the target dropped from 2.855 to
 2.822 ns in the later rounds.
+
+Partial sign-off of run base12b
+-------------------------------
+
+``signoff run`` on run base12b's A0 with every group but DRC, the
+function checks (bench, coverage, mutants), faults, levels, frozen and
+the record (run base12b_so; the folder of the working checkout)::
+
+    PASS  structure    7 of 7 items passed, 42 s
+    PASS  equiv        6 of 6 items passed, 210 s
+    PASS  electrical   19 of 19 items passed, 345 s
+    PASS  slack        42 of 42 items passed, 357 s
+    PASS  gatesim      22 of 22 items passed, 558 s
+    PASS  power        4 of 4 items passed, 584 s
+    PASS  clocks       16 of 16 items passed, 847 s
+    PASS  sdc          23 of 23 items passed, 961 s
+    PASS  rtl          6 of 6 items passed, 1669 s
+    PASS  ir           2 of 2 items passed, 1712 s
+    FAIL  rebuilt      1 of 4 items passed, 1 s
+
+With the spare registers in the final netlist, equivalence with the
+synthesized netlist and gate-level simulation of the bench both pass,
+and the electrical check holds every clock path to the SDC's 0.25 ns at
+both of its corners. ``rebuilt`` fails because the committed Liberty
+views are those of release 1.1. The design, size, placement, antenna,
+grid, crossings, parasitics, corners, macros, exceptions and
+constrained groups passed as well. The power check's instance table
+gives 23.54 mW at typical on the workload, of which the clock network
+(the cells that the check lists as clock) takes 11.74 mW:
+
+.. list-table:: Clock network power at typical on the workload, mW
+   :header-rows: 1
+
+   * - Cells
+     - 1.1 (run release11b)
+     - run base12b
+   * - tree builder's buffers, root, trunks and repeaters
+     - 4.87 (287 cells)
+     - 5.76 (332)
+   * - balance pads
+     - 1.16 (3,736)
+     - 2.22 (4,075)
+   * - leaf buffers
+     - 1.51 (1,931)
+     - 1.52 (1,933)
+   * - gate copies
+     - 1.32 (696)
+     - 1.26 (704)
+   * - branch buffers and their drives
+     - 0.29 (65)
+     - 0.63 (72 and 72)
+   * - gate drives
+     -
+     - 0.17 (704)
+   * - spare gates
+     -
+     - 0.13 (81)
+   * - pin buffers
+     -
+     - 0.05 (2)
+   * - total
+     - 9.14
+     - 11.74
+
+The spare cells take 0.13 mW in all (their gates' clock pins) and the
+decap cells 0.10 mW of leakage.
+
+Before and after
+----------------
+
+.. list-table:: Release 1.1 against run base12b, A0
+   :header-rows: 1
+
+   * - Figure
+     - 1.1 (run release11b)
+     - run base12b
+   * - spare cells
+     - none
+     - 81 groups, 1,053 cells, 22,045 um2
+   * - utilization at the floorplan
+     - 50.29%
+     - 50.29% without spares, 50.79% with them
+   * - clock tree cells
+     - 6,637 (78,505 um2), 3,736 of them pads
+     - 7,883 (97,332 um2), 4,075 of them pads
+   * - worst tree net slew at slow, flow extraction
+     - 0.466 ns, 187 nets over 0.25 ns (873 pins)
+     - 0.220 ns, none over
+   * - worst tree pin at typical and fast, flow extraction
+     - 0.354 and 0.283 ns
+     - not read yet
+   * - insertion and skew, ``core_clk``, flow extraction before repair
+     - 2.765 and 0.428 ns
+     - 2.653 and 0.333 ns
+   * - insertion and skew, ``utp_clk``, same
+     - 1.795 and 0.431 ns
+     - 1.698 and 0.275 ns
+   * - clock network power
+     - 9.14 mW
+     - 11.74 mW
+   * - ``power_mw``
+     - 20.90 mW
+     - 23.54 mW
+   * - setup and hold, flow's final report
+     - +0.35 and +0.08 ns
+     - +0.28 and +0.05 ns
+   * - setup and hold at sign-off
+     - +0.352 and +0.080 ns
+     - slack check passed (42 of 42), figures in the run's report
+   * - repair after routing
+     - 192 of 51,243 (0.37%)
+     - 171 of 52,351 (0.33%), spares aside
+   * - IR drop
+     - 0.132% VDD, 0.126% VSS
+     - 0.24% VDD (2.85 mV), 0.21% VSS (2.50 mV)
+
+Not checked
+-----------
+
+- DRC of any 1.2 GDS, the sign-off faults check with the new clock fault
+  on a 1.2 build, and the record check.
+- B0 on a 1.2 A0: the ECO, its change count, its sign-off and views.
+- The views and models of 1.2 and ``check_models``.
+- A whole clean ``make signoff``, and with it every figure above at the
+  release commit; run base12b's tree predates ``d477a56`` and
+  ``ffdf8ac``, which the release build will run.

@@ -72,12 +72,26 @@ tapeout base plan and Review of the tapeout base flow).
   (mutant 5).
 
 Status at this commit: trial runs base12 (its spare gates still had a
-tied enable) and base12b built the design through placement, the tree and
-the balance stage with the 1.2 flow, and run base12c rebuilds the tree
-with the root buffer restored (`runs/release12.rst`). No 1.2 database has
-passed sign-off yet, and the release run (`make signoff` from a clean
-checkout, then `signoff run --release` on both revisions) is still to
-come.
+tied enable) and base12b built A0 with the 1.2 flow from synthesis to GDS
+in the working checkout, stage by stage (`runs/release12.rst`). On run
+base12b's routed A0, with the flow's extraction at slow before the repair
+after routing, `core_clk` read 2.320 to 2.653 ns (skew 0.333 ns) and
+`utp_clk` 1.423 to 1.698 ns (0.275 ns), every clock net of both trees
+was under 0.25 ns (the worst 0.220 ns), and the repair after routing
+changed 171 of 52,351 standard cells (0.33%) without a clock mend. A
+partial sign-off run of that A0 (every group but DRC, the function
+checks, faults, levels, frozen and the record) passed design, size,
+structure, placement, antenna, equivalence with the spare registers in
+the netlist, grid, crossings, parasitics, electrical with the 0.25 ns
+clock-path limit, slack (42 of 42), corners, macros, gate-level
+simulation, power (23.54 mW, 11.74 mW of it in the clock network),
+exceptions, clocks (16 of 16), constrained, sdc, rtl and IR drop (0.24%
+VDD, 0.21% VSS); its `rebuilt` check fails, as it must until the 1.2
+views are committed from the release build. Run base12c, with the root buffer restored,
+reached detailed routing. No 1.2 database has passed a whole sign-off
+run, B0 has not been signed off on 1.2, and the release run (`make
+signoff` from a clean checkout, then `signoff run --release` on both
+revisions) is still to come.
 
 ## Release 1.1
 
