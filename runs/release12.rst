@@ -95,6 +95,11 @@ balance stage's first route read ``core_clk`` from 1.883 to 2.677 ns
 (1.1: 2.104 to 2.878 ns), and the target dropped from 2.855 to
 2.822 ns in the later rounds.
 
+``runs/release12_base12b_a0.png`` shows run base12b's routed A0 and
+``runs/release12_spares_place.png`` its placement with the spare groups
+marked, both drawn by ``flow/scripts/image.tcl`` (``HIGHLIGHT=spare_*``
+for the second).
+
 Partial sign-off of run base12b
 -------------------------------
 
@@ -112,10 +117,12 @@ the record (run base12b_so; the folder of the working checkout)::
     PASS  sdc          23 of 23 items passed, 961 s
     PASS  rtl          6 of 6 items passed, 1669 s
     PASS  ir           2 of 2 items passed, 1712 s
+    PASS  lvs          13 of 13 items passed, 2156 s
     FAIL  rebuilt      1 of 4 items passed, 1 s
 
 With the spare registers in the final netlist, equivalence with the
-synthesized netlist and gate-level simulation of the bench both pass,
+synthesized netlist, the RTL check and gate-level simulation of the
+bench pass, LVS passes with the spares and the decap cells,
 and the electrical check holds every clock path to the SDC's 0.25 ns at
 both of its corners. ``rebuilt`` fails because the committed Liberty
 views are those of release 1.1. The design, size, placement, antenna,

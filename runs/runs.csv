@@ -39,3 +39,6 @@ release11b_b0,RTL,final,0.352,0.00,0.080,0,see release record,4609781,917540,57,
 release11d,RTL,final,0.352,0.00,0.080,0,see release record,4609781,917491,57,make signoff from a clean checkout of 7fdda17: A0 and B0 final.def and final.v equal to run release11b's apart from the clone path in two net names; GDS geometry equal; views equal to the committed ones; every sign-off figure equal apart from the RTL simulation time; SIGNOFF PASS for A0 and B0 and every own check passed
 decap_fill,RTL,final,not read,not read,not read,0,0 in Metal1 Activ GatPoly and Cont tables,4609781,not read,57,release11d A0 final.odb with its fill replaced by 2583 sg13g2_decap_8 and 9423 sg13g2_decap_4 ahead of plain fill; M1.b 0; no Via1 landing within 0.44 um of a decap finger; see the record Decap cells as fill after routing
 decap_fill_max,RTL,final,not read,not read,not read,0,0 in Metal1 Activ GatPoly Cont NWell and pSD tables,4609781,not read,57,release11d A0 final.odb filled with the platform list: 121006 sg13g2_decap_8 and 10532 sg13g2_decap_4; M1.b 0; no Via1 landing within 0.44 um of a decap finger; plain fill kept in the flow
+base12,RTL,balance,not read,not read,not read,not read,not run,4609781,not read,55,RTL a5604e5 with 76 spare groups whose gate enable was tied: spare registers unclocked for the timer (-inf arrival) and tree stage 75 min; see the record Release 1.2 base layers
+base12b,RTL,final,0.28,0.00,0.05,0,0 in detailed routing; DRC deck not run,4609781,956517,58,1.2 flow of fa8fe39 from the spare stage (81 groups); extracted before repair core_clk skew 0.333 ns insertion 2.653 ns and every clock net under 0.25 ns at slow; repair 171 of 52351; partial sign-off passed every group run but rebuilt; 23.54 mW
+base12c,RTL,route,not read,not read,not read,0,not read,4609781,not read,58,run base12b's placement with the tree of d477a56 (root buffer restored); stopped in detailed routing at the end of the session

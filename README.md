@@ -85,8 +85,9 @@ structure, placement, antenna, equivalence with the spare registers in
 the netlist, grid, crossings, parasitics, electrical with the 0.25 ns
 clock-path limit, slack (42 of 42), corners, macros, gate-level
 simulation, power (23.54 mW, 11.74 mW of it in the clock network),
-exceptions, clocks (16 of 16), constrained, sdc, rtl and IR drop (0.24%
-VDD, 0.21% VSS); its `rebuilt` check fails, as it must until the 1.2
+exceptions, clocks (16 of 16), constrained, sdc, rtl, IR drop (0.24%
+VDD, 0.21% VSS) and LVS (13 of 13, spares and decap cells included); its
+`rebuilt` check fails, as it must until the 1.2
 views are committed from the release build. Run base12c, with the root buffer restored,
 reached detailed routing. No 1.2 database has passed a whole sign-off
 run, B0 has not been signed off on 1.2, and the release run (`make
