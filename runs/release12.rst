@@ -168,6 +168,20 @@ gives 23.54 mW at typical on the workload, of which the clock network
 The spare cells take 0.13 mW in all (their gates' clock pins) and the
 decap cells 0.10 mW of leakage.
 
+B0 on run base12b
+-----------------
+
+``eco/b0/eco.tcl`` on run base12b's A0, run with the Makefile's commands
+(run base12b_b0), moved 97 port cells and one diode, and the flow's
+report read setup +0.28 ns and hold +0.05 ns. The change check::
+
+    A0 base: 52520 standard cells (fill, antenna diodes and 1053 spare cells aside), 8001 registers
+    PASS clock tree   7975 cells in A0, 7975 in B0, 0 changed
+    PASS spare cells  1053 in A0, 1053 in B0, 405 spare nets, 0 changed
+    PASS change share 97 of 52520 standard cells without spares added, resized or moved, 0.18% (limit 4%)
+
+B0's GDS, views and sign-off were not run.
+
 Before and after
 ----------------
 
@@ -222,7 +236,7 @@ Not checked
 
 - DRC of any 1.2 GDS, the sign-off faults check with the new clock fault
   on a 1.2 build, and the record check.
-- B0 on a 1.2 A0: the ECO, its change count, its sign-off and views.
+- B0's sign-off, GDS and views on a 1.2 A0.
 - The views and models of 1.2 and ``check_models``.
 - A whole clean ``make signoff``, and with it every figure above at the
   release commit; run base12b's tree predates ``d477a56`` and

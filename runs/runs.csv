@@ -41,4 +41,5 @@ decap_fill,RTL,final,not read,not read,not read,0,0 in Metal1 Activ GatPoly and 
 decap_fill_max,RTL,final,not read,not read,not read,0,0 in Metal1 Activ GatPoly Cont NWell and pSD tables,4609781,not read,57,release11d A0 final.odb filled with the platform list: 121006 sg13g2_decap_8 and 10532 sg13g2_decap_4; M1.b 0; no Via1 landing within 0.44 um of a decap finger; plain fill kept in the flow
 base12,RTL,balance,not read,not read,not read,not read,not run,4609781,not read,55,RTL a5604e5 with 76 spare groups whose gate enable was tied: spare registers unclocked for the timer (-inf arrival) and tree stage 75 min; see the record Release 1.2 base layers
 base12b,RTL,final,0.28,0.00,0.05,0,0 in detailed routing; DRC deck not run,4609781,956517,58,1.2 flow of fa8fe39 from the spare stage (81 groups); extracted before repair core_clk skew 0.333 ns insertion 2.653 ns and every clock net under 0.25 ns at slow; repair 171 of 52351; partial sign-off passed every group run but rebuilt; 23.54 mW
-base12c,RTL,route,not read,not read,not read,0,not read,4609781,not read,58,run base12b's placement with the tree of d477a56 (root buffer restored); stopped in detailed routing at the end of the session
+base12c,RTL,route,not read,not read,not read,0,not read,4609781,not read,58,run base12b's placement with the tree of d477a56 (root buffer restored); in detailed routing when the runs of the session stopped
+base12b_b0,RTL,final,0.28,0.00,0.05,0,not run,4609781,not read,58,B0 ECO on run base12b's A0: 97 port cells and 1 diode moved; change 97 of 52520 standard cells without spares (0.18%); every spare and clock tree cell unchanged; GDS views and sign-off not run

@@ -88,8 +88,10 @@ simulation, power (23.54 mW, 11.74 mW of it in the clock network),
 exceptions, clocks (16 of 16), constrained, sdc, rtl, IR drop (0.24%
 VDD, 0.21% VSS) and LVS (13 of 13, spares and decap cells included); its
 `rebuilt` check fails, as it must until the 1.2
-views are committed from the release build. Run base12c, with the root buffer restored,
-reached detailed routing. No 1.2 database has passed a whole sign-off
+views are committed from the release build. The B0 ECO on that A0 changed 97 of 52,520
+standard cells (0.18%, spares aside) and left every spare and clock tree
+cell as it stood. Run base12c, with the root buffer restored, reached
+detailed routing. No 1.2 database has passed a whole sign-off
 run, B0 has not been signed off on 1.2, and the release run (`make
 signoff` from a clean checkout, then `signoff run --release` on both
 revisions) is still to come.
