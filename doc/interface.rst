@@ -231,7 +231,12 @@ Parity is odd over the 16 data bits of each word.
   ``utp_rx_enb_n`` is low.
 - Transfer. The selected PHY drives one word in the cycle after each cycle
   with ``utp_rx_enb_n`` low. The block keeps ``utp_rx_enb_n`` low for 27
-  cycles for each cell and never pauses inside a cell.
+  cycles for each cell. It pauses inside a cell only when ``utp_rx_soc``
+  comes on one of the last two words of a window, which it sees after the
+  window has ended. It then selects the same PHY again, at once or after
+  one whole cell of a PHY that it had already enabled, and the PHY resumes
+  the cell where it stopped, as UTOPIA Level 2 allows. While its cell is
+  paused, a PHY's ``utp_rx_clav`` tells whether it holds a further cell.
 - Back to back. If the selected PHY, polled during a transfer, reported
   another cell, no other enabled PHY reported one and the FIFO has room,
   ``utp_rx_enb_n`` stays low, and the next cell's first word follows the
@@ -247,8 +252,9 @@ Parity is odd over the 16 data bits of each word.
   from 3 to 0. A selection cycle carries the selected address and leaves
   the order where it was. The selected PHY is skipped in the first two
   cycles with ``utp_rx_enb_n`` low for each of its cells, because its
-  ``utp_rx_clav`` there still belongs to the cell being started. Address 31
-  is driven when it is the only PHY enabled.
+  ``utp_rx_clav`` there still belongs to the cell being started. A window
+  that resumes a paused cell skips it only where the cell's second word is
+  enabled. Address 31 is driven when it is the only PHY enabled.
 - Selection order. At the end of each cell the next PHY is chosen round
   robin among the enabled PHYs that reported a cell, starting after the
   PHY that was selected last, which comes last in the turn. With N enabled
@@ -260,7 +266,7 @@ Parity is odd over the 16 data bits of each word.
   ``CNT_PARITY``.
 - ``utp_rx_soc`` inside a cell discards the partial cell, which is counted in
   ``CNT_RUNT``, and starts a new one. ``utp_rx_enb_n`` then stays low until
-  the new cell is whole. Words before the first ``utp_rx_soc`` after
+  the new cell is whole, or the cell pauses as given under Transfer. Words before the first ``utp_rx_soc`` after
   selection are ignored, and so is the rest of a cell that a change of PHY
   cut off.
 

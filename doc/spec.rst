@@ -285,6 +285,17 @@ the one that was just served:
 - no flag is set, or the FIFO has no room, so the unit waits and selects
   the first flagged PHY in the same order when it can.
 
+A start of cell reaches the input register two cycles after its enable,
+so one on the last two words of a window is seen only after the window has
+ended. Its PHY is then selected again at once, even over a selection that
+is already on ``utp_rx_addr``, and the window takes the 25 or 26 words that
+remain. If another PHY was enabled in the cycle before, the late cell's
+first word waits in a hold register, with its parity, while that PHY's
+cell is taken whole. Once its last words have landed and the FIFO has
+room, the paused PHY is selected again and the held word is written as the
+cell's first. No other PHY is selected while a word is held. A partial
+cell survives a gap in the words only in these two cases.
+
 The fairness bound follows from the order. Take N enabled PHYs and a PHY
 P that answers a poll with a cell. If its flag is set when the next
 choice is made, P is reached before any PHY is served twice, after at

@@ -84,9 +84,13 @@ these models work alongside it:
 - Four UTOPIA Level 2 PHYs at addresses 0 to 3. A PHY answers a poll with
   ``utp_rx_clav`` in the next cycle, drives a word after each cycle with
   ``utp_rx_enb_n`` low and sends back-to-back cells while it is kept
-  selected. It fails the run when the block polls an address outside
+  selected. A PHY that the block pauses inside a cell resumes it when it
+  is selected again, and a lead-in (a cut cell or words without a start
+  of cell) is driven in front of the next cell as part of it. A PHY fails
+  the run when the block polls an address outside
   ``CTRL.phy_mask``, selects a PHY without a cell, pauses inside a cell
-  outside a reset, or hands the port to a PHY other than the next one in
+  outside a reset other than after a start of cell on the last two words
+  of a window, or hands the port to a PHY other than the next one in
   turn that reported a cell. It also fails the run when the selected PHY
   goes on back to back while another enabled PHY has reported a cell, or
   when a PHY that reported a cell waits for more cells of other PHYs than
@@ -165,7 +169,10 @@ sign-off simulator.
      - 0.08 s
    * - ``errors``
      - parity errors at every word, idle, OAM and miss cells, runts alone
-       and in bursts, words before the first start of cell, CRC and length
+       and in bursts, words before the first start of cell, a start of
+       cell on the 26th or 27th word of a window after a cut cell or after
+       words without one (PHY 0 alone and while PHY 1 holds cells, with a
+       bad first or second word), CRC and length
        errors, oversize frames and a ``MAX_CELLS`` change in mid-frame,
        encapsulation drops and the size edges, a full descriptor queue,
        polling and hand-over of four PHYs, the PHY mask and ``rx_en``
@@ -222,8 +229,10 @@ sign-off simulator.
      - 0.17 s
    * - ``utp_reset``
      - ``utp_rst_n`` alone at every word of a cell at full rate with
-       requests and lookups running (rows 7 and A), a long reset with
-       cells waiting, and a reset while idle
+       requests and lookups running (rows 7 and A), falling at four points
+       of each of the cycles in which the PHY drives words 25 to 27 of an
+       idle cell (``CNT_PARITY`` must stay 0), a long reset with cells
+       waiting, and a reset while idle
      - 153 us
      - 0.07 s
    * - ``both_resets``
@@ -767,7 +776,7 @@ Not covered
 
 - Cells cut off by a change of PHY, which the PHY models never produce.
 - The poll order in an enable window that holds a runt or words before
-  the first start of cell, since the block's cell boundaries move with the
+  the first start of cell, or that resumes a paused cell, since the block's cell boundaries move with the
   new start of cell, and while a new ``CTRL.phy_mask`` crosses.
 - ``REG_WRITE`` to ``CNT_CLEAR`` in the same cycle as a counted event, and
   a lookup in the same cycle as a write to its row, which cannot be

@@ -105,6 +105,7 @@ class Cell:
         self.optional = False
         self.index = None
         self.fragment = False
+        self.lead_in = False
 
     def words(self):
         words = [self.header >> 16, self.header & 0xFFFF, self.hec & 0xFFFF]
@@ -210,6 +211,8 @@ class Case:
                 entry |= 1 << 18
                 if not cell.fragment:
                     entry |= 1 << 16
+                if cell.lead_in:
+                    entry |= 1 << 19
             if cell.bad_word == position:
                 entry |= 1 << 17
             entry |= (cell.phy & 3) << 20
@@ -731,13 +734,13 @@ def free_base(case, span=4):
             return base
 
 
-def one_cell_frame(case, vc, length=None):
+def one_cell_frame(case, vc, length=None, phy=None):
     length = case.rng.randrange(20, 40) if length is None else length
     form = MODE_FORMS[vc.mode][0]
     sdu = sdu_for(case.rng, vc, form, length)
     if len(sdu) > 40:
         sdu = sdu[:40]
-    return case.frame_cells(vc, sdu)
+    return case.frame_cells(vc, sdu, phy=phy)
 
 
 def workload():
@@ -1021,6 +1024,35 @@ def errors():
             case.add_cell(cell)
         case.release()
         case.wait_utp(100)
+    case.quiet()
+
+    # A start of cell on the last two words of a window, after a cut cell or
+    # after words without one. The PHY drives them in front of the cell that
+    # it reported, alone or while PHY 1 holds cells.
+    case.case("late_start_of_cell")
+    spare = vcs[5]
+    for ctrl in (0x13, 0x33):
+        if ctrl != 0x13:
+            case.set_ctrl(ctrl)
+        for length, fragment, bad_word in ((25, False, None), (26, False, None), (25, True, None),
+                                           (26, True, None), (26, False, 0), (25, False, 1)):
+            if ctrl == 0x13 and bad_word is not None:
+                continue
+            if ctrl == 0x33:
+                for _ in range(3):
+                    for cell in one_cell_frame(case, spare, phy=1):
+                        case.add_cell(cell)
+            lead = one_cell_frame(case, routed)[0]
+            lead.runt = length
+            lead.fragment = fragment
+            lead.lead_in = True
+            case.add_cell(lead)
+            for cell in one_cell_frame(case, other):
+                cell.bad_word = bad_word
+                case.add_cell(cell)
+            case.release()
+            case.wait_utp(200)
+    case.set_ctrl(0x13)
     case.quiet()
 
     case.case("crc_and_length_errors")
@@ -2336,6 +2368,24 @@ def utp_reset():
         for _ in range(60):
             case.reg_read(rng.choice([0, REG_CTRL, REG_GW_MAC_LO, REG_MAX_CELLS]))
         case.lookup([rng.choice(statics + [unicast(rng)]) for _ in range(1500)], 255, concurrent=True)
+
+    # The pin falls in the cycles around the last word of an idle cell, which
+    # is then either discarded or taken whole.
+    case.case("utp_reset_on_the_last_words")
+    case.reg_write(REG_CNT_CLEAR, 0)
+    for word in (24, 25, 26):
+        for delay_ps in (1000, 7000, 13000, 19000):
+            index = case.add_cell(case.raw_cell(0, 0, 0, 0), process=False)
+            case.release()
+            case.wait_cell(index, word)
+            case.wait_utp(1)
+            case.reset(RESET_UTP, delay_ps, MIN_RESET_NS)
+            case.wait_reset()
+            case.reg_read(COUNTER_BASE + COUNTERS.index("PARITY"))
+            case.reg_read(COUNTER_BASE + COUNTERS.index("IDLE"), mask=0)
+            case.reg_write(REG_CNT_CLEAR, 0)
+            case.wait_cfg()
+    case.quiet()
 
     case.case("row7_utp_reset_at_each_word_of_a_cell")
     case.frm_ready(READY_RANDOM, 0, 220)

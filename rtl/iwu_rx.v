@@ -121,8 +121,8 @@ module iwu_rx #(
     always @(posedge utp_clk)
         rx_data_q <= utp_rx_data;
 
-    always @(posedge utp_clk or negedge port_rst_n) begin
-        if (!port_rst_n) begin
+    always @(posedge utp_clk or negedge fsm_rst_n) begin
+        if (!fsm_rst_n) begin
             rx_prty_q <= 1'b0;
             rx_soc_q  <= 1'b0;
             rx_clav_q <= 1'b0;
@@ -186,9 +186,32 @@ module iwu_rx #(
     wire realign = word_stage2 & rx_soc_q & (state == ST_XFER) &
                    ((xfer_count >= 5'd2) | window_continued);
 
+    // LATE START OF CELL
+    // A start of cell on the last two words of a window reaches the input
+    // register after the window has ended. Its PHY is then selected again
+    // at once and resumes the cell. If another PHY has been enabled
+    // already, the first word waits in the hold register until that PHY's
+    // cell is in and the words in flight have landed.
+    reg  [1:0]  word_phy1;      // PHY of the word one cycle from the register
+    reg  [1:0]  word_phy2;      // PHY of the word in the register
+    reg         hold_valid;
+    reg  [1:0]  hold_phy;
+    reg  [15:0] hold_data;
+    reg         hold_perr;
+    reg         resume_held;    // this selection cycle resumes the held cell
+    reg  [1:0]  resume_words;   // words of the cell taken before the resumed window
+    reg         resume_due;     // a partial cell waits for its resumed window
+
+    wire late_soc    = word_stage2 & rx_soc_q & ~realign;
+    wire late_hold   = late_soc & (state == ST_XFER);
+    wire late_resume = late_soc & (state != ST_XFER);
+    wire held_go     = hold_valid & (state == ST_IDLE) & ~word_stage1 & ~word_stage2 & room;
+    wire resume      = late_resume | held_go;
+    wire [1:0] resume_phy = late_resume ? word_phy2 : hold_phy;
+
     // Round robin: at the end of a cell the next PHY in turn that reported a
     // cell is selected, and the same PHY goes on only when no other waits.
-    wire can_start = utp_rx_en & utp_tables_ready & room;
+    wire can_start = utp_rx_en & utp_tables_ready & room & ~hold_valid;
     wire last_cycle = (state == ST_XFER) && (xfer_count == LAST_WORD) && !realign;
     wire [3:0] others = candidates & ~selected_bit;
     wire stay = last_cycle && can_start && candidates[selected] && (others == 4'b0000);
@@ -196,14 +219,16 @@ module iwu_rx #(
     wire [2:0] target = next_phy(last_cycle ? others : candidates, selected);
     wire       start_select = can_start && target[2] && ((state == ST_IDLE) || last_cycle);
 
-    wire [1:0] state_next = stay                   ? ST_XFER :
+    wire [1:0] state_next = resume                 ? ST_SELECT :
+                            stay                   ? ST_XFER :
                             start_select           ? ST_SELECT :
                             (state == ST_SELECT)   ? ST_XFER :
                             last_cycle             ? ST_IDLE :
                                                      state;
-    wire [4:0] count_next = realign                        ? 5'd3 :
-                            (stay || state == ST_SELECT)   ? 5'd0 :
-                                                             xfer_count + 5'd1;
+    wire [4:0] count_next = realign                ? 5'd3 :
+                            stay                   ? 5'd0 :
+                            (state == ST_SELECT)   ? {3'd0, resume_words} :
+                                                     xfer_count + 5'd1;
 
     // Polls skip the selected PHY in the first two cycles of its transfer.
     wire avoid_selected = (state_next == ST_XFER) && (count_next <= 5'd1);
@@ -216,6 +241,7 @@ module iwu_rx #(
             xfer_count <= 5'd0;
             window_continued <= 1'b0;
             selected   <= 2'd0;
+            resume_words <= 2'd0;
             avail      <= 4'b0000;
             poll_last  <= 2'd0;
             poll_hist1 <= 3'd0;
@@ -231,15 +257,22 @@ module iwu_rx #(
             else if (state == ST_SELECT)
                 window_continued <= 1'b0;
 
-            if (start_select)
+            if (resume)
+                selected <= resume_phy;
+            else if (start_select)
                 selected <= target[1:0];
 
-            if (stay || state == ST_SELECT)
+            if (resume)
+                resume_words <= (late_resume & word_stage1) ? 2'd2 : 2'd1;
+            else if (start_select)
+                resume_words <= 2'd0;
+
+            if (stay || (state == ST_SELECT && !resume))
                 avail <= avail_now & ~selected_bit;
             else
                 avail <= avail_now;
 
-            if (!start_select && poll[2])
+            if (!start_select && !resume && poll[2])
                 poll_last <= poll[1:0];
 
             poll_hist1 <= (utp_rx_addr == NULL_ADDR) ? 3'd0 : {1'b1, utp_rx_addr[1:0]};
@@ -254,7 +287,8 @@ module iwu_rx #(
             utp_rx_addr  <= NULL_ADDR;
         end else begin
             utp_rx_enb_n <= (state_next != ST_XFER);
-            utp_rx_addr  <= start_select ? {3'd0, target[1:0]} : poll_addr;
+            utp_rx_addr  <= resume       ? {3'd0, resume_phy} :
+                            start_select ? {3'd0, target[1:0]} : poll_addr;
         end
     end
 
@@ -264,10 +298,12 @@ module iwu_rx #(
     reg [4:0] word_index;
     reg       perr_acc;
 
+    wire hold_write = resume_held & (state == ST_SELECT);
     wire word_valid = word_stage2;
     wire word_perr  = ~(^{rx_data_q, rx_prty_q});
-    wire word_write = word_valid & (rx_soc_q | receiving);
-    wire [4:0] word_slot = rx_soc_q ? 5'd0 : word_index;
+    wire word_write = (word_valid & (rx_soc_q | receiving) & ~late_hold) | hold_write;
+    wire [4:0]  word_slot = (rx_soc_q | hold_write) ? 5'd0 : word_index;
+    wire [15:0] word_data = hold_write ? hold_data : rx_data_q;
     wire cell_commit = word_valid & ~rx_soc_q & receiving & (word_index == LAST_WORD);
     wire runt = word_valid & rx_soc_q & receiving;
     wire perr_cell = perr_acc | word_perr;
@@ -276,19 +312,27 @@ module iwu_rx #(
         if (!fsm_rst_n) begin
             word_stage1 <= 1'b0;
             word_stage2 <= 1'b0;
+            word_phy1   <= 2'd0;
+            word_phy2   <= 2'd0;
             receiving   <= 1'b0;
             word_index  <= 5'd0;
             perr_acc    <= 1'b0;
         end else begin
             word_stage1 <= ~utp_rx_enb_n;
             word_stage2 <= word_stage1;
+            word_phy1   <= selected;
+            word_phy2   <= word_phy1;
 
-            // A gap in the words ends any partial cell, since a new
-            // selection must start with a start of cell.
-            if (!word_valid) begin
-                receiving <= 1'b0;
-            end else if (rx_soc_q) begin
+            // A partial cell lives through a gap in the words only when a
+            // late start of cell has it resumed.
+            if (hold_write) begin
                 receiving  <= 1'b1;
+                word_index <= 5'd1;
+                perr_acc   <= hold_perr;
+            end else if (!word_valid) begin
+                receiving <= receiving & resume_due;
+            end else if (rx_soc_q) begin
+                receiving  <= ~late_hold;
                 word_index <= 5'd1;
                 perr_acc   <= word_perr;
             end else if (receiving) begin
@@ -299,6 +343,35 @@ module iwu_rx #(
             end
         end
     end
+
+    // HOLD AND RESUME
+    always @(posedge utp_clk or negedge fsm_rst_n) begin
+        if (!fsm_rst_n) begin
+            hold_valid  <= 1'b0;
+            hold_phy    <= 2'd0;
+            hold_perr   <= 1'b0;
+            resume_held <= 1'b0;
+            resume_due  <= 1'b0;
+        end else begin
+            if (late_hold) begin
+                hold_valid <= 1'b1;
+                hold_phy   <= word_phy2;
+                hold_perr  <= word_perr;
+            end else if (hold_write) begin
+                hold_valid <= 1'b0;
+            end
+            resume_held <= held_go;
+
+            if (late_resume || hold_write)
+                resume_due <= 1'b1;
+            else if (state == ST_XFER && word_valid)
+                resume_due <= 1'b0;
+        end
+    end
+
+    always @(posedge utp_clk)
+        if (late_hold)
+            hold_data <= rx_data_q;
 
     wire [CELLS-1:0] write_ptr_next = {write_ptr[CELLS-2:0], ~write_ptr[CELLS-1]};
 
@@ -376,7 +449,7 @@ module iwu_rx #(
 
             always @(posedge place_clk) begin
                 if (slot_bit[0])
-                    hdr[31:16] <= rx_data_q;
+                    hdr[31:16] <= word_data;
                 if (slot_bit[1])
                     hdr[15:0] <= rx_data_q;
                 for (q = 0; q < 24; q = q + 1)
