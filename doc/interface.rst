@@ -909,7 +909,8 @@ reset and the core has cleared its tables.
   and ``lkp_req_ready`` are low and ``utp_rx_enb_n`` is high. A frame being
   sent is cut off, without ``frm_eop``.
 - ``utp_rst_n`` resets only the UTOPIA receive side: the cell being
-  received is discarded, and ``utp_rx_enb_n`` is high until the pin is
+  received is discarded, or taken whole with its own parity if its last
+  word was already in, and ``utp_rx_enb_n`` is high until the pin is
   released. Cells already whole in the FIFO, and every frame and table in
   the core, are kept. The core is never disturbed, even at a reset in the
   middle of a cell.

@@ -566,8 +566,12 @@ Each reset alone
   ``utp_clk`` cycles later, and polling starts.
 - ``utp_rst_n``. Only the receive state machine and the UTOPIA port enter
   reset, with the UTOPIA copies of ``rx_en``, ``phy_mask`` and tables
-  ready. The cell being received is not committed. Its words stay beyond
-  the write pointer and the next cell overwrites them. The write pointer,
+  ready. The cell being received is not committed, unless its last word
+  is in the input register at the edge where the port goes idle. The
+  input register's flags take the logic reset, so that word is judged
+  with its own parity and start-of-cell flag. A cell not committed leaves
+  its words beyond the write pointer and the next cell overwrites them.
+  The write pointer,
   the runt count, the committed cells and the whole core are untouched,
   and the core goes on reading committed cells. After release the copies
   are sampled again and polling starts two cycles later.
