@@ -135,8 +135,9 @@ Findings on the plan
        between the domains race.
      - low
      - A pattern pulses one domain only. The first synchronizer stages
-       and the FIFO read register are masked, and the functional paths
-       between the domains are false in ``shift`` for that reason.
+       and the FIFO read register are masked. The shift constraints source
+       the crossing constraints, so the functional paths between the
+       domains keep their 8.51 ns bounds in ``shift``.
      - the capture procedure in the specification (the scan shift
        simulation covers shift only)
    * - 12

@@ -265,10 +265,13 @@ Parity is odd over the 16 data bits of each word.
 - A word with bad parity marks its cell, which is dropped and counted in
   ``CNT_PARITY``.
 - ``utp_rx_soc`` inside a cell discards the partial cell, which is counted in
-  ``CNT_RUNT``, and starts a new one. ``utp_rx_enb_n`` then stays low until
-  the new cell is whole, or the cell pauses as given under Transfer. Words before the first ``utp_rx_soc`` after
-  selection are ignored, and so is the rest of a cell that a change of PHY
-  cut off.
+  ``CNT_RUNT`` alone, whatever its parity, and starts a new one.
+  ``utp_rx_enb_n`` then stays low until the new cell is whole. Words before
+  the first ``utp_rx_soc`` after selection are ignored. That ``utp_rx_soc``
+  starts a cell, which is not counted as a runt, and ``utp_rx_enb_n`` stays
+  low until the cell is whole. The rest of a cell that a change of PHY cut
+  off is ignored too. In both cases a start of cell on one of the last two
+  words of a window pauses the cell as given under Transfer.
 
 Cells
 -----
@@ -347,7 +350,9 @@ The descriptor queue holds 16 frames besides the one that the output has
 taken, and ``STATUS`` counts only the queue. With ``frm_ready`` held low,
 17 frames can therefore be waiting when the 18th is dropped.
 
-A dropped frame frees its slots at once. After a drop for a full buffer or
+A dropped frame frees its slots at once. A sent frame frees its slots once
+its last word has been read from the buffer, which can be before the frame
+has left on ``frm``. After a drop for a full buffer or
 oversize, the VC ignores cells up to and including the frame's last cell, so
 the next frame starts clean. A drop for a full buffer frees the VC's own
 slots, never another VC's.
@@ -418,8 +423,8 @@ In LLC mode the header selects the form.
      - 4
 
 Any other header drops the frame into ``CNT_ENCAP``. So does a frame whose
-SDU, after the header is removed, is shorter than 14 bytes (bridged) or
-empty (routed and PPP). The FCS of a bridged frame is removed and not
+SDU, after the header and any FCS are removed, is shorter than 14 bytes
+(bridged) or empty (routed and PPP). The FCS of a bridged frame is removed and not
 checked, and so are the two pad bytes of the VC-mux bridged modes.
 
 The inserted headers use the VC's peer MAC and PPPoE session ID, and the
@@ -458,7 +463,9 @@ and an address is in at most one way of its row.
   0 on a tie).
   If both ways are static the address is not learned, and
   ``CNT_LEARN_DROP`` counts it. Learning requests wait in a queue of four,
-  and one that finds the queue full is counted there too.
+  and one that finds the queue full is counted there too. A lookup may find
+  the address while the frame is still on ``frm``, and the request is
+  queued before the frame's last beat leaves.
 - Aging. When ``MAC_AGE`` is not 0, one row is visited every ``MAC_AGE``
   core cycles, in turn. A visit adds one to the age of each valid dynamic
   entry of the row, and removes an entry whose age is already 3. An entry
@@ -487,7 +494,8 @@ Configuration packets
 A request is a header word followed by argument words, with
 ``cfg_in_last`` on its final word. The block answers every request with
 one reply packet, in order, with ``cfg_out_last`` on its final word.
-Requests are carried out one at a time.
+Requests are carried out one at a time. Bits given as 0 or not listed are
+ignored in requests and are 0 in replies.
 
 .. list-table:: Request header
    :header-rows: 1
@@ -608,12 +616,14 @@ VC words
      - peer MAC bits 31:0
    * - 4 (read only)
      - 31, 30, 29:24, 8:0
-     - open, frame in progress, cells in the frame, head slot
+     - open, frame in progress, cells in the frame in progress (0 when
+       none), head slot
 
 ``VC_OPEN`` takes a VC index from 0 to 255. It refuses VCI 0, 3 and 4,
 modes 5 to 7 (status 2), a VC index that is open (status 5), a VPI/VCI that
 is open on any index (status 4) and a VPI/VCI whose four probe places are
-all taken (status 3). ``VC_READ`` of a VC that is not open returns zeros in
+all taken (status 3). The first refusal in this list that applies gives
+the status. ``VC_READ`` of a VC that is not open returns zeros in
 words 1 to 4.
 
 ``VC_CLOSE`` removes the VC from the VC table, drops its frame in progress
@@ -702,12 +712,14 @@ MAC words
      - MAC bits 31:0
 
 ``MAC_READ`` takes the entry address ``{way, row}`` (bit 9 the way, bits
-8:0 the row) and returns that entry as stored. ``MAC_WRITE`` puts the
-address into its row as learning does, with the given VC and static flag
-and age 0, and answers status 6 if both ways hold other static entries. It
+8:0 the row) and returns that entry as stored. An empty entry reads as 0.
+``MAC_WRITE`` puts the address into its row as learning does, with the
+given VC and static flag and age 0, and answers status 6 if both ways hold
+other static entries. A matching entry, static or not, is replaced. It
 ignores the valid and age fields and the header's address. ``MAC_DELETE``
 removes the address from its row, static or not. ``MAC_FLUSH`` removes
-every dynamic entry.
+every dynamic entry. ``MAC_DELETE`` and ``MAC_FLUSH`` ignore the header's
+address too.
 
 Registers
 ~~~~~~~~~
@@ -858,7 +870,8 @@ with status 2, and a write to a read-only or undefined address changes
 nothing and answers status 2. Writes to ``MAX_CELLS`` outside 1 to 32, or
 to ``REASM_TICK`` below 64, answer status 2 and change nothing.
 ``CTRL.rx_en`` and ``CTRL.phy_mask`` reach the UTOPIA side through
-synchronizers and take effect between cells. ``MAX_CELLS``,
+synchronizers and take effect between cells. While ``rx_en`` is clear,
+polls go on and no PHY is selected, except to finish a paused cell. ``MAX_CELLS``,
 ``REASM_TIMEOUT`` and ``GW_MAC`` take effect at the next cell or frame
 that reads them.
 
@@ -900,7 +913,7 @@ In each domain the port handshake goes idle on a clock edge first:
 ``cfg_in_ready``, ``lkp_req_ready``, ``frm_valid``, ``cfg_out_valid`` and
 ``lkp_rsp_valid`` fall, and ``utp_rx_enb_n`` rises. The logic behind the
 ports enters reset one cycle later. On release the logic leaves reset
-first, and the ports accept transfers only when both domains are out of
+first, and each port accepts transfers once the logic behind it is out of
 reset and the core has cleared its tables.
 
 - ``core_rst_n`` resets the whole core: all tables, queues, registers,
