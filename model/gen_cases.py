@@ -1941,7 +1941,7 @@ def bridged_frame(case, vc, source, length=60):
 
 
 def mac():
-    case = Case("mac", 606, 1500)
+    case = Case("mac", 606, 2500)
     rng = case.rng
     start(case)
     case.case("mac_setup")
@@ -2109,6 +2109,87 @@ def mac():
     case.vc_open(vcs[0])
     case.wait_cfg()
     case.send_frame(vcs[0], LLC_ROUTED + ipv4(rng, 100))
+    case.quiet()
+
+    # At MAC_AGE 1 to 7 the next aging visit can be due before the last one
+    # has ended. Dynamic entries may gain an age step in any row, so their
+    # age bits are masked until a flush has removed them all.
+    case.case("mac_read_at_mac_age_2")
+    spare = mac_row(free_rows(case, rows, 1)[0])
+    rows.add(spare)
+    case.reg_write(REG_MAC_AGE, 2)
+    case.wait_cfg()
+    case.model.age_known = False
+    case.mac_read(1, spare)
+    case.reg_write(REG_MAC_AGE, 0)
+    case.flush()
+    case.wait(300)
+    case.op(S_CHECK_CFG_DONE)
+    case.wait_cfg()
+
+    def small_age_operations(values, guests):
+        for age, guest in zip(values, guests):
+            row = mac_row(guest)
+            assert not any(entry.valid for entry in case.model.mac[row]), (case.name, row)
+            case.reg_write(REG_MAC_AGE, age)
+            case.mac_read(1, row)
+            case.mac_write(guest, vcs[2].index, False)
+            case.mac_read(0, row)
+            case.mac_delete(guest)
+            case.mac_read(0, row)
+            case.mac_read(0, mac_row(statics[age % 4]))
+        case.reg_write(REG_MAC_AGE, 0)
+
+    case.case("table_operations_at_mac_age_1_to_7")
+    guests = free_rows(case, rows, 7)
+    rows |= {mac_row(m) for m in guests}
+    small_age_operations(range(7, 0, -1), guests)
+    case.flush()
+    case.wait(1500)
+    case.op(S_CHECK_CFG_DONE)
+    case.wait_cfg()
+
+    case.case("table_operations_at_mac_age_1_to_7_among_lookups")
+    case.lookup([rng.choice(statics) for _ in range(3000)], 0)
+    case.wait(100)
+    small_age_operations(range(7, 0, -1), guests)
+    case.flush()
+    case.wait(2000)
+    case.op(S_CHECK_CFG_DONE)
+    case.wait_cfg()
+    case.quiet()
+
+    def small_age_flushes(values):
+        for age in values:
+            closing, staying = free_rows(case, rows, 2)
+            rows.update((mac_row(closing), mac_row(staying)))
+            case.reg_write(REG_MAC_AGE, age)
+            case.mac_write(closing, vcs[5].index, False)
+            case.mac_write(staying, vcs[2].index, False)
+            case.vc_close(vcs[5])
+            case.mac_read(0, mac_row(closing))
+            case.mac_read(0, mac_row(staying))
+            case.vc_open(vcs[5])
+            case.mac_flush()
+            case.mac_read(0, mac_row(staying))
+            case.mac_read(0, mac_row(statics[age % 4]))
+        case.reg_write(REG_MAC_AGE, 0)
+
+    case.case("flushes_at_mac_age_1_to_7")
+    small_age_flushes(range(7, 0, -1))
+    case.wait_cfg()
+
+    # The lookups outlast the window, so every request meets a lookup in
+    # every cycle.
+    case.case("flushes_at_mac_age_7_among_lookups")
+    case.lookup([rng.choice(statics) for _ in range(17000)], 0)
+    case.wait(100)
+    small_age_flushes((7,))
+    case.flush()
+    case.wait(16000)
+    case.op(S_CHECK_CFG_DONE)
+    case.wait_cfg()
+    case.model.age_known = True
     case.quiet()
     case.final()
     return case
