@@ -467,13 +467,14 @@ and an address is in at most one way of its row.
   below.
 - Lookups have priority on the table. Learning, aging, flushes and
   configuration access use the cycles that no lookup takes, and among
-  themselves are served in that order. While a configuration request
-  waits for the table or works on it (``MAC_READ``, ``MAC_WRITE``,
-  ``MAC_DELETE``, ``MAC_FLUSH`` and the flush of ``VC_CLOSE``),
-  ``lkp_req_ready`` is low for one cycle after each cycle in which a
-  lookup holds back a table access, and is never low for two cycles in a
-  row. Outside such a request, learning and aging wait while lookups take
-  every cycle.
+  themselves are served in that order, except that after an aging visit a
+  waiting flush row or configuration access goes before the next visit.
+  While a configuration request waits for the table or works on it
+  (``MAC_READ``, ``MAC_WRITE``, ``MAC_DELETE``, ``MAC_FLUSH`` and the
+  flush of ``VC_CLOSE``), ``lkp_req_ready`` is low for one cycle after
+  each cycle in which a lookup holds back a table access, and is never low
+  for two cycles in a row. Outside such a request, learning and aging wait
+  while lookups take every cycle.
 
 Configuration packets
 ---------------------
@@ -638,9 +639,10 @@ Time of ``VC_CLOSE``
 last word of the reply before it, to the first word of its own reply.
 Cycles in which ``frm_valid`` is high and ``frm_ready`` low are not
 counted, because the reply waits for the frames queued ahead of the VC's
-own. With lookups at any rate up to one per cycle and ``MAC_AGE`` 0 or at
-least 1,024, the reply comes within 10,100 core cycles (86 us). Without
-lookups or queued frames it takes about 2,600.
+own. With lookups at any rate up to one per cycle, the reply comes within
+10,100 core cycles (86 us) when ``MAC_AGE`` is 0 or at least 1,024, and
+within 16,100 (137 us) at any other value. Without lookups or queued
+frames it takes about 2,600.
 
 .. list-table:: Worst case in core cycles
    :header-rows: 1
@@ -671,13 +673,15 @@ lookups or queued frames it takes about 2,600.
 The flush takes the 512 rows in turn. A table operation takes at most 10
 cycles, one to be chosen, then its read, three cycles to catch and decide,
 and its write. The read and the write wait at most two cycles each for
-lookups, by the rule above. Learning and aging go before the next row.
-Learning requests are at most the four in the queue, one for each of the
-17 frames already queued or on ``frm`` and the 4 cells in the FIFO or in
-transfer, and one for each cell that arrives, at most one every 63.4
-cycles. Aging visits are one every ``MAC_AGE`` cycles. A ``MAC_AGE``
-below 1,024 lengthens the flush, and one below 10 can keep the table
-engine busy with aging for ever, so no bound is given for it.
+lookups, by the rule above. Learning goes before the next row, and so
+does at most one aging visit. Learning requests are at most the four in
+the queue, one for each of the 17 frames already queued or on ``frm`` and
+the 4 cells in the FIFO or in transfer, and one for each cell that
+arrives, at most one every 63.4 cycles. Aging visits are one every
+``MAC_AGE`` cycles. Below a ``MAC_AGE`` of 1,024 one visit is counted for
+each row, so the flush takes at most T = 10 (512 + 512 + 26 + T / 63.4),
+which is 12,470 cycles. With the other rows of the table the sum is
+15,990, rounded up to 16,100.
 
 MAC words
 ~~~~~~~~~
@@ -872,8 +876,9 @@ Requests that meet
   queued is dropped, one that has started on ``frm`` ends normally, and the
   reply waits for both.
 - Learning against lookup against aging. Lookup first, then learning, aging,
-  then flushes and configuration. Within one row the later write wins, and
-  a lookup sees only writes made before its row is read.
+  then flushes and configuration, with the one exception after an aging
+  visit given under MAC learning and lookup. Within one row the later
+  write wins, and a lookup sees only writes made before its row is read.
 - ``MAC_FLUSH`` and the flush of ``VC_CLOSE`` visit each row once; a
   learning request that waits while a row is flushed is applied after it.
 - Bank walks. A slot read and a cell write that are ready in the same cycle

@@ -860,10 +860,14 @@ The table engine does one row at a time, as a read-modify-write. It reads
 both ways, catches the entries from the wrapper flops two cycles later
 (before a lookup read can replace them), decides, and writes the ways that
 change. Its requests are chosen in this order: the head of the learning
-queue, a due aging visit, then the row of the configuration operation. A
-flush takes the rows in turn and lets waiting learning and aging requests
-in between rows. A learning request leaves its queue of four when its row
-is read.
+queue, a due aging visit, then the row of the configuration operation.
+After an aging visit, though, a waiting configuration row goes before the
+next visit (``cfg_turn``). A ``MAC_AGE`` no longer than a visit (5
+cycles, 7 with a lookup in every cycle) makes the next one due before the
+engine is idle again, and without that exception no configuration row
+would ever be chosen. A flush takes the rows in turn
+and lets waiting learning requests and at most one aging visit in between
+rows. A learning request leaves its queue of four when its row is read.
 
 
 Floorplan

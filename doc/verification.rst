@@ -69,8 +69,9 @@ and the testbench reads them from there with ``+cases=DIR``.
 
 A reply word is compared under its mask. The masks hide the head slot of
 ``VC_READ`` word 4, which depends on the free list order, the cell count
-of a VC that receives cells while it is read, and the fields of a MAC entry
-that is no longer valid.
+of a VC that receives cells while it is read, the fields of a MAC entry
+that is no longer valid, and the age of a dynamic MAC entry while aging
+runs.
 
 Testbench
 ---------
@@ -112,7 +113,9 @@ these models work alongside it:
 - A ``VC_CLOSE`` timer. It counts from the later of the request's last
   word and the end of the reply before it to the reply's first word,
   leaves out cycles in which ``frm_ready`` holds back a beat, and fails
-  the run above the interface note's bound of 10,100 cycles.
+  the run above 10,100 cycles, the interface note's bound for ``MAC_AGE``
+  0 or at least 1,024. The closes at smaller values in the mac run have no
+  frames queued ahead and are held to the same figure.
 - A reset monitor. From the third edge of a domain's clock after a pin
   falls, ``cfg_in_ready``, ``lkp_req_ready``, ``frm_valid``,
   ``cfg_out_valid`` and ``lkp_rsp_valid`` must be low and
@@ -202,9 +205,11 @@ sign-off simulator.
        learning queue counted in ``CNT_LEARN_DROP``, aging, a
        ``VC_CLOSE`` that must reply within 6,000 cycles while 9,000
        lookups come one per cycle, a ``MAC_FLUSH`` and a ``MAC_WRITE``
-       among such lookups, and the flush of ``VC_CLOSE``
-     - 399 us
-     - 0.14 s
+       among such lookups, the flush of ``VC_CLOSE``, and every table
+       operation and both flushes at ``MAC_AGE`` 1 to 7, without lookups
+       and with one in every cycle
+     - 1222 us
+     - 0.95 s
    * - ``fairness``
      - two of four enabled PHYs always holding cells (bound 1), all four
        (bound 3), and three of four enabled with the disabled PHY's cells
@@ -239,6 +244,25 @@ sign-off simulator.
      - 44 us
      - 0.06 s
 
+The last cases of the mac run set ``MAC_AGE`` to each value from 7 down
+to 1, where the next aging visit can be due before the last one has
+ended. At each value they send ``MAC_READ``, ``MAC_WRITE``,
+``MAC_DELETE``, ``MAC_FLUSH`` and ``VC_CLOSE``, without lookups and with
+a lookup in every cycle (the flushes at ``MAC_AGE`` 7 only). The table
+operations must be answered within a fixed window and each ``VC_CLOSE``
+within the timer's bound. The first case, ``mac_read_at_mac_age_2``, is
+a ``MAC_READ`` of an empty entry between writes of 2 and 0 to
+``MAC_AGE``. On the RTL of commit ``9cac317``, where a due aging visit
+always went before a table operation, it failed with
+
+.. code-block:: text
+
+   ERROR 379159.0 ns: case mac_read_at_mac_age_2: request not answered within the reply window
+
+and the port stayed stuck until the watchdog ended the run at 2,500 us.
+On the present RTL the run passes, and each ``VC_CLOSE`` without lookups
+takes about 5,140 cycles at every one of these values.
+
 The scan run is not one of the runs in ``design.json``. It is an extra
 bench of the sign-off configuration, the same testbench with
 ``+test=scan``, because the netlist simulations repeat the runs of
@@ -262,8 +286,8 @@ The run fails if a measured stream takes more than 27 cycles per cell or
 the workload has a bubble.
 
 Every run with a ``VC_CLOSE`` prints ``FIGURE vc_close_cycles``, the
-longest one it timed (2,618 in the workload, 3,607 in ``mac`` with a
-lookup in every cycle).
+longest one it timed (2,618 in the workload, 7,195 in ``mac`` at
+``MAC_AGE`` 7 with a lookup in every cycle).
 
 The fairness run prints two more figures:
 

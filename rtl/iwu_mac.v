@@ -269,15 +269,21 @@ module iwu_mac (
     reg          flush_active;
     reg  [8:0]   flush_row;
     reg  [8:0]   init_row;
+    reg          cfg_turn;      // an aging visit was the last choice
 
     wire [8:0]   learn_row = row_hash(lq_head_mac);
     wire [8:0]   cfg_row   = row_hash(mac_wmac);
     wire         eng_idle  = (eng_state == ENG_IDLE) & init_done;
     wire         cfg_start = mac_req & ~cfg_busy & ~mac_done;
+    wire         cfg_wait  = flush_active | cfg_start;
     wire         flush_op  = (mac_op == OP_FLUSH) | (mac_op == OP_FLUSH_VC);
+
+    // A MAC_AGE shorter than a visit makes the next visit due before the
+    // engine is idle again, so a waiting table operation goes first after
+    // each visit. Otherwise it would never be chosen.
     wire         pick_learn = eng_idle & (lq_count != 3'd0);
-    wire         pick_age   = eng_idle & ~pick_learn & age_due;
-    wire         pick_cfg   = eng_idle & ~pick_learn & ~age_due & (flush_active | cfg_start);
+    wire         pick_age   = eng_idle & ~pick_learn & age_due & ~(cfg_turn & cfg_wait);
+    wire         pick_cfg   = eng_idle & ~pick_learn & (~age_due | cfg_turn) & cfg_wait;
 
     assign age_go = pick_age;
 
@@ -380,12 +386,17 @@ module iwu_mac (
             write1       <= 1'b0;
             cfg_busy     <= 1'b0;
             flush_active <= 1'b0;
+            cfg_turn     <= 1'b0;
             mac_done     <= 1'b0;
             mac_status   <= STATUS_DONE;
         end else begin
             mac_done <= 1'b0;
             if (mac_done)
                 cfg_busy <= 1'b0;
+            if (pick_age)
+                cfg_turn <= 1'b1;
+            else if (eng_idle && !pick_learn)
+                cfg_turn <= 1'b0;
 
             case (eng_state)
                 ENG_IDLE: begin
