@@ -163,19 +163,25 @@ proc repair_clock_slews {limit prefix {skip ""} {resize_only 0}} {
 
         # The new buffer stands half way from the driver to the far
         # loads' centre, so that both nets get shorter. Where that falls
-        # on a macro or across the middle row it stands at the far load
-        # nearest that centre, which is free ground.
+        # on a macro it moves along the same line to the nearest point
+        # clear of macros. At the far loads it would leave the driver's
+        # wire as long as before, so a net with no such point is left.
         lassign [leaf_centre $far] far_x far_y
-        set middle_x [expr {($far_x + $driver_x) / 2}]
-        set middle_y [expr {($far_y + $driver_y) / 2}]
-        if {[on_macro $middle_x $middle_y] || ($driver_y > $row_high) != ($far_y > $row_high)} {
-            set nearest [lindex [lsort -real -index 3 [lmap load $far {
-                lassign $load iterm x y
-                list $iterm $x $y [expr {abs($x - $far_x) + abs($y - $far_y)}]
-            }]] 0]
-            set middle_x [lindex $nearest 1]
-            set middle_y [lindex $nearest 2]
+        set spot ""
+        foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8} {
+            set x [expr {$driver_x + $fraction * ($far_x - $driver_x)}]
+            set y [expr {$driver_y + $fraction * ($far_y - $driver_y)}]
+            if {![on_macro $x $y]} {
+                set spot [list $x $y]
+                break
+            }
         }
+        if {$spot eq ""} {
+            puts [format "clock slew %s: %.3f ns, no point clear of macros between driver and loads, not cut" \
+                [$net getName] $slew]
+            continue
+        }
+        lassign $spot middle_x middle_y
         set middle [list [list {} $middle_x $middle_y]]
         switch -- $master {
             sg13g2_buf_16 { set buffer_master sg13g2_buf_8 }
