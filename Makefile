@@ -334,16 +334,21 @@ signoff-b0:
 # ============================================================================
 # The functional checks need only the sources and run beside the flow.
 
-.PHONY: test test-function xcheck cases
+.PHONY: test test-function xcheck long-timeout cases
 
 test:
 	$(MAKE) -j2 test-function flow-ci
 
-test-function: xcheck
+test-function: xcheck long-timeout
 	signoff run signoff/kakapo_iwu.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 xcheck:
 	scripts/xcheck.sh
+
+# The bench's run of REASM_TIMEOUT 0xFFFE and 0xFFFF, about 8.4 million
+# core cycles, which is too long for the runs of design.json.
+long-timeout:
+	scripts/long_timeout.sh
 
 # Regenerates the bench's inputs in tests/cases from the reference model.
 cases:
@@ -363,7 +368,7 @@ cases:
 SIGNOFF_BUILD    = build/signoff/kakapo_iwu
 SIGNOFF_B0_BUILD = build/signoff/kakapo_iwu_b0
 SIGNOFF_OUT      = build/signoff/full
-SIGNOFF_CHECKS   = views check-models signoff-run xcheck check-floorplan check-clocks check-tm2 scan-shift scan-capture b0-budgets
+SIGNOFF_CHECKS   = views check-models signoff-run xcheck long-timeout check-floorplan check-clocks check-tm2 scan-shift scan-capture b0-budgets
 RECORD          ?=
 
 .PHONY: signoff signoff-run signoff-a0-chain signoff-b0-chain

@@ -2467,7 +2467,57 @@ def scan():
     return case
 
 
-RUNS = [workload, ready, walks, errors, buffer, config, mac, fairness, core_reset, utp_reset, both_resets, scan]
+# The stamp of a cell is written about 400 cycles before quiet() returns.
+# Each frame is read 100 cycles before its timeout and 100 cycles after one
+# more tick and an idle sweep of 1536 cycles.
+LONG_TICK = 64
+STAMP_TO_QUIET = 400
+
+
+def silent_frame(case, vc, timeout):
+    case.case("frame_silent_for_%d_ticks" % timeout)
+    case.reg_write(REG_REASM_TIMEOUT, timeout)
+    case.wait_cfg()
+    cells = case.frame_cells(vc, sdu_for(case.rng, vc, "routed", 120))
+    assert len(cells) == 3
+    case.add_cell(cells[0])
+    case.quiet()
+    before = timeout * LONG_TICK - 100
+    case.wait(before - STAMP_TO_QUIET)
+    case.vc_read(vc)
+    case.reg_read(COUNTER_BASE + COUNTERS.index("TIMEOUT"))
+    case.wait((timeout + 1) * LONG_TICK + 1536 + 100 - before)
+    case.model.timeout_all()
+    case.vc_read(vc)
+    case.reg_read(COUNTER_BASE + COUNTERS.index("TIMEOUT"))
+    case.reg_read(REG_STATUS)
+    case.wait_cfg()
+
+
+# Each timeout takes 4.2 million cycles, too long for the runs of design.json.
+def long_timeout():
+    case = Case("long_timeout", 1414, 80000)
+    rng = case.rng
+    start(case)
+    vc = make_vcs(rng, 1, modes=[3])[0]
+
+    case.case("long_timeout_setup")
+    case.reg_write(REG_REASM_TICK, LONG_TICK)
+    case.open_all([vc])
+    case.quiet()
+
+    silent_frame(case, vc, 0xFFFE)
+    silent_frame(case, vc, 0xFFFF)
+
+    case.case("frame_after_the_timeouts")
+    case.send_frame(vc, sdu_for(rng, vc, "routed", 120))
+    case.quiet()
+    case.final()
+    return case
+
+
+RUNS = [workload, ready, walks, errors, buffer, config, mac, fairness, core_reset, utp_reset, both_resets, scan,
+        long_timeout]
 
 
 def main():
@@ -2482,7 +2532,7 @@ def main():
     for run in RUNS:
         case = run()
         sizes = case.write()
-        print("%-11s %5d cells %5d request words %4d frames %5d lookups" % (
+        print("%-12s %5d cells %5d request words %4d frames %5d lookups" % (
             case.name, len(case.cells), sizes[1], sizes[3], sizes[5]))
 
 

@@ -1,4 +1,4 @@
-// Clock gate model for the scan shift simulation, which Liberty's statetable leaves out.
+// Clock gate model for the project's own Verilator simulations.
 module sg13g2_slgcp_1 (
     input  wire CLK,
     input  wire GATE,

@@ -256,7 +256,8 @@ make test
 ```
 
 runs the lock, design, bench, coverage and mutant checks of `signoff`, the
-four-state reset simulation, and the flow through global and detailed
+four-state reset simulation, the testbench's long reassembly timeout run
+(`scripts/long_timeout.sh`), and the flow through global and detailed
 placement with its floorplan check and `signoff run --early`. CI runs the
 same command from `.ci/run`.
 
@@ -278,8 +279,8 @@ detailed route, `make cases` to regenerate the bench's inputs from the
 reference model, and `make signoff`, which rebuilds the design from a
 clean checkout to GDS and runs the full sign-off and the project's own
 checks (clock skew, insertion and gate enables, TopMetal2, scan shift
-and capture, timing models against flat timing, four-state reset,
-floorplan, B0 budgets) on A0, and builds B0 on that A0
+and capture, timing models against flat timing, four-state reset, long
+reassembly timeout, floorplan, B0 budgets) on A0, and builds B0 on that A0
 with its views and runs its sign-off and checks beside them. It takes
 about two and a half hours at 4 threads (8 for routing) and runs outside
 CI. `runs/signoff.csv` is written by `signoff run ... --record` for both
