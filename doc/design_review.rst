@@ -198,7 +198,8 @@ Further cases in the plan
        for ``REASM_TIMEOUT`` ticks of ``REASM_TICK`` cycles. The scan
        runs between cells, one VC per step.
      - ``+test=buffer``, open frames left on silent VCs until the buffer
-       would fill
+       would fill, and ``+test=long_timeout`` at ``REASM_TIMEOUT`` 0xFFFE
+       and 0xFFFF
    * - D
      - Removing one VC table entry leaves an empty place in the probe
        sequence of another live VC, whose cells are then missed.

@@ -350,9 +350,11 @@ The reassembly timer ticks every ``REASM_TICK`` core cycles. Between cells
 the reassembly scans the VCs in turn, and drops an open frame that has had
 no cell for more than ``REASM_TIMEOUT`` ticks. Each VC is visited at least
 once every 256 cells, and continuously while no cell is waiting. A sweep
-of all 256 VCs then takes 1536 core cycles, so with ``REASM_TICK`` at least
-1536 a frame is dropped within one tick of its timeout when the block is
-idle.
+of all 256 VCs then takes 1536 core cycles. At every ``REASM_TIMEOUT``
+from 1 to 0xFFFF, a frame is kept for ``REASM_TIMEOUT`` ticks after its
+last cell and dropped within one more tick and one sweep. With
+``REASM_TICK`` at least 1536 that is within one tick of its timeout when
+the block is idle.
 ``REASM_TIMEOUT`` 0 turns the timeout off.
 
 Encapsulation

@@ -368,6 +368,39 @@ wait. Both are below the 63.4 core cycles of one cell at the port's full
 rate, so the rate is sustained even with a VC operation between every two
 cells.
 
+Each VC has one word in the reassembly context. A cell or a timeout step
+writes bits 62:20 under a mask, and ``VC_OPEN``, ``VC_CLOSE`` and the table
+clear write the whole word.
+
+.. list-table:: Reassembly context word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63
+     - VC open
+   * - 62
+     - frame in progress
+   * - 61
+     - discard, cells ignored up to the end of the frame
+   * - 60:52
+     - head slot
+   * - 51:43
+     - tail slot
+   * - 42:37
+     - cells in the frame
+   * - 36:20
+     - stamp, the tick count at the last cell or timeout step
+   * - 19:0
+     - unused, 0
+
+The tick count is 17 bits and steps every ``REASM_TICK`` cycles. A timeout
+step drops the frame when the tick count less the stamp, taken modulo
+2^17, is above ``REASM_TIMEOUT``. That holds from one tick past the
+timeout for at least 65,536 ticks (4.2 million cycles at the smallest
+``REASM_TICK`` of 64), far longer than a sweep, so the scan always finds
+it, at 0xFFFF too.
+
 Cell FIFO depth
 ---------------
 

@@ -238,12 +238,34 @@ sign-off simulator.
        frames of two VCs
      - 44 us
      - 0.06 s
+   * - ``long_timeout``
+     - the first cell of a three-cell frame left on one VC at
+       ``REASM_TICK`` 64 and ``REASM_TIMEOUT`` 0xFFFE, then 0xFFFF, read
+       100 cycles before each timeout (frame in progress) and 100 cycles
+       after one more tick and an idle sweep (frame dropped and counted,
+       slot free), then a whole frame on the VC
+     - 71,448 us
+     - 40 s
 
 The scan run is not one of the runs in ``design.json``. It is an extra
 bench of the sign-off configuration, the same testbench with
 ``+test=scan``, because the netlist simulations repeat the runs of
 ``design.json`` and on the scanned netlist ``scan_en`` shifts every chain.
 It counts for coverage and mutants, but not at a release.
+
+The long timeout run is in neither ``design.json`` nor the sign-off
+configuration, because each of its timeouts takes about 4.2 million core
+cycles. ``make long-timeout`` (``scripts/long_timeout.sh``) builds the
+testbench in Verilator at ``-O2`` with the kit's SRAM models and the clock
+gate model of ``tb/scan_cells.v``, runs it and fails unless the bench's
+last line is ``BENCH PASS``. The build takes about 9 s on four threads,
+and the wall time above is that of this build. A file given as an
+argument takes the place of the design file of the same name. Both
+``make test`` and ``make signoff`` run it. We saw the run fail on the RTL
+with a 16-bit tick count and stamp. At 0xFFFE the frame was still in progress,
+with ``CNT_TIMEOUT`` at 0, 1,722 cycles after its timeout, and at 0xFFFF
+the frame was never dropped. It passes with the 17-bit count (Kakapo-IWU
+specification, Reassembly sequencer).
 
 All resets are 160 ns long, the interface note's minimum, except the
 staggered and long ones. Reset phases are spread over the clock period.
@@ -590,13 +612,18 @@ of its own and judges it with ``signoff run signoff/kakapo_iwu.toml``, in
 both modes (``func`` and ``shift``) at the slow, typical and fast corners,
 with DRC and LVS. The project's own checks then run on the same build,
 each as a make target that takes ``BUILD=`` and builds nothing. Every
-check runs even when another has failed. Each has a ``[[fault]]`` entry in
-``signoff/kakapo_iwu.toml``, in which a script under ``tests/faults``
-damages a copy of the build and the target must fail:
+check runs even when another has failed. Each, except the long timeout
+run, has a ``[[fault]]`` entry in ``signoff/kakapo_iwu.toml``, in which a
+script under ``tests/faults`` damages a copy of the build and the target
+must fail:
 
 - ``make xcheck`` (``scripts/xcheck.sh``), the four-state reset check
   above. Its fault removes the reset of the configuration skid count, so
   ``cfg_in_ready`` is unknown once the tables are clear.
+- ``make long-timeout`` (``scripts/long_timeout.sh``), the long timeout
+  run of the testbench on the RTL. It stays out of the sign-off
+  configuration and has no fault entry. Its failure on the RTL with a
+  16-bit stamp is given under Runs.
 - ``make check-floorplan`` (``scripts/check_floorplan``) on the placed
   database: utilization at the floorplan, outline, macro rows, gaps,
   halos, pin sides, layers and the scan chains (8 chains within 20% of
@@ -758,6 +785,7 @@ How to run
    python3 model/gen_cases.py
    signoff run signoff/kakapo_iwu.toml --only design,bench --out build/bench
    scripts/xcheck.sh
+   scripts/long_timeout.sh
    scripts/scan_shift
    scripts/scan_capture
    signoff run signoff/kakapo_iwu.toml --only faults --out build/so_faults
@@ -774,8 +802,9 @@ Not covered
   placed from the ports.
 - The exact timing of aging visits and of the timeout scan. The bench
   checks only that dynamic entries are still found at 2.4 sweeps and gone
-  at 6.9 sweeps (``MAC_AGE`` 4), and that a silent frame is dropped after
-  its timeout plus one scan.
+  at 6.9 sweeps (``MAC_AGE`` 4), and that a silent frame is kept until
+  its timeout and dropped after one more tick and one scan, within 100
+  cycles of each in the long timeout run.
 - With ``scan_en`` high in the RTL, the gated groups outside the
   configuration unit's request path and register fields. The scan run
   resets the core after its window, and the scan shift and capture

@@ -102,7 +102,7 @@ module iwu_reasm (
 
     // Reassembly context: open, frame, discard, head, tail, cells, stamp.
     localparam [63:0] MASK_ALL   = {64{1'b1}};
-    localparam [63:0] MASK_FRAME = 64'h7FFF_FFFF_FFE0_0000;
+    localparam [63:0] MASK_FRAME = 64'h7FFF_FFFF_FFF0_0000;
     // CRC context: residue above VC word 1 (VPI, VCI, mode).
     localparam [63:0] MASK_CRC   = 64'hFFFF_FFFF_0000_0000;
 
@@ -160,16 +160,19 @@ module iwu_reasm (
     wire        hdr_oam  = hdr[3];      // PTI 4 to 7
 
     // TICK
+    // The tick count and the context stamp are one bit wider than
+    // REASM_TIMEOUT. An idle count above the timeout then holds for at
+    // least 65,536 ticks before it wraps, far longer than a sweep.
     reg  [15:0] tick_div;
-    reg  [15:0] tick_now;
+    reg  [16:0] tick_now;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tick_div <= 16'd0;
-            tick_now <= 16'd0;
+            tick_now <= 17'd0;
         end else if (tick_div + 16'd1 >= reasm_tick) begin
             tick_div <= 16'd0;
-            tick_now <= tick_now + 16'd1;
+            tick_now <= tick_now + 17'd1;
         end else begin
             tick_div <= tick_div + 16'd1;
         end
@@ -369,7 +372,7 @@ module iwu_reasm (
     reg  [8:0]  ctx_head;
     reg  [8:0]  ctx_tail;
     reg  [5:0]  ctx_cells;
-    reg  [15:0] ctx_stamp;
+    reg  [16:0] ctx_stamp;
     reg  [31:0] ctx_crc;
     reg  [7:0]  ctx_vpi;
     reg  [15:0] ctx_vci;
@@ -401,7 +404,7 @@ module iwu_reasm (
         ctx_head    <= reasm_rdata[60:52];
         ctx_tail    <= reasm_rdata[51:43];
         ctx_cells   <= reasm_rdata[42:37];
-        ctx_stamp   <= reasm_rdata[36:21];
+        ctx_stamp   <= reasm_rdata[36:20];
         ctx_crc     <= crc_rdata[63:32];
         ctx_vpi     <= crc_rdata[31:24];
         ctx_vci     <= crc_rdata[23:8];
@@ -432,8 +435,8 @@ module iwu_reasm (
     wire [8:0]  head_next   = ctx_frame ? ctx_head : cell_slot;
     wire        oversize    = cells_next > max_cells;
     wire        crc_ok      = (crc_value == CRC_RESIDUE);
-    wire [15:0] idle_ticks  = tick_now - ctx_stamp;
-    wire        timed_out   = ctx_open && ctx_frame && (reasm_timeout != 16'd0) && (idle_ticks > reasm_timeout);
+    wire [16:0] idle_ticks  = tick_now - ctx_stamp;
+    wire        timed_out   = ctx_open && ctx_frame && (reasm_timeout != 16'd0) && (idle_ticks > {1'b0, reasm_timeout});
 
     // Length fits the cell count when 48 n - 55 <= Length <= 48 n - 8.
     wire [10:0] cells_bytes = {cells_next, 5'd0} + {1'b0, cells_next, 4'd0};
@@ -448,9 +451,9 @@ module iwu_reasm (
 
     // Context words written back
     wire [63:0] frame_clear = {2'b00, ~hdr_last & (ctx_discard | oversize | ~slot_avail),
-                               9'd0, 9'd0, 6'd0, tick_now, 21'd0};
-    wire [63:0] frame_open  = {1'b0, 1'b1, 1'b0, head_next, cell_slot, cells_next, tick_now, 21'd0};
-    wire [63:0] frame_done  = {3'b000, 9'd0, 9'd0, 6'd0, tick_now, 21'd0};
+                               9'd0, 9'd0, 6'd0, tick_now, 20'd0};
+    wire [63:0] frame_open  = {1'b0, 1'b1, 1'b0, head_next, cell_slot, cells_next, tick_now, 20'd0};
+    wire [63:0] frame_done  = {3'b000, 9'd0, 9'd0, 6'd0, tick_now, 20'd0};
 
     // SEQUENCER
     always @(*) begin
