@@ -357,75 +357,18 @@ Mutants
 -------
 
 The sign-off mutant check draws 30 mutants over all modules and 20 in
-control logic, and the numbers below are those of the default draw. A
-survivor gets a test when some input sequence makes a port differ and the
-behaviour is specified. These were answered that way:
+control logic, and the numbers below are those of the default draw for the
+RTL at this commit. A survivor gets a test when some input sequence makes a
+port differ and the behaviour is specified.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 45 45
-
-   * - Mutant
-     - Change
-     - Test
-   * - 17 (all)
-     - bit 14 of the queue's clear mask stuck, so descriptor 14 loses its
-       in-use flag and a close no longer finds the frame in it
-     - config run, close after the output took the head of the queue; the
-       frame in descriptor 14 leaves after the close
-   * - 25 (all)
-     - the selected PHY is polled in the first two cycles of its cells
-     - poll order checker, every run
-   * - 104 (control)
-     - the chain tail of a failed frame is overwritten while its return
-       waits for another return with the buffer full
-     - buffer run, chain returns meeting with the buffer full; frames that
-       were open then come out with other cells' data
-
-The logic added for PHY fairness and the bounded ``VC_CLOSE`` is in the
-draw too, and every such mutant was caught. Mutant 22 (all) stops every
-selection and 92 (control) inverts the one-cycle drop of
-``lkp_req_ready``, both caught first by the UTOPIA reset run. Mutant 106
-(control) stops the drop for engine reads and is caught by the mac run.
-
-These stay, with the reason why no port-level test is sensible or
-possible:
-
-- 3 (all), ``config_used`` updated only outside the idle state. When a
-  cell is waiting, a request then waits for a timeout step (about 6
-  cycles) that it would otherwise go ahead of. Nothing else changes, and the interface note's
-  rules (one cell at a time, at most one configuration change between two
-  cells) still hold. Under full-rate traffic the reply times differ by a
-  few cycles, less than their own spread (the longest ``VC_READ`` in a
-  series of back-to-back reads went from 40 to 43 cycles), so only a
-  cycle-exact latency would catch it. On an idle block the replies are the
-  same to the cycle.
-- 19 (all), ``cnt_oversize`` without its reset. The flop then loads its
-  next state at every ``core_clk`` edge of a reset, and that is 0 while
-  the sequencer is held in its first state. A pulse that is high when the
-  reset falls is cleared at the first edge inside the reset, while the
-  counter stage that reads it is still in reset. The mutant shows only
-  when a core reset holds no ``core_clk`` edge. In function the logic
-  reset comes from the third flop of ``iwu_reset`` and spans at least one
-  edge. With ``test_mode`` high it follows the pin, which would then have
-  to be low for less than one core period (8.51 ns). The specification
-  requires 160 ns, and its own derivation needs 63 ns (Kakapo-IWU
-  specification, Minimum reset length), so no test within the
-  specification can show it.
-- 103 (control), ``wr_data`` loaded while the write walk waits for its
-  grant. It loads word 0 of the cell at the head of the FIFO, which is the
-  value that the grant cycle loads anyway, and that word cannot change
-  while the cell is held. Before the grant nothing reads ``wr_data``, since
-  the CRC is not enabled and no write walk is in flight.
-
-The gated RTL of release 1.1 changes the text of most units, so the
-default draw is a new one. Before the scan run the bench caught 27 of 30
-mutants over all modules and 20 of 20 in control logic (sign-off run of
-the merged RTL, commit ``f8e9c8c``). With it the bench catches 28 of 30
-and 20 of 20, and coverage is 98.82% of lines and 98.63% of branches
-(sign-off run of commit ``a04f142``, checks lock, design, bench, coverage
-and mutants). A release counts the runs of ``design.json`` alone, which
-give 27 of 30, 98.82% and 98.4%.
+The bench catches 28 of 30 mutants over all modules and 20 of 20 in
+control logic, and coverage is 98.82% of lines and 98.63% of branches
+(checks lock, design, bench, coverage and mutants on commit ``75291b3``).
+A release counts the runs of ``design.json`` alone, which give 27 of 30,
+98.8% and 98.4%. The logic that resumes a cell after a late start of cell
+is in the draw: mutant 16 (all), a constant of the state choice that
+resumes, and 95 (control), the end of ``resume_due`` taken on every cycle
+of a window, are both caught by the errors run's late start of cell case.
 
 The scan run catches mutant 5 (all), the test enable of the gate
 ``u_cfg.u_gate_request`` stuck at 0. With ``scan_en`` high every gate is
@@ -478,10 +421,19 @@ possible:
   gap that an operation takes. The interface note fixes
   neither (Kakapo-IWU interface, Requests that meet), and its one latency
   bound, 10,100 cycles for ``VC_CLOSE``, is far above the change, so only
-  a cycle-exact latency would catch it, as with survivor 3 of the earlier
-  draw.
-- 19 (all), ``cnt_oversize`` without its reset, for the reason given
-  above.
+  a cycle-exact latency would catch it.
+- 20 (all), ``cnt_oversize`` without its reset. The flop then loads its
+  next state at every ``core_clk`` edge of a reset, and that is 0 while
+  the sequencer is held in its first state. A pulse that is high when the
+  reset falls is cleared at the first edge inside the reset, while the
+  counter stage that reads it is still in reset. The mutant shows only
+  when a core reset holds no ``core_clk`` edge. In function the logic
+  reset comes from the third flop of ``iwu_reset`` and spans at least one
+  edge. With ``test_mode`` high it follows the pin, which would then have
+  to be low for less than one core period (8.51 ns). The specification
+  requires 160 ns, and its own derivation needs 63 ns (Kakapo-IWU
+  specification, Minimum reset length), so no test within the
+  specification can show it.
 
 Four-state check
 ----------------
