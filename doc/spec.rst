@@ -1015,6 +1015,22 @@ behaviour at the ports. ``RX_FIFO_CELLS`` stays 3, and at the floorplan
 the gated netlist fills 50.29% of the same core, since the gates took the
 place of the hold multiplexers.
 
+Release 1.2 moves the freeze to commit ``75291b3`` for four faults seen
+at the ports, each with a bench case that fails on the RTL before it:
+
+- A ``MAC_AGE`` no longer than an aging visit kept the table engine on
+  aging, so table requests were never answered. A waiting table
+  operation now goes before the next visit.
+- ``REASM_TIMEOUT`` 0xFFFF never dropped an abandoned frame, and values
+  near it could miss the drop, because the 16-bit tick and stamp wrapped.
+  Both are now 17 bits.
+- A UTOPIA reset on a cell's last word committed a good cell as a parity
+  error, because the input register's flags took the port reset. They
+  now take the logic reset.
+- A start of cell on the last two words of a window lost the new cell.
+  The PHY is now selected again and resumes the cell (see PHY
+  selection).
+
 The testbench passes every run on the frozen RTL and reaches the
 coverage goal of 90% of lines and branches, which CI checks on every
 landing. From freeze on, an RTL change needs a reason from a report, a
