@@ -107,8 +107,11 @@ output's pin capacitance (2 to 12 fF) is the block's own wire to the pin.
 A timer adds it to the chip's load, and a reading of the tables by hand
 must add it too.
 
-Figures of the A0 models (run release11b, read from ``views/a0``), in ns, with
-outputs at 20 fF. Input figures are the setup and hold at the pin against
+Figures of the A0 models of release 1.1 (run release11b), in ns, with
+outputs at 20 fF. The release 1.2 views in ``views/a0`` and ``views/b0``
+were held to flat timing by ``make check-models`` (within 1.2 ps at every
+port and corner, run rel12), but the two tables below were not read again
+from them. Input figures are the setup and hold at the pin against
 the block's clock pin. The insertion is the models' clock tree path, and
 the output figures are the table values at 20 fF, without the pin's own
 capacitance.
@@ -240,13 +243,13 @@ Clocks
    * - ``core_clk``
      - 117.5 MHz (8.51 ns)
      - the chip's core clock
-     - south edge near the middle, 2.767 ns of insertion delay and
-       0.398 ns of skew at slow (run release11b, limit 3.0 ns and 0.6 ns)
+     - south edge near the middle, 2.539 ns of insertion delay and
+       0.337 ns of skew at slow (run rel12, limit 3.0 ns and 0.6 ns)
    * - ``utp_clk``
      - 50 MHz (20 ns)
      - the chip's UTOPIA clock, which also clocks the DSL block's receive port
-     - north edge at the west end, asynchronous to ``core_clk``, 1.796 ns
-       of insertion and 0.397 ns of skew at slow (run release11b)
+     - north edge at the west end, asynchronous to ``core_clk``, 1.683 ns
+       of insertion and 0.251 ns of skew at slow (run rel12)
 
 From release 1.2 the block's constraints hold every pin of both clock
 trees to a transition of 0.25 ns at every corner and in both modes
@@ -346,10 +349,10 @@ Data and valid are registered at the pins in both directions. On
 in which it is sampled, so ``frm_ready`` and ``cfg_out_ready`` drive load
 enables through a buffer tree. The lookup response has no ready.
 
-Measured on the A0 of the release 1.1 build (run release11b, sign-off's
-own extraction): the worst function setup slack is +0.352 ns at slow,
-from the configuration address register into a reply word, and the worst
-hold slack +0.080 ns at fast, over all ports and registers. The B0 layout
+Measured on the A0 of the release 1.2 build (run rel12, sign-off's own
+extraction): the worst function setup slack is +0.380 ns at slow, from
+the core reset's logic flop into a clock gate's enable, and the worst
+hold slack +0.082 ns at fast, over all ports and registers. The B0 layout
 of the same run, timed with the B0 budgets and the flow's extraction
 (``make b0``, ``flow/scripts/b0_budgets.tcl`` on the B0 database), gives:
 
@@ -360,17 +363,17 @@ of the same run, timed with the B0 budgets and the flow's extraction
      - Setup at slow
      - Hold at fast
    * - frame inputs (4.43 ns)
-     - +0.483 ns
-     - +0.271 ns
+     - +0.413 ns
+     - +0.115 ns
    * - frame outputs (4.43 ns)
-     - +2.535 ns
-     - +0.214 ns
+     - +2.334 ns
+     - +0.226 ns
    * - lookup inputs (4.26 ns), from the east edge
-     - +2.101 ns
-     - +0.097 ns
+     - +2.211 ns
+     - +0.057 ns
    * - lookup outputs (4.26 ns), from the east edge
-     - +2.176 ns
-     - +0.188 ns
+     - +2.679 ns
+     - +0.243 ns
 
 The sign-off's sdc check of the B0 run names the budget that binds each
 lookup port; its figures are in the release record.

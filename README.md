@@ -10,9 +10,9 @@ MAC lookups from the upstream segmenter in four cycles. It is one flat
 level, `kakapo_iwu`, in IHP SG13G2 at 117.5 MHz with 13 kit SRAMs, and is
 delivered as two revisions, A0 and the B0 ECO.
 
-<img src="runs/release11_a0.png" width="640" alt="Routed A0 layout of release 1.1">
+<img src="runs/release12_a0.png" width="640" alt="Routed A0 layout of release 1.2">
 
-Routed A0 of release 1.1 (run release11b): three macro rows with channel A
+Routed A0 of release 1.2 (run rel12): three macro rows with channel A
 between the north and middle rows and channel B below, UTOPIA at the
 north-west, and configuration, frame output and lookup on the south
 edge. B0 moves the 60 lookup pins to the east edge just north of MAC way
@@ -24,22 +24,52 @@ edge. B0 moves the 60 lookup pins to the east edge just north of MAC way
 |---|---|---|---|
 | 1.0 | `4ee264f` (sign-off inputs of `2667937`) | signed off, A0 and B0 | setup +0.294 ns, hold +0.079 / +0.075 ns, clock-pin slew 112 ps, skew 0.390 / 0.543 ns, 63.0 mW (run release) |
 | 1.1 | `d88e38f` (flow of `1b06c4e`, views of `39275b4`, record of `61a56f3`) | signed off, A0 and B0 (`signoff run --release`: SIGNOFF PASS for both) | setup +0.352 ns, hold +0.080 ns, clock-pin slew 119.54 ps, skew 0.398 / 0.397 ns, 20.90 mW (run release11b) |
-| 1.2 | in progress on `main` | not signed off: built through routing in trial runs, no release run yet | spare cells and the clock tree's 0.25 ns transition limit; figures below |
+| 1.2 | RELEASE_COMMIT (build of `cd8a43f`, views of `eb87c2f`, record of `bb4c4c3`) | RELEASE_STATUS | setup +0.380 ns, hold +0.082 / +0.056 ns, every clock-tree pin at most 0.214 ns, skew 0.337 / 0.251 ns, 22.69 mW (run rel12) |
 
-Releases 1.0 and 1.1 stay buildable from their commits: `git checkout
-4ee264f` (or `d88e38f`) and `make signoff` rebuild the release from
-nothing in `build/signoff/` (two and a half to five hours at 4 threads,
-8 for routing) and judge both revisions with the configurations and
-locked limits of that commit. Its README gives its figures and open
-items. Release 1.1 is the signed-off release until 1.2 is.
+Each release stays buildable from its commit: `git checkout` of it and
+`make signoff` rebuild the release from nothing in `build/signoff/`
+(about one and a half hours to both GDS files, then the two sign-off
+chains, at 4 threads and 8 for routing) and judge both revisions with
+the configurations and locked limits of that commit. Its README gives
+its figures and open items.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 readies the base layers for metal-only changes and holds the
-clock tree to a transition limit, with the function, outline, macro
-placement, pins and every 1.1 target kept (`doc/spec.rst`, Spare cells
-and Clock transition limit; `doc/design_review.rst`, Findings on the
-tapeout base plan and Review of the tapeout base flow).
+Release 1.2 mends four faults seen at the ports, readies the base layers
+for metal-only changes and holds the clock tree to a transition limit,
+with the outline, macro placement, pins and every 1.1 target kept
+(`doc/spec.rst`, RTL freeze, Spare cells and Clock transition limit;
+`doc/design_review.rst`, Findings on the tapeout base plan and Review of
+the tapeout base flow).
+
+The RTL freeze moves to `75291b3`. Each mend has a bench case that fails
+on the RTL before it (`doc/verification.rst`):
+
+- A `MAC_AGE` no longer than an aging visit (1 to 5 without lookups, 1
+  to 7 with one every cycle) kept the table engine on aging, so a table
+  request was never answered. After an aging visit a waiting table
+  operation now goes first, and `VC_CLOSE` replies within 16,100 cycles
+  at such values (10,100 at 0 and from 1,024 up).
+- `REASM_TIMEOUT` 0xFFFF never dropped an abandoned frame, and values
+  near it could miss the drop, since the 16-bit tick and stamp wrapped.
+  Both are 17 bits now (`make long-timeout`, a 71 ms run outside the
+  sign-off bench).
+- A UTOPIA reset on a cell's last word committed a good cell as a parity
+  error. The input register's flags now take the logic reset.
+- A start of cell on the 26th or 27th word of an enable window lost the
+  new cell. The block now selects that PHY again, at once or after the
+  cell of a PHY that it had already enabled, and the PHY resumes the
+  cell, as UTOPIA Level 2 allows.
+
+The interface note also states thirteen outcomes that it had left open
+(the encapsulation length without the FCS, `MAC_WRITE`, `MAC_READ`,
+`MAC_DELETE` and `MAC_FLUSH` details, the order of the `VC_OPEN`
+refusals, the first start of cell after selection, `rx_en`, a runt's
+parity, reset release per port, unused bits, the slots of a sent frame,
+when a learned address is found, and VC word 4), and the review table's
+row 11 now says that the crossings keep their 8.51 ns bounds in `shift`.
+
+The base layers and the clock tree:
 
 - Spare cells: 81 groups of 13 cells (two scan registers and their clock
   gate, nand, nor, and-or, mux, inverter, buffer and three ties), fixed
@@ -49,52 +79,65 @@ tapeout base plan and Review of the tapeout base flow).
   low, and the gate's enable comes from the first register, which reset
   holds at 0, so the registers are clocked for the timer and draw no clock
   power. They stay off the scan chains. Each routed database has a spare
-  list beside it.
+  list beside it (`final_spares.txt`).
 - Clock transition limit: 0.25 ns at every pin of both trees at every
   corner and in both modes (`set_max_transition -clock_path` in
   `flow/sdc/environment.sdc`). Each clock pin drives a `sg13g2_buf_16`,
   every gate copy and branch buffer drives a `sg13g2_buf_4` that drives
   its leaves, the SRAM clock pins are leaves of their own, and each stage
   from the tree to the repair after routing reads and mends the tree's
-  slews. `check_clocks` reads every tree pin at three corners in both
-  modes with the sign-off parasitics, and `make signoff` fails where one
-  is over.
+  slews. A cut's new buffer stands half way along the line from the
+  driver to its loads, or at the nearest point on it clear of macros.
+  `check_clocks` reads every tree pin at three corners in both modes with
+  the sign-off parasitics, and `make signoff` fails where one is over.
 - The balance stage's target drops with each round's latest sink, and the
   route stage routes a clock net again when its global route runs far
-  beyond its box (on release 1.1's route stage it finds the three nets
-  behind the slowest tree pins).
-- Decap cells fill the rows after routing (`runs/decap_fill.rst`: no
-  marker in the Metal1 and front-end tables and LVS clean on release 1.1
-  with them).
+  beyond its box.
+- Decap cells fill the rows after routing (`runs/decap_fill.rst`).
 - `iwu_rx` writes its pointers' next state out in place of a function, so
   no net name carries the checkout's path.
 - The bench's scan run catches the clock gate's test enable stuck at 0
   (mutant 5).
 
-Status at this commit: trial runs base12 (its spare gates still had a
-tied enable) and base12b built A0 with the 1.2 flow from synthesis to GDS
-in the working checkout, stage by stage (`runs/release12.rst`). On run
-base12b's routed A0, with the flow's extraction at slow before the repair
-after routing, `core_clk` read 2.320 to 2.653 ns (skew 0.333 ns) and
-`utp_clk` 1.423 to 1.698 ns (0.275 ns), every clock net of both trees
-was under 0.25 ns (the worst 0.220 ns), and the repair after routing
-changed 171 of 52,351 standard cells (0.33%) without a clock mend. A
-partial sign-off run of that A0 (every group but DRC, the function
-checks, faults, levels, frozen and the record) passed design, size,
-structure, placement, antenna, equivalence with the spare registers in
-the netlist, grid, crossings, parasitics, electrical with the 0.25 ns
-clock-path limit, slack (42 of 42), corners, macros, gate-level
-simulation, power (23.54 mW, 11.74 mW of it in the clock network),
-exceptions, clocks (16 of 16), constrained, sdc, rtl, IR drop (0.24%
-VDD, 0.21% VSS) and LVS (13 of 13, spares and decap cells included); its
-`rebuilt` check fails, as it must until the 1.2
-views are committed from the release build. The B0 ECO on that A0 changed 97 of 52,520
-standard cells (0.18%, spares aside) and left every spare and clock tree
-cell as it stood. Run base12c, with the root buffer restored, reached
-detailed routing. No 1.2 database has passed a whole sign-off
-run, B0 has not been signed off on 1.2, and the release run (`make
-signoff` from a clean checkout, then `signoff run --release` on both
-revisions) is still to come.
+How the release build was made (`runs/release12.rst`):
+
+- Run rel12 is `make signoff` in a new clone at `cd8a43f` with an empty
+  build folder (4 threads, 8 for routing). A0 reached its GDS in 86
+  minutes and B0 was built on it. Every own check passed on both
+  revisions. Its two sign-off runs were stopped in DRC, since their
+  `rebuilt` check fails until the views of the build are committed, and
+  the release runs below repeat every check on the same build.
+- The views of both revisions were committed from run rel12
+  (`eb87c2f`), the record renewed with `--record` on the groups that
+  carry recorded figures (`bb4c4c3`), and `signoff run --release` then
+  judged both revisions on run rel12's build.
+
+RELEASE_VERDICTS
+
+| Target | Specification | A0 | B0 | Run |
+|---|---|---|---|---|
+| Power (typical, workload, extracted) | goal at most 50.0 mW | 22.69 mW: clock network 10.86 (1.1: 9.14), 6,960 clock cells | 22.69 mW | rel12 |
+| Core clock, setup at slow (func) | 8.51 ns, margin +0.25 ns | +0.380 ns | +0.380 ns | rel12 |
+| Hold at fast, both modes | margin +0.03 ns | func +0.082 ns, shift +0.082 ns | +0.056 ns | rel12 |
+| Shift mode setup | 40 ns | +5.055 ns at slow | SHIFT_B0 | rel12 |
+| Skew before the repair after routing | 0.5 ns (limit 0.6) | core_clk 0.335 ns, utp_clk 0.247 ns (flow extraction at slow) |  | rel12 |
+| Skew | 0.5 ns (limit 0.6) | core_clk 0.337 ns, utp_clk 0.251 ns (`check_clocks`, sign-off parasitics) | SKEW_B0 | rel12 |
+| Insertion delay | at most 3.0 ns | core_clk 2.539 ns, utp_clk 1.683 ns | INS_B0 | rel12 |
+| Clock transition | 0.25 ns at every tree pin, three corners, both modes | worst 0.214 ns at slow, 0.147 ns at typical, 0.123 ns at fast; 0 of 21,861 pins over (`check_clocks`) | SLEW_B0 | rel12 |
+| Repair after routing | at most 1% of standard cells added, moved or resized | 222 of 51,386 (0.43%), then 9 (0.02%); no clock mend |  | rel12 |
+| Clock gate enables | margin +0.25 ns | worst +0.380 ns (`core_clk_gate_72`), 696 gate copies timed, 81 spare gates passed over | ENABLE_B0 | rel12 |
+| B0 change | at most 4% of standard cells, spares aside |  | 100 of 51,581 (0.19%), all moved, none added or resized; clock tree (6,960 cells) and spares (1,053 cells, 405 nets) unchanged | rel12 |
+| Spare cells | at most 200 um apart, about 2% of the cells | 81 groups, 1,053 cells, 22,045 um2, nearest group at most 190.1 um away | unchanged | rel12 |
+| Outline and utilization | frozen, at most 52% with spares | die 4294.08 x 1073.52 um, 50.37% at the floorplan, 50.87% with spares | same | rel12 |
+| Routing | no overflow, no marker | ROUTING_A0 | ROUTING_B0 | rel12 |
+| Static IR drop | 2% per rail | IR_A0 | IR_B0 | rel12 |
+| DRC | no marker | DRC_A0 | DRC_B0 | rel12 |
+| LVS | clean | LVS_A0 | LVS_B0 | rel12 |
+| Hand-off views | LEF, Liberty at 3 corners; models within 20 ps of flat timing | `views/a0`; models within 1.2 ps of flat timing at every port and corner (`check_models`) | `views/b0`; models within 1.2 ps | rel12 |
+| Scan | 25 MHz shift, 8 chains, within 20% | 8 chains of 981 or 982 flops, one lockup latch, 162 spare registers off the chains; flush and capture pass (475,456 bits compared) | flush and capture pass on the B0 netlist | rel12 |
+| Cell rate, fairness, `VC_CLOSE`, bubbles, lookup latency | 27 cycles, N-1 cells, 10,100 cycles, 0, 5 cycles | 27, 3, 2,618, 0, 4 |  | bench `+test=workload` and the others |
+| Mutants | 26 of 30, 14 of 20 | MUTANTS_A0 |  | rel12 |
+| Coverage | 90% lines and branches | COVERAGE_A0 |  | rel12 |
 
 ## Release 1.1
 
