@@ -1,15 +1,162 @@
-Release 1.2 base layers (runs base12, base12b and base12c)
-==========================================================
+Release 1.2 (trial runs base12 to base12e, release run rel12)
+===============================================================
 
-Release 1.2 adds spare cells to the base layers and holds every pin of
-both clock trees to 0.25 ns (Kakapo-IWU specification, Spare cells and
-Clock transition limit). The runs below built the design with the 1.2
-flow in the build folder of the working checkout, one stage at a time,
-to judge the flow before the release run. None of them is a release
-build.
+Release 1.2 mends four faults seen at the ports (Kakapo-IWU
+specification, RTL freeze), adds spare cells to the base layers and
+holds every pin of both clock trees to 0.25 ns (Kakapo-IWU
+specification, Spare cells and Clock transition limit). The trial runs
+judged the flow stage by stage in the build folder of a working checkout.
+Run rel12 is the release build.
 
-Runs
-----
+Release run rel12
+-----------------
+
+Run rel12 is ``make signoff`` in a new clone at ``cd8a43f`` (the mended
+RTL of ``75291b3`` and the flow of ``07b8fbc``) with an empty build
+folder, 4 threads and 8 for routing. Synthesis gave 29,595 cells. A0
+reached its GDS 86 minutes after the start. The balance stage's slew
+repair cut the one load of ``utp_clk_pin_net`` at the middle of the line
+to its load (427, 804 um) and seven ``core_clk`` north-tree nets at their
+far halves, then padded 3,077 leaf groups in all (1.1: 3,736)::
+
+    clock slew utp_clk_pin_net: 0.278 ns, 1 of 1 loads on clock_slew_0 at 427, 804 um
+    trunks balanced: core_clk 6659 sinks from 1.849 to 2.750 ns, skew 0.902 ns
+    balanced: core_clk 6659 sinks from 2.474 to 2.731 ns, skew 0.258 ns
+    balanced: utp_clk 1383 sinks from 1.610 to 1.867 ns, skew 0.257 ns
+
+The route stage's detour check found no clock net. Detailed routing left
+no marker and no antenna violation, and on the flow's extraction at slow
+before the repair after routing::
+
+    extracted: core_clk 6659 sinks from 2.202 to 2.537 ns, skew 0.335 ns
+    extracted: utp_clk 1383 sinks from 1.432 to 1.679 ns, skew 0.247 ns
+    extracted: clock leaf nets 1942, 0 over 0.250 ns, worst 0.212 ns on core_clk_gated_leaf_1177_net
+    clock slew repair over 0.23 ns: 0 drivers resized, 0 nets cut
+    repair change: 189 added, 33 resized, 0 moved, 222 of 51386 standard cells (0.43%, limit 1%)
+
+The second round changed 9 cells (0.02%). The flow's final report read
+setup +0.38 ns and hold +0.08 ns. B0 was built on that A0 by
+``eco/b0/eco.tcl``, and every own check of both chains passed::
+
+    PASS skew       core_clk 0.337 ns (margin 0.5, limit 0.6)
+    PASS insertion  core_clk 2.539 ns (limit 3.0)
+    PASS skew       utp_clk 0.251 ns (margin 0.5, limit 0.6)
+    PASS insertion  utp_clk 1.683 ns (limit 3.0)
+    PASS slew       func at slow: 21861 clock-tree pins (324 of spare cells), 0 over 0.250 ns, worst 0.214 ns at u_buf.of_mem\[15\]\[1\]$_DFF_P_/CLK
+    PASS slew       func at typ: 21861 clock-tree pins (324 of spare cells), 0 over 0.250 ns, worst 0.147 ns at core_clk_gate_213/CLK
+    PASS slew       func at fast: 21861 clock-tree pins (324 of spare cells), 0 over 0.250 ns, worst 0.123 ns at core_clk_gate_213/CLK
+    PASS change share 100 of 51581 standard cells without spares added, resized or moved, 0.19% (limit 4%)
+    SCAN CAPTURE PASS 475456 bits compared and 27200 masked in 64 patterns, 162 spare registers held at 0
+    check_models: slow PASS, 246 timed ports, model less flat setup -0.0 to +0.0 ps, hold -0.0 to +0.0 ps, clock-out -1.2 to +0.1 ps, bound 20 ps, 0 ports failed
+
+These are the A0 figures, and B0's ``check_clocks`` read the same. The
+shift mode at slow, typical and fast gave the same worst pins. The
+floorplan, TopMetal2, four-state reset, long reassembly timeout, scan
+shift and B0 budget checks passed as well. The two sign-off runs of
+``make signoff`` were stopped in DRC: their ``rebuilt`` check had failed,
+as it must until the views of the build are committed, and the release
+runs repeat every check on the same build. The views were committed from
+run rel12 (``eb87c2f``) and the record renewed with ``--record`` on the
+groups that carry recorded figures, bench, size, slack, power, routing,
+exceptions, constrained and placement (``bb4c4c3``). Then ``signoff run
+--release`` judged both revisions on run rel12's build.
+
+The first A0 release run failed one fault test, ``slow_lookup_port``.
+On this layout only three buffers stand between the ``lkp_req_ready``
+flop and its pin, and delay cells in their place left the lookup outputs
+at +0.628 ns of the B0 budget (2.679 ns without the fault), so
+``b0_budgets`` passed. ``d7d043b`` adds four delay cells behind the flop.
+The check then reads -1.584 ns and fails, and the A0 release run was
+repeated::
+
+    PASS  faults       10 of 10 items passed, 731 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS kakapo_iwu: 32 passed; not applicable: frozen, levels
+    SIGNOFF PASS kakapo_iwu-b0: 32 passed; not applicable: levels, faults
+
+Both revisions read 0.127% (1.52 mV) of IR drop on VDD and 0.069%
+(0.83 mV) on VSS, DRC with 590 KLayout rules left no marker, LVS compared
+209,128 instances of A0 (209,139 of B0) and 53,506 nets, and the clock
+pins read at most 131.5 ps at typical (0 of 8,017 over 150 ps).
+
+The power check's instance table gives 22.69 mW at typical on the
+workload, 10.86 mW of it in the clock network:
+
+.. list-table:: Clock network power at typical on the workload, mW
+   :header-rows: 1
+
+   * - Cells
+     - 1.1 (run release11b)
+     - run base12b
+     - run rel12
+   * - tree builder's buffers, root, trunks and repeaters
+     - 4.87 (287 cells)
+     - 5.76 (332)
+     - 5.29 (314)
+   * - balance pads
+     - 1.16 (3,736)
+     - 2.22 (4,075)
+     - 1.83 (3,077)
+   * - leaf buffers
+     - 1.51 (1,931)
+     - 1.52 (1,933)
+     - 1.50 (1,942)
+   * - gate copies
+     - 1.32 (696)
+     - 1.26 (704)
+     - 1.24 (696)
+   * - branch buffers and their drives
+     - 0.29 (65)
+     - 0.63 (72 and 72)
+     - 0.65 (76 and 76)
+   * - gate drives
+     -
+     - 0.17 (704)
+     - 0.16 (696)
+   * - spare gates
+     -
+     - 0.13 (81)
+     - 0.13 (81)
+   * - pin buffers
+     -
+     - 0.05 (2)
+     - 0.05 (2)
+   * - total
+     - 9.14
+     - 11.74
+     - 10.86
+
+``runs/release12_a0.png`` shows run rel12's routed A0, drawn by
+``flow/scripts/image.tcl``.
+
+Trial runs base12d and base12e
+------------------------------
+
+Run base12d was ``make gds`` in a new clone at ``ff11f49``, the flow of
+the tree changes ``d477a56`` and ``ffdf8ac`` that no run had taken
+through the balance stage. Its balance stage's slew repair cut the one
+load of ``utp_clk_pin_net`` (0.239 ns) three rounds in a row, each time
+at the load itself, because the midpoint of the line crossed the middle
+row. That put three ``sg13g2_buf_8`` in series, and the next net down,
+``clknet_2_3_0_utp_clk_pin_net``, got worse with each cut::
+
+    clock slew utp_clk_pin_net: 0.239 ns, 1 of 1 loads on clock_slew_0 at 603, 599 um
+    clock slew clknet_2_3_0_utp_clk_pin_net: 0.348 ns, 1 of 5 loads on clock_slew_4 at 1054, 777 um
+    clock slew clknet_2_3_0_utp_clk_pin_net: 0.383 ns, 1 of 5 loads on clock_slew_7 at 1055, 777 um
+    trunks balanced: utp_clk 1359 sinks from 1.480 to 2.259 ns, skew 0.779 ns
+
+``07b8fbc`` moves a cut's buffer along the line from the driver to its
+loads to the nearest point clear of macros, and leaves a net with no
+such point. Run base12e repeated the balance stage on run base12d's tree
+database with it. The pin net was cut once, at (421, 825) um, and
+``utp_clk`` ended at 1.528 to 1.788 ns where run base12d had 1.840 to
+2.080 ns. Run base12d was stopped in its route stage when run rel12
+began, and run base12e after its balance stage.
+
+
+
+Runs base12 to base12c
+----------------------
 
 Run base12 synthesized the RTL of ``a5604e5`` (29,321 cells, no checkout
 path in any net name) and placed 76 spare groups whose gates had their
@@ -185,59 +332,85 @@ B0's GDS, views and sign-off were not run.
 Before and after
 ----------------
 
-.. list-table:: Release 1.1 against run base12b, A0
+.. list-table:: Release 1.1 against runs base12b and rel12, A0
    :header-rows: 1
 
    * - Figure
      - 1.1 (run release11b)
      - run base12b
+     - run rel12
    * - spare cells
      - none
      - 81 groups, 1,053 cells, 22,045 um2
+     - the same
    * - utilization at the floorplan
      - 50.29%
      - 50.29% without spares, 50.79% with them
+     - 50.37% without spares, 50.87% with them
    * - clock tree cells
      - 6,637 (78,505 um2), 3,736 of them pads
      - 7,883 (97,332 um2), 4,075 of them pads
+     - 6,960, 3,077 of them pads
    * - worst tree net slew at slow, flow extraction
      - 0.466 ns, 187 nets over 0.25 ns (873 pins)
      - 0.220 ns, none over
-   * - worst tree pin at typical and fast, flow extraction
-     - 0.354 and 0.283 ns
-     - not read yet
+     - 0.212 ns, none over
+   * - worst tree pin at slow, typical and fast
+     - 0.354 and 0.283 ns at typical and fast, flow extraction
+     - not read
+     - 0.214, 0.147 and 0.123 ns, none over (``check_clocks``, sign-off parasitics, both modes)
    * - insertion and skew, ``core_clk``, flow extraction before repair
      - 2.765 and 0.428 ns
      - 2.653 and 0.333 ns
+     - 2.537 and 0.335 ns
    * - insertion and skew, ``utp_clk``, same
      - 1.795 and 0.431 ns
      - 1.698 and 0.275 ns
+     - 1.679 and 0.247 ns
+   * - insertion and skew at sign-off (``check_clocks``)
+     - 2.767 and 0.398 ns, 1.796 and 0.397 ns
+     - not read
+     - 2.539 and 0.337 ns, 1.683 and 0.251 ns
    * - clock network power
      - 9.14 mW
      - 11.74 mW
+     - 10.86 mW
    * - ``power_mw``
      - 20.90 mW
      - 23.54 mW
+     - 22.69 mW (B0 22.69 mW)
    * - setup and hold, flow's final report
      - +0.35 and +0.08 ns
      - +0.28 and +0.05 ns
+     - +0.38 and +0.08 ns
    * - setup and hold at sign-off
      - +0.352 and +0.080 ns
-     - slack check passed (42 of 42), figures in the run's report
+     - slack check passed (42 of 42)
+     - +0.380 and +0.082 ns (B0 +0.380 and +0.056 ns)
    * - repair after routing
      - 192 of 51,243 (0.37%)
      - 171 of 52,351 (0.33%), spares aside
+     - 222 of 51,386 (0.43%), then 9 (0.02%), spares aside
+   * - B0 change
+     - 94 of 51,182 (0.18%)
+     - 97 of 52,520 (0.18%)
+     - 100 of 51,581 (0.19%)
    * - IR drop
      - 0.132% VDD, 0.126% VSS
      - 0.24% VDD (2.85 mV), 0.21% VSS (2.50 mV)
+     - 0.127% VDD (1.52 mV), 0.069% VSS (0.83 mV)
 
 Not checked
 -----------
 
-- DRC of any 1.2 GDS, the sign-off faults check with the new clock fault
-  on a 1.2 build, and the record check.
-- B0's sign-off, GDS and views on a 1.2 A0.
-- The views and models of 1.2 and ``check_models``.
-- A whole clean ``make signoff``, and with it every figure above at the
-  release commit; run base12b's tree predates ``d477a56`` and
-  ``ffdf8ac``, which the release build will run.
+- The two sign-off runs inside run rel12's ``make signoff`` were stopped
+  in DRC, and the release runs judged the same build. No second clean
+  ``make signoff`` repeated the build, so a rebuild of the same files
+  from another folder was not shown for 1.2.
+- The integration note's model tables and derate margins were not read
+  again from the 1.2 views; ``check_models`` held those views to flat
+  timing within 1.2 ps.
+- B0's ``check_clocks`` was run a second time by hand with the command of
+  ``make signoff-b0``, since its lines are interleaved with A0's in the
+  run's log; it gave the same figures as A0.
+- Runs base12d and base12e were stopped before detailed routing.

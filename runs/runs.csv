@@ -43,3 +43,7 @@ base12,RTL,balance,not read,not read,not read,not read,not run,4609781,not read,
 base12b,RTL,final,0.28,0.00,0.05,0,0 in detailed routing; DRC deck not run,4609781,956517,58,1.2 flow of fa8fe39 from the spare stage (81 groups); extracted before repair core_clk skew 0.333 ns insertion 2.653 ns and every clock net under 0.25 ns at slow; repair 171 of 52351; partial sign-off passed every group run but rebuilt; 23.54 mW
 base12c,RTL,route,not read,not read,not read,0,not read,4609781,not read,58,run base12b's placement with the tree of d477a56 (root buffer restored); in detailed routing when the runs of the session stopped
 base12b_b0,RTL,final,0.28,0.00,0.05,0,not run,4609781,not read,58,B0 ECO on run base12b's A0: 97 port cells and 1 diode moved; change 97 of 52520 standard cells without spares (0.18%); every spare and clock tree cell unchanged; GDS views and sign-off not run
+base12d,RTL,grt,not read,not read,not read,not read,not run,4609781,not read,58,make gds in a new clone at ff11f49: the balance stage cut the one load of utp_clk_pin_net three times at the load (three sg13g2_buf_8 in series; utp_clk 1.480 to 2.259 ns on global routes); stopped in the route stage when run rel12 began
+base12e,RTL,balance,not read,not read,not read,not read,not run,4609781,not read,58,run base12d's tree database through the balance stage with the cut on the driver-to-load line (07b8fbc): pin net cut once at the middle; utp_clk balanced 1.528 to 1.788 ns; stopped after the balance stage
+rel12,RTL,final,0.380,0.00,0.082,0,see release record,4609781,953612,58,release 1.2 build: make signoff in a new clone at cd8a43f (mended RTL of 75291b3); 22.69 mW; check_clocks skew 0.337 / 0.251 ns insertion 2.539 / 1.683 ns worst tree pin 0.214 ns at slow; repair 222 of 51386 then 9; every own check passed; its sign-off runs stopped in DRC and repeated by signoff run --release
+rel12_b0,RTL,final,0.380,0.00,0.056,0,see release record,4609781,953683,58,B0 ECO on run rel12's A0: 100 of 51581 standard cells moved (0.19%); clock tree and spares unchanged; every own check passed
