@@ -107,11 +107,9 @@ output's pin capacitance (2 to 12 fF) is the block's own wire to the pin.
 A timer adds it to the chip's load, and a reading of the tables by hand
 must add it too.
 
-Figures of the A0 models of release 1.1 (run release11b), in ns, with
-outputs at 20 fF. The release 1.2 views in ``views/a0`` and ``views/b0``
-were held to flat timing by ``make check-models`` (within 1.2 ps at every
-port and corner, run rel12), but the two tables below were not read again
-from them. Input figures are the setup and hold at the pin against
+Figures of the A0 models (run rel12, read from ``views/a0`` by
+``scripts/model_table``), in ns, with
+outputs at 20 fF. Input figures are the setup and hold at the pin against
 the block's clock pin. The insertion is the models' clock tree path, and
 the output figures are the table values at 20 fF, without the pin's own
 capacitance.
@@ -124,50 +122,51 @@ capacitance.
      - Typical
      - Fast
    * - ``core_clk`` insertion, min to max
-     - 1.997 to 2.424
-     - 1.249 to 1.520
-     - 0.827 to 1.032
+     - 2.022 to 2.361
+     - 1.281 to 1.484
+     - 0.857 to 1.008
    * - ``utp_clk`` insertion, min to max
-     - 1.074 to 1.517
-     - 0.663 to 0.922
-     - 0.435 to 0.584
+     - 1.291 to 1.546
+     - 0.814 to 0.962
+     - 0.540 to 0.634
    * - UTOPIA inputs, worst setup / hold
-     - 0.250 / 0.654
-     - 0.092 / 0.412
-     - 0.015 / 0.281
+     - -0.157 / 0.872
+     - -0.136 / 0.554
+     - -0.118 / 0.378
    * - UTOPIA outputs, clock to output
-     - 2.710 to 3.464
-     - 1.652 to 2.113
-     - 1.066 to 1.339
+     - 2.955 to 3.698
+     - 1.803 to 2.230
+     - 1.168 to 1.405
    * - configuration inputs, worst setup / hold
-     - 0.872 / 1.301
-     - 0.462 / 0.813
-     - 0.231 / 0.528
+     - 0.255 / 1.637
+     - 0.126 / 1.029
+     - 0.035 / 0.699
    * - configuration outputs, clock to output
-     - 2.796 to 3.786
-     - 1.740 to 2.314
-     - 1.148 to 1.480
+     - 2.940 to 3.327
+     - 1.824 to 2.044
+     - 1.199 to 1.326
    * - ``frm_ready``, setup / hold
-     - 0.760 / 1.027
-     - 0.398 / 0.676
-     - 0.194 / 0.484
+     - 0.775 / 1.577
+     - 0.419 / 1.002
+     - 0.215 / 0.685
    * - frame outputs, clock to output
-     - 2.846 to 3.392
-     - 1.780 to 2.109
-     - 1.183 to 1.390
+     - 2.975 to 3.625
+     - 1.851 to 2.273
+     - 1.229 to 1.516
    * - lookup inputs, worst setup / hold
-     - -0.780 / 1.578
-     - -0.526 / 1.002
-     - -0.360 / 0.676
+     - -0.845 / 1.603
+     - -0.580 / 1.015
+     - -0.418 / 0.700
    * - lookup outputs, clock to output
-     - 2.836 to 3.768
-     - 1.770 to 2.318
-     - 1.168 to 1.500
+     - 3.011 to 3.485
+     - 1.876 to 2.148
+     - 1.252 to 1.397
 
 The models leave out the SDC's 5% derates. With them, flat timing of the
-same database needs up to 0.247 ns more setup and 0.187 ns more hold at
-the inputs, and up to 0.191 ns later clock to output, than the models show
-at slow (run release11b). Every figure grows by 5% of the delay that it spans,
+release 1.1 database needed up to 0.247 ns more setup and 0.187 ns more
+hold at the inputs, and up to 0.191 ns later clock to output, than its
+models showed at slow (run release11b). These margins were not measured
+again on the 1.2 database. Every figure grows by 5% of the delay that it spans,
 which is the data path and the block's clock tree together. Typical
 therefore needs about 0.6 of the slow margins, and fast about 0.4. The
 table gives the largest increase of any arc in each group, in ns.

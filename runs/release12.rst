@@ -407,8 +407,9 @@ Not checked
   in DRC, and the release runs judged the same build. No second clean
   ``make signoff`` repeated the build, so a rebuild of the same files
   from another folder was not shown for 1.2.
-- The integration note's model tables and derate margins were not read
-  again from the 1.2 views; ``check_models`` held those views to flat
+- The integration note's derate margins were not measured again on the
+  1.2 database; its model table was read from the 1.2 views by
+  ``scripts/model_table``, and ``check_models`` held those views to flat
   timing within 1.2 ps.
 - B0's ``check_clocks`` was run a second time by hand with the command of
   ``make signoff-b0``, since its lines are interleaved with A0's in the

@@ -291,8 +291,8 @@ records and documents.
   the capture fault uses a skid-word gate for that reason.
 - The timing models leave out the SDC's 5% derates, so a chip timed with
   them must keep the margins that `doc/integration.rst` gives per port.
-  Those margins and the model tables there are release 1.1's figures and
-  were not read again from the 1.2 views.
+  Those margins are release 1.1's figures and were not measured again on
+  the 1.2 database.
 - DRC runs the kit's main and extra rules; density is not checked.
 - PHYs that take turns on the UTOPIA port get one cell every 28 cycles,
   because each change of PHY costs a selection cycle, and learning and
