@@ -257,11 +257,13 @@ Parity is odd over the 16 data bits of each word.
   enabled. Address 31 is driven when it is the only PHY enabled.
 - Selection order. At the end of each cell the next PHY is chosen round
   robin among the enabled PHYs that reported a cell, starting after the
-  PHY that was selected last, which comes last in the turn. With N enabled
-  PHYs, a PHY that reports a cell is selected before N cells of other PHYs
-  have started from the poll that it answered. With every one of N PHYs
-  always holding a cell, each PHY gets exactly every N-th cell, so it waits
-  for N-1 cells of others between two of its own.
+  PHY that was selected last, which comes last in the turn. A selection
+  that resumes a paused cell, and one that such a selection overrides,
+  leave the turn where it was. With N enabled PHYs, a PHY that reports a
+  cell is selected before N cells of other PHYs have started from the poll
+  that it answered. With every one of N PHYs always holding a cell, each
+  PHY gets exactly every N-th cell, so it waits for N-1 cells of others
+  between two of its own.
 - A word with bad parity marks its cell, which is dropped and counted in
   ``CNT_PARITY``.
 - ``utp_rx_soc`` inside a cell discards the partial cell, which is counted in

@@ -296,6 +296,13 @@ room, the paused PHY is selected again and the held word is written as the
 cell's first. No other PHY is selected while a word is held. A partial
 cell survives a gap in the words only in these two cases.
 
+The turn is a register of its own (``turn``), which takes the PHY of each
+new selection once its selection cycle has passed. A selection that
+resumes a paused cell, and one that such a selection overrides, leave it
+where it was, so the next choice after a resumed cell starts after the
+PHY that was served during the pause, and that PHY is not served twice
+before the others.
+
 The fairness bound follows from the order. Take N enabled PHYs and a PHY
 P that answers a poll with a cell. If its flag is set when the next
 choice is made, P is reached before any PHY is served twice, after at

@@ -92,7 +92,8 @@ these models work alongside it:
   ``CTRL.phy_mask``, selects a PHY without a cell, pauses inside a cell
   outside a reset other than after a start of cell on the last two words
   of a window, or hands the port to a PHY other than the next one in
-  turn that reported a cell. It also fails the run when the selected PHY
+  turn that reported a cell (a resume of a paused cell leaves the turn
+  where it was). It also fails the run when the selected PHY
   goes on back to back while another enabled PHY has reported a cell, or
   when a PHY that reported a cell waits for more cells of other PHYs than
   the number of enabled PHYs less one (or the bound of an open fairness
@@ -221,9 +222,12 @@ sign-off simulator.
      - two of four enabled PHYs always holding cells (bound 1), all four
        (bound 3), and three of four enabled with the disabled PHY's cells
        left waiting (bound 2); prints the worst wait and the cycles per
-       cell with PHY changes
-     - 115 us
-     - 0.05 s
+       cell with PHY changes. Then, with all four enabled, a start of cell
+       on the last word of PHY 1's window behind a cut cell, while PHYs 0,
+       2 and 3 hold cells and PHY 2 has been chosen: PHY 1 resumes after
+       PHY 2's cell, and PHY 3 must come before PHY 2's second cell
+     - 123 us
+     - 0.2 s
    * - ``core_reset``
      - ``core_rst_n`` alone from a random state, in mid-traffic with
        requests, lookups and frames in flight (row 6), and at every word

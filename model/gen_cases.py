@@ -2277,6 +2277,33 @@ def fairness():
     case.fairness()
     case.set_ctrl(0xF3)
     case.quiet()
+
+    # A late start of cell while PHYs 0 to 3 all wait. PHY 3's cell is under
+    # way when PHY 3 gets a second cell, PHY 0 one, PHY 2 two, and PHY 1 one
+    # behind 26 words of a cut cell. PHY 1's start of cell then comes on the
+    # last word of its window, after PHY 2 has been chosen, and PHY 1 resumes
+    # after PHY 2's cell. The turn stays after PHY 2, so PHY 3 comes before
+    # PHY 2's second cell. The pause costs cycles, so no fairness window with
+    # its rate is opened; the bench's bound of N-1 cells holds throughout.
+    case.case("late_start_behind_other_phy")
+    index = case.add_cell(one_cell_frame(case, by_phy[3][0])[0])
+    case.release()
+    case.wait_cell(index, 3)
+    for cell in one_cell_frame(case, by_phy[3][1]):
+        case.add_cell(cell)
+    for cell in one_cell_frame(case, by_phy[0][0]):
+        case.add_cell(cell)
+    lead = one_cell_frame(case, by_phy[1][0])[0]
+    lead.runt = 26
+    lead.lead_in = True
+    case.add_cell(lead)
+    for cell in one_cell_frame(case, by_phy[1][0]):
+        case.add_cell(cell)
+    for number in range(2):
+        for cell in one_cell_frame(case, by_phy[2][number]):
+            case.add_cell(cell)
+    case.release()
+    case.quiet()
     case.final()
     return case
 

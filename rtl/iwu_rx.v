@@ -211,12 +211,18 @@ module iwu_rx #(
 
     // Round robin: at the end of a cell the next PHY in turn that reported a
     // cell is selected, and the same PHY goes on only when no other waits.
+    // The turn starts after the PHY of the last new selection. A selection
+    // that resumes a paused cell, and one that such a selection overrides,
+    // leave it where it was, so that the PHY served during a pause is not
+    // next in turn again.
+    reg  [1:0] turn;
     wire can_start = utp_rx_en & utp_tables_ready & room & ~hold_valid;
     wire last_cycle = (state == ST_XFER) && (xfer_count == LAST_WORD) && !realign;
     wire [3:0] others = candidates & ~selected_bit;
     wire stay = last_cycle && can_start && candidates[selected] && (others == 4'b0000);
 
-    wire [2:0] target = next_phy(last_cycle ? others : candidates, selected);
+    wire [2:0] target = next_phy(last_cycle ? others : candidates, turn);
+    wire       new_selection = (state == ST_SELECT) && !resume && (resume_words == 2'd0);
     wire       start_select = can_start && target[2] && ((state == ST_IDLE) || last_cycle);
 
     wire [1:0] state_next = resume                 ? ST_SELECT :
@@ -241,6 +247,7 @@ module iwu_rx #(
             xfer_count <= 5'd0;
             window_continued <= 1'b0;
             selected   <= 2'd0;
+            turn       <= 2'd0;
             resume_words <= 2'd0;
             avail      <= 4'b0000;
             poll_last  <= 2'd0;
@@ -261,6 +268,9 @@ module iwu_rx #(
                 selected <= resume_phy;
             else if (start_select)
                 selected <= target[1:0];
+
+            if (new_selection)
+                turn <= selected;
 
             if (resume)
                 resume_words <= (late_resume & word_stage1) ? 2'd2 : 2'd1;
