@@ -1038,6 +1038,14 @@ at the ports, each with a bench case that fails on the RTL before it:
   The PHY is now selected again and resumes the cell (see PHY
   selection).
 
+Release 1.3 moves the freeze to commit ``365a57e`` for one more fault at
+the ports: when a late start of cell held its first word behind another
+PHY's cell, the resume moved the round-robin turn back to the paused PHY,
+so the PHY served during the pause came next again and a waiting PHY
+could see N cells of others start before its own. The turn is now a
+register of its own (see PHY selection), and the fairness run's case
+``late_start_behind_other_phy`` fails on the RTL before it.
+
 The testbench passes every run on the frozen RTL and reaches the
 coverage goal of 90% of lines and branches, which CI checks on every
 landing. From freeze on, an RTL change needs a reason from a report, a

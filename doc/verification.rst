@@ -366,13 +366,15 @@ RTL at this commit. A survivor gets a test when some input sequence makes a
 port differ and the behaviour is specified.
 
 The bench catches 28 of 30 mutants over all modules and 20 of 20 in
-control logic, and coverage is 98.82% of lines and 98.63% of branches
-(checks lock, design, bench, coverage and mutants on commit ``75291b3``).
+control logic, and coverage is 98.85% of lines and 98.68% of branches
+(checks lock, design, bench, coverage and mutants on commit ``365a57e``).
 A release counts the runs of ``design.json`` alone, which give 27 of 30,
-98.8% and 98.4%. The logic that resumes a cell after a late start of cell
+98.9% and 98.4%. The logic that resumes a cell after a late start of cell
 is in the draw: mutant 16 (all), a constant of the state choice that
 resumes, and 95 (control), the end of ``resume_due`` taken on every cycle
-of a window, are both caught by the errors run's late start of cell case.
+of a window, are both caught, and the mutant table names the fairness
+run, whose only late start of cell is in case
+``late_start_behind_other_phy``. The turn register is not in the draw.
 
 The scan run catches mutant 5 (all), the test enable of the gate
 ``u_cfg.u_gate_request`` stuck at 0. With ``scan_en`` high every gate is
