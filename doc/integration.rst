@@ -107,7 +107,7 @@ output's pin capacitance (2 to 12 fF) is the block's own wire to the pin.
 A timer adds it to the chip's load, and a reading of the tables by hand
 must add it too.
 
-Figures of the A0 models (run rel12, read from ``views/a0`` by
+Figures of the A0 models (run rel13, read from ``views/a0`` by
 ``scripts/model_table``), in ns, with
 outputs at 20 fF. Input figures are the setup and hold at the pin against
 the block's clock pin. The insertion is the models' clock tree path, and
@@ -122,51 +122,51 @@ capacitance.
      - Typical
      - Fast
    * - ``core_clk`` insertion, min to max
-     - 2.022 to 2.361
-     - 1.281 to 1.484
-     - 0.857 to 1.008
+     - 1.946 to 2.304
+     - 1.234 to 1.459
+     - 0.829 to 0.977
    * - ``utp_clk`` insertion, min to max
-     - 1.291 to 1.546
-     - 0.814 to 0.962
-     - 0.540 to 0.634
+     - 1.328 to 1.624
+     - 0.835 to 1.006
+     - 0.555 to 0.658
    * - UTOPIA inputs, worst setup / hold
-     - -0.157 / 0.872
-     - -0.136 / 0.554
-     - -0.118 / 0.378
+     - 0.024 / 0.856
+     - -0.029 / 0.531
+     - -0.050 / 0.361
    * - UTOPIA outputs, clock to output
-     - 2.955 to 3.698
-     - 1.803 to 2.230
-     - 1.168 to 1.405
+     - 3.414 to 4.002
+     - 2.051 to 2.406
+     - 1.320 to 1.512
    * - configuration inputs, worst setup / hold
-     - 0.255 / 1.637
-     - 0.126 / 1.029
-     - 0.035 / 0.699
+     - 0.924 / 1.563
+     - 0.480 / 0.989
+     - 0.222 / 0.673
    * - configuration outputs, clock to output
-     - 2.940 to 3.327
-     - 1.824 to 2.044
-     - 1.199 to 1.326
+     - 2.940 to 3.709
+     - 1.851 to 2.283
+     - 1.244 to 1.486
    * - ``frm_ready``, setup / hold
-     - 0.775 / 1.577
-     - 0.419 / 1.002
-     - 0.215 / 0.685
+     - 0.935 / 1.412
+     - 0.498 / 0.899
+     - 0.252 / 0.621
    * - frame outputs, clock to output
-     - 2.975 to 3.625
-     - 1.851 to 2.273
-     - 1.229 to 1.516
+     - 2.856 to 3.513
+     - 1.770 to 2.169
+     - 1.164 to 1.418
    * - lookup inputs, worst setup / hold
-     - -0.845 / 1.603
-     - -0.580 / 1.015
-     - -0.418 / 0.700
+     - -0.878 / 1.601
+     - -0.568 / 1.011
+     - -0.388 / 0.683
    * - lookup outputs, clock to output
-     - 3.011 to 3.485
-     - 1.876 to 2.148
-     - 1.252 to 1.397
+     - 2.773 to 3.320
+     - 1.729 to 2.052
+     - 1.146 to 1.338
 
 The models leave out the SDC's 5% derates. With them, flat timing of the
 release 1.1 database needed up to 0.247 ns more setup and 0.187 ns more
 hold at the inputs, and up to 0.191 ns later clock to output, than its
 models showed at slow (run release11b). These margins were not measured
-again on the 1.2 database. Every figure grows by 5% of the delay that it spans,
+again on the 1.2 or 1.3 databases. Every figure grows by 5% of the delay that it spans,
 which is the data path and the block's clock tree together. Typical
 therefore needs about 0.6 of the slow margins, and fast about 0.4. The
 table gives the largest increase of any arc in each group, in ns.
@@ -242,13 +242,13 @@ Clocks
    * - ``core_clk``
      - 117.5 MHz (8.51 ns)
      - the chip's core clock
-     - south edge near the middle, 2.539 ns of insertion delay and
-       0.337 ns of skew at slow (run rel12, limit 3.0 ns and 0.6 ns)
+     - south edge near the middle, 2.477 ns of insertion delay and
+       0.350 ns of skew at slow (run rel13, limit 3.0 ns and 0.6 ns)
    * - ``utp_clk``
      - 50 MHz (20 ns)
      - the chip's UTOPIA clock, which also clocks the DSL block's receive port
-     - north edge at the west end, asynchronous to ``core_clk``, 1.683 ns
-       of insertion and 0.251 ns of skew at slow (run rel12)
+     - north edge at the west end, asynchronous to ``core_clk``, 1.766 ns
+       of insertion and 0.292 ns of skew at slow (run rel13)
 
 From release 1.2 the block's constraints hold every pin of both clock
 trees to a transition of 0.25 ns at every corner and in both modes
@@ -348,12 +348,13 @@ Data and valid are registered at the pins in both directions. On
 in which it is sampled, so ``frm_ready`` and ``cfg_out_ready`` drive load
 enables through a buffer tree. The lookup response has no ready.
 
-Measured on the A0 of the release 1.2 build (run rel12, sign-off's own
-extraction): the worst function setup slack is +0.380 ns at slow, from
-the core reset's logic flop into a clock gate's enable, and the worst
-hold slack +0.082 ns at fast, over all ports and registers. The B0 layout
-of the same run, timed with the B0 budgets and the flow's extraction
-(``make b0``, ``flow/scripts/b0_budgets.tcl`` on the B0 database), gives:
+Measured on the A0 of the release 1.3 build (run rel13, sign-off's own
+extraction): the worst function setup slack is +0.348 ns at slow, from
+``frm_ready`` into ``u_encap.frm_data[62]``, and the worst hold slack
++0.080 ns at fast, over all ports and registers. The
+B0 layout of the same run, timed with the B0 budgets and the flow's
+extraction (``make b0``, ``flow/scripts/b0_budgets.tcl`` on the B0
+database), gives:
 
 .. list-table::
    :header-rows: 1
@@ -362,17 +363,17 @@ of the same run, timed with the B0 budgets and the flow's extraction
      - Setup at slow
      - Hold at fast
    * - frame inputs (4.43 ns)
-     - +0.413 ns
-     - +0.115 ns
+     - +0.348 ns
+     - +0.139 ns
    * - frame outputs (4.43 ns)
-     - +2.334 ns
-     - +0.226 ns
+     - +2.362 ns
+     - +0.206 ns
    * - lookup inputs (4.26 ns), from the east edge
-     - +2.211 ns
-     - +0.057 ns
+     - +2.207 ns
+     - +0.065 ns
    * - lookup outputs (4.26 ns), from the east edge
-     - +2.679 ns
-     - +0.243 ns
+     - +2.747 ns
+     - +0.183 ns
 
 The sign-off's sdc check of the B0 run names the budget that binds each
 lookup port; its figures are in the release record.

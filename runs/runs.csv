@@ -47,3 +47,5 @@ base12d,RTL,grt,not read,not read,not read,not read,not run,4609781,not read,58,
 base12e,RTL,balance,not read,not read,not read,not read,not run,4609781,not read,58,run base12d's tree database through the balance stage with the cut on the driver-to-load line (07b8fbc): pin net cut once at the middle; utp_clk balanced 1.528 to 1.788 ns; stopped after the balance stage
 rel12,RTL,final,0.380,0.00,0.082,0,see release record,4609781,953612,58,release 1.2 build: make signoff in a new clone at cd8a43f (mended RTL of 75291b3); 22.69 mW; check_clocks skew 0.337 / 0.251 ns insertion 2.539 / 1.683 ns worst tree pin 0.214 ns at slow; repair 222 of 51386 then 9; every own check passed; its sign-off runs stopped in DRC and repeated by signoff run --release
 rel12_b0,RTL,final,0.380,0.00,0.056,0,see release record,4609781,953683,58,B0 ECO on run rel12's A0: 100 of 51581 standard cells moved (0.19%); clock tree and spares unchanged; every own check passed
+rel13,RTL,final,0.348,0.00,0.080,0,see release record,4609781,923860,58,release 1.3 build: make signoff in a new clone at 365a57e (turn register of iwu_rx) with the flow of 1.2; 21.71 mW; balance cut 2 nets and padded 815 leaf groups; one south-tree clock net detoured (2066 um in an 869 um box) and was cut by the repair after routing; check_clocks skew 0.350 / 0.292 ns insertion 2.477 / 1.766 ns worst tree pin 0.199 ns at slow; repair 178 of 48635 then 36; every own check passed; its sign-off runs stopped after parasitics and repeated by signoff run --release
+rel13_b0,RTL,final,0.348,0.00,0.065,0,see release record,4609781,923940,58,B0 ECO on run rel13's A0: 78 of 48828 standard cells moved (0.16%); clock tree and spares unchanged; every own check passed

@@ -10,9 +10,9 @@ MAC lookups from the upstream segmenter in four cycles. It is one flat
 level, `kakapo_iwu`, in IHP SG13G2 at 117.5 MHz with 13 kit SRAMs, and is
 delivered as two revisions, A0 and the B0 ECO.
 
-<img src="runs/release12_a0.png" width="640" alt="Routed A0 layout of release 1.2">
+<img src="runs/release13_a0.png" width="640" alt="Routed A0 layout of release 1.3">
 
-Routed A0 of release 1.2 (run rel12): three macro rows with channel A
+Routed A0 of release 1.3 (run rel13): three macro rows with channel A
 between the north and middle rows and channel B below, UTOPIA at the
 north-west, and configuration, frame output and lookup on the south
 edge. B0 moves the 60 lookup pins to the east edge just north of MAC way
@@ -25,13 +25,81 @@ edge. B0 moves the 60 lookup pins to the east edge just north of MAC way
 | 1.0 | `4ee264f` (sign-off inputs of `2667937`) | signed off, A0 and B0 | setup +0.294 ns, hold +0.079 / +0.075 ns, clock-pin slew 112 ps, skew 0.390 / 0.543 ns, 63.0 mW (run release) |
 | 1.1 | `d88e38f` (flow of `1b06c4e`, views of `39275b4`, record of `61a56f3`) | signed off, A0 and B0 (`signoff run --release`: SIGNOFF PASS for both) | setup +0.352 ns, hold +0.080 ns, clock-pin slew 119.54 ps, skew 0.398 / 0.397 ns, 20.90 mW (run release11b) |
 | 1.2 | `d7d043b` (build of `cd8a43f`, views of `eb87c2f`, record of `bb4c4c3`) | signed off, A0 and B0 (`signoff run --release`: SIGNOFF PASS for both) | setup +0.380 ns, hold +0.082 / +0.056 ns, every clock-tree pin at most 0.214 ns, skew 0.337 / 0.251 ns, 22.69 mW (run rel12) |
+| 1.3 | `f803b4e` (build of `365a57e`, views of `b7065d2`, record of `f803b4e`) | signed off, A0 and B0 (`signoff run --release`: SIGNOFF PASS for both) | setup +0.348 ns, hold +0.080 / +0.065 ns, every clock-tree pin at most 0.199 ns, skew 0.350 / 0.292 ns, 21.71 mW (run rel13) |
 
 Each release stays buildable from its commit: `git checkout` of it and
 `make signoff` rebuild the release from nothing in `build/signoff/`
-(about one and a half hours to both GDS files, then the two sign-off
+(one and a half to two hours to both GDS files, then the two sign-off
 chains, at 4 threads and 8 for routing) and judge both revisions with
 the configurations and locked limits of that commit. Its README gives
 its figures and open items.
+
+## Release 1.3
+
+Release 1.3 mends one fault of the UTOPIA selection order, with the
+outline, macro placement, pins, flow and every 1.2 target kept
+(`doc/spec.rst`, RTL freeze and PHY selection). When a start of cell on
+the last word of a window came after another PHY had been enabled, the
+late cell's first word was held and the cell resumed after that PHY's
+cell, but the resume moved the round-robin turn back to the paused PHY.
+The PHY served during the pause was then next in turn again, and a PHY
+that waited could see N cells of others start before its own, against
+the interface note's bound of N-1. The RTL freeze moves to `365a57e`:
+the turn is a register of its own that only a new selection sets, so a
+resume, and a selection that a resume overrides, leave it where it was
+(interface note, Selection order). The fairness run's case
+`late_start_behind_other_phy` fails on the RTL before the mend (PHY 2
+selected after PHY 2, PHY 3 waited for 4 cells of other PHYs) and passes
+now; the bench's PHY models keep the turn at a resume too.
+
+How the release build was made (`runs/release13.rst`):
+
+- Run rel13 is `make signoff` in a new clone at `365a57e` with an empty
+  build folder (4 threads, 8 for routing), with the flow of release 1.2
+  unchanged. A0 reached its GDS in 83 minutes and B0 was built on it by
+  `eco/b0/eco.tcl`. Every own check passed on both revisions. Its two
+  sign-off runs were stopped once their parasitics were written, since
+  their `rebuilt` check fails until the views of the build are
+  committed, so `make signoff` itself ended with an error from those two
+  runs alone.
+- The views of both revisions were committed from run rel13 (`b7065d2`),
+  the record renewed with `--record` on the groups that carry recorded
+  figures (`f803b4e`), and `signoff run --release` then judged both
+  revisions on run rel13's build.
+
+`signoff run --release` at `f803b4e` ended in `SIGNOFF PASS kakapo_iwu:
+32 passed; not applicable: frozen, levels` and `SIGNOFF PASS
+kakapo_iwu-b0: 32 passed; not applicable: levels, faults`, with the power
+goal (21.71 mW for each), the project's 10 fault tests and the record
+check (21 of 21) among them, and nothing open in `signoff/pending`. Every
+own check passed on A0 and B0 in run rel13. Release 1.3 is **signed off**
+(`runs/release13.rst`).
+
+| Target | Specification | A0 | B0 | Run |
+|---|---|---|---|---|
+| Power (typical, workload, extracted) | goal at most 50.0 mW | 21.71 mW: clock network 9.76 (4,651 cells; 1.2: 10.86), balance pads 0.88 (815) | 21.71 mW | rel13 |
+| Core clock, setup at slow (func) | 8.51 ns, margin +0.25 ns | +0.348 ns (`frm_ready` into `u_encap.frm_data[62]`) | +0.348 ns | rel13 |
+| Hold at fast, both modes | margin +0.03 ns | func +0.080 ns, shift +0.080 ns | func +0.065 ns, shift +0.065 ns (`lkp_req_mac[12]` from the east edge) | rel13 |
+| Shift mode setup | 40 ns | +4.951 ns at slow | +4.951 ns at slow | rel13 |
+| Skew before the repair after routing | 0.5 ns (limit 0.6) | core_clk 0.364 ns, utp_clk 0.291 ns (flow extraction at slow) |  | rel13 |
+| Skew | 0.5 ns (limit 0.6) | core_clk 0.350 ns, utp_clk 0.292 ns (`check_clocks`, sign-off parasitics) | core_clk 0.351 ns, utp_clk 0.292 ns (`check_clocks`, sign-off parasitics) | rel13 |
+| Insertion delay | at most 3.0 ns | core_clk 2.477 ns, utp_clk 1.766 ns | core_clk 2.479 ns, utp_clk 1.766 ns | rel13 |
+| Clock transition | 0.25 ns at every tree pin, three corners, both modes | worst 0.199 ns at slow, 0.159 ns at typical, 0.133 ns at fast; 0 of 17,253 pins over (`check_clocks`) | the same, 0 of 17,253 pins over | rel13 |
+| Repair after routing | at most 1% of standard cells added, moved or resized | 178 of 48,635 (0.37%), one clock net cut; then 36 (0.07%) |  | rel13 |
+| Clock gate enables | margin +0.25 ns | worst +1.063 ns (`u_encap.u_gate_learn`), 695 gate enables timed, 81 spare gates passed over | worst +1.059 ns, 695 timed | rel13 |
+| B0 change | at most 4% of standard cells, spares aside |  | 78 of 48,828 (0.16%), all moved, none added or resized; clock tree (4,651 cells) and spares (1,053 cells, 405 nets) unchanged | rel13 |
+| Spare cells | at most 200 um apart, about 2% of the cells | 81 groups, 1,053 cells, 22,045 um2, nearest group at most 190.1 um away | unchanged | rel13 |
+| Outline and utilization | frozen, at most 52% with spares | die 4294.08 x 1073.52 um, 50.32% at the floorplan, 50.82% with spares | same | rel13 |
+| Routing | no overflow, no marker | 0 overflow; sign-off routing 6 of 6 items (0 opens of 50,022 nets, 0 shorts or rule violations) and antenna 1 of 1 | sign-off routing 6 of 6 items and antenna 1 of 1 | rel13 |
+| Static IR drop | 2% per rail | 0.094% (1.13 mV) VDD, 0.117% (1.41 mV) VSS | 0.094% (1.13 mV) VDD, 0.116% (1.39 mV) VSS | rel13 |
+| DRC | no marker | 3 of 3 items, the kit's main deck of 590 KLayout rules, no marker | 3 of 3 items, 590 rules, no marker | rel13 |
+| LVS | clean | 13 of 13 items (208,566 instances, 50,753 nets, 251 ports); SRAMs as the kit's black boxes | 13 of 13 items (208,578 instances) | rel13 |
+| Clock-pin slew at typical | 150 ps, margin 135 ps | 122.38 ps, 0 of 8,019 pins over (worst `u_buf.of_mem[13][9]`) | 122.38 ps, 0 of 8,019 pins over | rel13 |
+| Hand-off views | LEF, Liberty at 3 corners; models within 20 ps of flat timing | `views/a0`; models within 1.3 ps of flat timing at every port and corner (`check_models`) | `views/b0`; models within 1.3 ps | rel13 |
+| Scan | 25 MHz shift, 8 chains, within 20% | 8 chains of 982 flops, one lockup latch, 162 spare registers off the chains; flush and capture pass (475,584 bits compared) | flush and capture pass on the B0 netlist | rel13 |
+| Cell rate, fairness, `VC_CLOSE`, bubbles, lookup latency | 27 cycles, N-1 cells, 10,100 cycles, 0, 5 cycles | 27, 3, 2,618, 0, 4 |  | bench `+test=workload` and the others |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 20 of 20 at the release (28 of 30 with the scan run) |  | rel13 |
+| Coverage | 90% lines and branches | 98.85% of lines, 98.44% of branches |  | rel13 |
 
 ## Release 1.2
 
@@ -242,17 +310,23 @@ records and documents.
 
 ## Known weaknesses and open items
 
-- Release 1.2 was judged by `signoff run --release` on run rel12's
-  build. The two sign-off runs inside that `make signoff` were stopped in
-  DRC, and no second clean `make signoff` repeated the build, so a
-  rebuild of the same files from another folder is shown for 1.1 (run
-  release11d) but not for 1.2.
-- The balance stage still pads most leaf groups. Its slew repair cuts
-  upper nets over 0.22 ns on the global routes (seven north-tree nets in
-  run rel12), the sinks behind each cut buffer arrive later, and every
-  other leaf group is then padded up to them: 3,077 pads in run rel12
-  (1.1: 3,736, gating2: 2,046), 1.83 mW. A cut that kept the net's two
+- Release 1.3 was judged by `signoff run --release` on run rel13's
+  build, a `make signoff` in a new clone with an empty build folder. The
+  two sign-off runs inside it were stopped after their parasitics, and no
+  second clean `make signoff` repeated the build, so a rebuild of the same
+  files from another folder is shown for 1.1 (run release11d) but not for
+  1.2 or 1.3.
+- The balance stage's padding follows its slew cuts. Each cut of an
+  upper net over 0.22 ns on the global routes makes the sinks behind it
+  later, and the other leaf groups are padded up to them: run rel12 cut
+  seven north-tree nets and padded 3,077 leaf groups (1.83 mW), run rel13
+  cut two nets and padded 815 (0.88 mW). A cut that kept the net's two
   halves at the same depth would need far fewer.
+- In run rel13 the router sent one south-tree clock net,
+  `clknet_4_5_0_core_clk_south_net`, 2,066 um round an 869 um box, and
+  routing it again gave the same length. It read 0.384 ns after detailed
+  routing and the repair after routing cut it. Why it detoured, macros or
+  congestion, was not looked into.
 - The `utp_clk` leaf that spans the middle row is split, and the split's
   feed runs round bank 3 (review row R4). In trial run base12e that net
   read 0.349 ns on a global route with no point clear of macros on its
@@ -292,8 +366,12 @@ records and documents.
 - The timing models leave out the SDC's 5% derates, so a chip timed with
   them must keep the margins that `doc/integration.rst` gives per port.
   Those margins are release 1.1's figures and were not measured again on
-  the 1.2 database.
-- DRC runs the kit's main and extra rules; density is not checked.
+  the 1.2 or 1.3 databases.
+- The release runs' DRC ran the kit's main deck (590 KLayout rules).
+  `signoff` leaves the kit's extra rules out of a release of over 10,000
+  cells, the sign-off runs inside `make signoff` that start them were
+  stopped (runs rel12 and rel13), so the extra rules were not run on the
+  1.2 or 1.3 layouts. Density is not checked.
 - PHYs that take turns on the UTOPIA port get one cell every 28 cycles,
   because each change of PHY costs a selection cycle, and learning and
   aging wait while lookups take every cycle, as in 1.0.
