@@ -51,8 +51,8 @@ minutes later. The two added turn flops went on the chains, which hold
 
 The balance stage's slew repair cut two nets, the one load of
 ``utp_clk_pin_net`` (0.349 ns on the global route) and half of
-``clknet_5_12__leaf_core_clk_north_net`` (0.243 ns). The trunks came out
-level (north median 2.387 ns, south 2.406 ns), so the leaf balance padded
+``clknet_5_12__leaf_core_clk_north_net`` (3 of 6 loads, 0.243 ns). The trunks came out
+level (north median 2.387 ns, south 2.406 ns), and the leaf balance padded
 815 leaf groups (run rel12: 3,077)::
 
     trunks balanced: core_clk 6659 sinks from 1.974 to 2.606 ns, skew 0.631 ns
@@ -61,9 +61,13 @@ level (north median 2.387 ns, south 2.406 ns), so the leaf balance padded
     balanced: core_clk 6659 sinks from 2.345 to 2.593 ns, skew 0.249 ns
     balanced: utp_clk 1385 sinks from 1.636 to 1.907 ns, skew 0.272 ns
 
-The clock tree has 4,651 cells (run rel12: 6,960). On the route stage's
-global route one south-tree net ran far beyond its box, and routing it
-again did not shorten it::
+The clock tree has 4,651 cells (run rel12: 6,960). The balance stage's
+last global route left one net over the limit::
+
+    balanced, global route: clock upper nets 228, 1 over 0.250 ns, worst 0.294 ns on clknet_4_5_0_core_clk_south_net
+
+On the route stage's global route that south-tree net ran far beyond its
+box, and routing it again did not shorten it::
 
     clock detour clknet_4_5_0_core_clk_south_net: 2066 um routed, 869 um box
     clock detour clknet_4_5_0_core_clk_south_net routed again: still 2066 um
@@ -148,6 +152,10 @@ Not checked
 - ``make signoff`` from another folder was not repeated for 1.3, so the
   rebuild of the same files is shown for 1.1 (run release11d) only.
 - The south-tree net that the router sent 2,066 um round an 869 um box
-  was not looked into; the repair after routing cut it, and whether the
-  detour comes from macros or from congestion is not known.
+  was read only for its pins (on the grt stage's database): the driver
+  ``clkbuf_4_5_0_core_clk_south_net`` at (1242, 431) um south of bank 3,
+  five leaf buffers between (969, 393) and (1320, 491) um, and the gate
+  copy ``core_clk_gate_13`` at (718, 665) um, 18 um west of bank 3's west
+  edge. The congestion map was not read, so what added 1,200 um to the
+  path round the bank's south-west corner is not known.
 - The integration note's derate margins are still those of release 1.1.

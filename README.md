@@ -324,15 +324,21 @@ records and documents.
   halves at the same depth would need far fewer.
 - In run rel13 the router sent one south-tree clock net,
   `clknet_4_5_0_core_clk_south_net`, 2,066 um round an 869 um box, and
-  routing it again gave the same length. It read 0.384 ns after detailed
-  routing and the repair after routing cut it. Why it detoured, macros or
-  congestion, was not looked into.
+  routing it again gave the same length. It read 0.294 ns on the balance
+  stage's last global route and 0.384 ns after detailed routing, and the
+  repair after routing cut it. Its driver stands south of bank 3 at
+  (1242, 431) um, and the load that sets the box's west end is the gate
+  copy `core_clk_gate_13`, 18 um west of bank 3's west edge at (718,
+  665) um, so the shortest path turns round the bank's south-west corner.
+  What made the route 1,200 um longer than that was not found: the
+  congestion map was not read.
 - The `utp_clk` leaf that spans the middle row is split, and the split's
   feed runs round bank 3 (review row R4). In trial run base12e that net
   read 0.349 ns on a global route with no point clear of macros on its
   line, so the balance stage left it. In run rel12 it was under the
-  limit at every stage, and the repair after routing mends such a net
-  where it stays over 0.23 ns.
+  limit at every stage. In run rel13 the pin net read 0.349 ns on the
+  balance stage's first global route and was cut at (470, 789) um. The
+  repair after routing mends such a net where it stays over 0.23 ns.
 - A spare group takes `utp_clk` west of bank 3 and `core_clk` east of it,
   but the domains overlap, so a register fix in channel B's west part
   finds a spare register of the other clock first (review row R5). A
@@ -369,9 +375,9 @@ records and documents.
   the 1.2 or 1.3 databases.
 - The release runs' DRC ran the kit's main deck (590 KLayout rules).
   `signoff` leaves the kit's extra rules out of a release of over 10,000
-  cells, the sign-off runs inside `make signoff` that start them were
-  stopped (runs rel12 and rel13), so the extra rules were not run on the
-  1.2 or 1.3 layouts. Density is not checked.
+  cells, and the sign-off runs inside `make signoff` that start them
+  were stopped (runs rel12 and rel13), so the extra rules were not run on
+  the 1.2 or 1.3 layouts. Density is not checked.
 - PHYs that take turns on the UTOPIA port get one cell every 28 cycles,
   because each change of PHY costs a selection cycle, and learning and
   aging wait while lookups take every cycle, as in 1.0.
