@@ -141,7 +141,10 @@ of A0 (208,578 of B0) and 50,753 nets, and the clock pins read at most
 122.38 ps at typical (0 of 8,019 over 150 ps). The release bars count
 the runs of ``design.json``: 27 of 30 and 20 of 20 mutants, 98.85% of
 lines and 98.44% of branches. A release of this size leaves out the
-kit's extra DRC rules, and density is not checked.
+kit's extra DRC rules, so ``signoff run --only drc`` without
+``--release`` ran the DRC group on the same build once more for each
+revision: 862 KLayout rules, no marker on A0 (3,351 s) or B0 (3,431 s).
+Density is not checked.
 
 ``runs/release13_a0.png`` shows run rel13's routed A0, drawn by
 ``flow/scripts/image.tcl``.

@@ -92,7 +92,7 @@ own check passed on A0 and B0 in run rel13. Release 1.3 is **signed off**
 | Outline and utilization | frozen, at most 52% with spares | die 4294.08 x 1073.52 um, 50.32% at the floorplan, 50.82% with spares | same | rel13 |
 | Routing | no overflow, no marker | 0 overflow; sign-off routing 6 of 6 items (0 opens of 50,022 nets, 0 shorts or rule violations) and antenna 1 of 1 | sign-off routing 6 of 6 items and antenna 1 of 1 | rel13 |
 | Static IR drop | 2% per rail | 0.094% (1.13 mV) VDD, 0.117% (1.41 mV) VSS | 0.094% (1.13 mV) VDD, 0.116% (1.39 mV) VSS | rel13 |
-| DRC | no marker | 3 of 3 items, the kit's main deck of 590 KLayout rules, no marker | 3 of 3 items, 590 rules, no marker | rel13 |
+| DRC | no marker | 3 of 3 items, the kit's main deck of 590 KLayout rules, no marker; with the extra rules (`--only drc`, 862 rules) no marker | 3 of 3 items, 590 rules, no marker; 862 rules, no marker | rel13 |
 | LVS | clean | 13 of 13 items (208,566 instances, 50,753 nets, 251 ports); SRAMs as the kit's black boxes | 13 of 13 items (208,578 instances) | rel13 |
 | Clock-pin slew at typical | 150 ps, margin 135 ps | 122.38 ps, 0 of 8,019 pins over (worst `u_buf.of_mem[13][9]`) | 122.38 ps, 0 of 8,019 pins over | rel13 |
 | Hand-off views | LEF, Liberty at 3 corners; models within 20 ps of flat timing | `views/a0`; models within 1.3 ps of flat timing at every port and corner (`check_models`) | `views/b0`; models within 1.3 ps | rel13 |
@@ -373,11 +373,12 @@ records and documents.
   them must keep the margins that `doc/integration.rst` gives per port.
   Those margins are release 1.1's figures and were not measured again on
   the 1.2 or 1.3 databases.
-- The release runs' DRC ran the kit's main deck (590 KLayout rules).
-  `signoff` leaves the kit's extra rules out of a release of over 10,000
-  cells, and the sign-off runs inside `make signoff` that start them
-  were stopped (runs rel12 and rel13), so the extra rules were not run on
-  the 1.2 or 1.3 layouts. Density is not checked.
+- The release runs' DRC ran the kit's main deck (590 KLayout rules),
+  since `signoff` leaves the kit's extra rules out of a release of over
+  10,000 cells. On run rel13's build `signoff run --only drc` without
+  `--release` ran them too, 862 rules, and left no marker on A0 or B0
+  (57 minutes each). They were not run on the 1.2 layout. Density is not
+  checked.
 - PHYs that take turns on the UTOPIA port get one cell every 28 cycles,
   because each change of PHY costs a selection cycle, and learning and
   aging wait while lookups take every cycle, as in 1.0.
