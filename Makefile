@@ -64,12 +64,12 @@ $(BUILD)/stamps/regions: flow/scripts/regions.tcl $(SETUP) $(SDC_ALL) FORCE ; $(
 $(BUILD)/stamps/spares: flow/scripts/spares.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/global: flow/scripts/global.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/chains: flow/scripts/chains.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
-$(BUILD)/stamps/place: flow/scripts/place.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(BUILD)/stamps/place: flow/scripts/place.tcl flow/scripts/diodes.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/cts: flow/scripts/cts.tcl flow/scripts/leaves.tcl flow/scripts/clock_slew.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/balance: flow/scripts/clock_balance.tcl flow/scripts/balance.tcl flow/scripts/leaves.tcl flow/scripts/clock_slew.tcl flow/scripts/rc_clock.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
-$(BUILD)/stamps/grt: flow/scripts/grt.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(BUILD)/stamps/grt: flow/scripts/grt.tcl flow/scripts/diodes.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/drt: flow/scripts/drt.tcl flow/scripts/report.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
-$(BUILD)/stamps/route_repair: flow/scripts/route_repair.tcl flow/scripts/balance.tcl flow/scripts/leaves.tcl flow/scripts/clock_slew.tcl flow/scripts/report.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(BUILD)/stamps/route_repair: flow/scripts/route_repair.tcl flow/scripts/diodes.tcl flow/scripts/balance.tcl flow/scripts/leaves.tcl flow/scripts/clock_slew.tcl flow/scripts/report.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(BUILD)/stamps/gds: flow/scripts/gds.py FORCE ; $(stamp)
 
 # SYNTHESIS
@@ -298,7 +298,7 @@ B0_OPENROAD_ROUTE = $(B0_ENV) openroad -no_init -threads $(ROUTE_THREADS) -exit
 
 b0: $(B0_BUILD)/final.gds $(B0_BUILD)/b0_budgets.log
 
-$(B0_BUILD)/stamps/eco: eco/b0/eco.tcl $(B0_SDC) flow/scripts/report.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
+$(B0_BUILD)/stamps/eco: eco/b0/eco.tcl flow/scripts/diodes.tcl $(B0_SDC) flow/scripts/report.tcl $(SETUP) $(SDC_ALL) FORCE ; $(stamp)
 $(B0_BUILD)/stamps/gds: flow/scripts/gds.py FORCE ; $(stamp)
 
 $(B0_BUILD)/final.odb: $(B0_START)/final.odb $(B0_BUILD)/stamps/eco

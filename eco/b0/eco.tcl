@@ -270,6 +270,13 @@ dict for {object flag} $held {
     $object setDoNotTouch $flag
 }
 
+# SRAM PIN DIODES
+# A diode that an SRAM pin lacks after the change is added and placed
+# with the moved cells (flow/scripts/diodes.tcl).
+source flow/scripts/diodes.tcl
+set new_diodes [guard_sram_pins]
+lappend moved {*}$new_diodes
+
 # LEGALIZATION
 # Only the moved, resized and added cells are placed. Every other cell is
 # LOCKED for the placer and gets its own status back after it.
@@ -319,7 +326,7 @@ dict for {name net} $touched_nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-puts "ECO: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved ([llength $diodes] of them diodes), [dict size $touched_nets] nets rerouted"
+puts "ECO: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved ([llength $diodes] of them diodes, [llength $new_diodes] new SRAM pin diodes), [dict size $touched_nets] nets rerouted"
 puts "added: [lsort -dictionary $added]"
 puts "resized: [lsort -dictionary $resized]"
 puts "moved: [lsort -dictionary [lmap inst $moved {$inst getName}]]"

@@ -109,6 +109,9 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin 0.03
 global_route -start_incremental
+# A pin whose diode the repair put behind a new buffer gets one again.
+source flow/scripts/diodes.tcl
+guard_sram_pins
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 check_overflow $congestion

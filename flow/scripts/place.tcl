@@ -56,6 +56,12 @@ insert_buffer -net test_mode -buffer_cell sg13g2_buf_2 -buffer_name test_mode_bu
 repair_design -max_wire_length 400 -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 10
 
+# SRAM PIN DIODES
+# After the buffers, so that each diode stands on the net that reaches
+# its pin (flow/scripts/diodes.tcl).
+source flow/scripts/diodes.tcl
+guard_sram_pins
+
 # LEGALIZE
 detailed_placement
 check_placement -verbose

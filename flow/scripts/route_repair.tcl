@@ -243,6 +243,12 @@ if {[catch {repair_timing -setup -setup_margin 0.25 -repair_tns 100 -max_passes 
     puts "setup repair stopped: $message"
 }
 
+# SRAM PIN DIODES
+# A pin whose diode the repair put behind a new buffer gets one again; a
+# new diode is a new cell, legalized and routed below.
+source flow/scripts/diodes.tcl
+guard_sram_pins
+
 # LEGALIZATION
 # Only the cells that the repair added or resized are legalized: every
 # other placed cell is locked around detailed_placement and placed again
