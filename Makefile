@@ -164,7 +164,7 @@ correlation: $(BUILD)/5_2_route.odb
 	scripts/correlation $(BUILD) | tee $(BUILD)/correlation.txt
 
 early: $(BUILD)/3_3_place.odb
-	signoff run signoff/kakapo_iwu.toml --early $(BUILD)/3_3_place.odb --out build/so_early
+	$(SIGNOFF_CMD) run signoff/kakapo_iwu.toml --early $(BUILD)/3_3_place.odb --out build/so_early
 
 # The flow's part of CI: through global placement and legalization, then
 # the floorplan checks and the early sign-off run.
@@ -177,7 +177,7 @@ flow-ci: place
 # A check builds nothing and fails on a missing file, so that it can judge
 # a copied or damaged build.
 
-.PHONY: check-floorplan check-clocks check-tm2 scan-shift scan-capture b0-budgets check-models
+.PHONY: check-floorplan check-clocks check-tm2 check-antennas check-antennas-cases scan-shift scan-capture b0-budgets check-models
 
 check-floorplan:
 	PLACED=$(BUILD)/3_3_place.odb $(OPENROAD) scripts/check_floorplan
@@ -193,6 +193,16 @@ check-clocks:
 
 check-tm2:
 	$(PYTHON_EXE) scripts/check_tm2 $(BUILD)/final.gds
+
+# The kit's antenna rules on the GDS, SRAMs included, with a driver or
+# diode counted only from the metal that joins it (scripts/check_antennas);
+# over half an hour on the block. The cases are three small layouts that
+# it must pass, fail and pass.
+check-antennas:
+	scripts/check_antennas $(BUILD)/final.gds kakapo_iwu $(BUILD)/antennas 2>&1 | tee $(BUILD)/check_antennas.log
+
+check-antennas-cases:
+	tests/antenna/run.sh build/antenna_cases
 
 scan-shift:
 	scripts/scan_shift $(BUILD)/final.v $(BUILD)/3_2_chains.log
@@ -314,16 +324,18 @@ $(B0_BUILD)/b0_budgets.log: $(B0_BUILD)/final.odb
 # B0 SIGN-OFF
 # The command judges the B0 build with its own configuration, then the
 # project's own checks run on it: the change against A0, the clock tree,
-# TopMetal2 and the scan shift through A0's chains, which B0 keeps.
+# TopMetal2, the GDS antennas and the scan shift through A0's chains,
+# which B0 keeps.
 SIGNOFF_B0_OUT = build/signoff/b0
 
 signoff-b0:
 	status=0; \
-	signoff run signoff/kakapo_iwu_b0.toml -D build=$(B0_BUILD) -D start=$(B0_START) --out $(SIGNOFF_B0_OUT) $(RECORD) || status=1; \
+	$(SIGNOFF_CMD) run signoff/kakapo_iwu_b0.toml -D build=$(B0_BUILD) -D start=$(B0_START) --out $(SIGNOFF_B0_OUT) $(RECORD) || status=1; \
 	START_DB=$(B0_START)/final.odb DB=$(B0_BUILD)/final.odb $(B0_OPENROAD) scripts/check_eco || status=1; \
 	DB=$(B0_BUILD)/final.odb CLOCK_SPEFS='$(call clock_spefs,$(SIGNOFF_B0_OUT))' \
 	    $(B0_OPENROAD) scripts/check_clocks || status=1; \
 	$(PYTHON_EXE) scripts/check_tm2 $(B0_BUILD)/final.gds || status=1; \
+	scripts/check_antennas $(B0_BUILD)/final.gds kakapo_iwu $(B0_BUILD)/antennas 2>&1 | tee $(B0_BUILD)/check_antennas.log || status=1; \
 	scripts/scan_shift $(B0_BUILD)/final.v $(B0_START)/3_2_chains.log || status=1; \
 	scripts/scan_capture $(B0_BUILD)/final.v $(B0_START)/3_2_chains.log $(B0_START)/synth.v || status=1; \
 	$(MAKE) check-models BUILD=$(B0_BUILD) || status=1; \
@@ -337,10 +349,10 @@ signoff-b0:
 .PHONY: test test-function xcheck long-timeout cases
 
 test:
-	$(MAKE) -j2 test-function flow-ci
+	$(MAKE) -j2 test-function flow-ci check-antennas-cases
 
 test-function: xcheck long-timeout
-	signoff run signoff/kakapo_iwu.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	$(SIGNOFF_CMD) run signoff/kakapo_iwu.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 xcheck:
 	scripts/xcheck.sh
@@ -368,10 +380,17 @@ cases:
 SIGNOFF_BUILD    = build/signoff/kakapo_iwu
 SIGNOFF_B0_BUILD = build/signoff/kakapo_iwu_b0
 SIGNOFF_OUT      = build/signoff/full
-SIGNOFF_CHECKS   = views check-models signoff-run xcheck long-timeout check-floorplan check-clocks check-tm2 scan-shift scan-capture b0-budgets
+SIGNOFF_CHECKS   = views check-models signoff-run xcheck long-timeout check-floorplan check-clocks-signoff check-tm2 check-antennas scan-shift scan-capture b0-budgets
 RECORD          ?=
 
-.PHONY: signoff signoff-run signoff-a0-chain signoff-b0-chain
+# The command's own commands (the faults' make check-clocks BUILD=...)
+# run as from a shell: a variable that make gave on its command line
+# would reach them through MAKEFLAGS and the environment and override
+# their own settings, such as the parasitics (CLOCK_SPEFS) that the
+# faults' check_clocks reads from the fault's build.
+SIGNOFF_CMD = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u BUILD -u CLOCK_SPEFS -u B0_BUILD -u B0_START signoff
+
+.PHONY: signoff signoff-run signoff-a0-chain signoff-b0-chain check-clocks-signoff
 
 signoff:
 	rm -rf $(SIGNOFF_BUILD) $(SIGNOFF_B0_BUILD)
@@ -379,7 +398,11 @@ signoff:
 	$(MAKE) -k -j2 signoff-a0-chain signoff-b0-chain
 
 signoff-a0-chain:
-	$(MAKE) -k -j1 BUILD=$(SIGNOFF_BUILD) CLOCK_SPEFS='$(call clock_spefs,$(SIGNOFF_OUT))' $(SIGNOFF_CHECKS)
+	$(MAKE) -k -j1 BUILD=$(SIGNOFF_BUILD) $(SIGNOFF_CHECKS)
+
+# check_clocks on the command's parasitics of each corner.
+check-clocks-signoff:
+	$(MAKE) check-clocks CLOCK_SPEFS='$(call clock_spefs,$(SIGNOFF_OUT))'
 
 signoff-b0-chain:
 	$(MAKE) B0_START=$(SIGNOFF_BUILD) B0_BUILD=$(SIGNOFF_B0_BUILD) b0
@@ -387,4 +410,4 @@ signoff-b0-chain:
 	$(MAKE) B0_START=$(SIGNOFF_BUILD) B0_BUILD=$(SIGNOFF_B0_BUILD) signoff-b0
 
 signoff-run:
-	signoff run signoff/kakapo_iwu.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(RECORD)
+	$(SIGNOFF_CMD) run signoff/kakapo_iwu.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) $(RECORD)
