@@ -12,7 +12,9 @@
 # guard_sram_pins adds the diodes that are missing and returns them,
 # unplaced for the legalizer, at the pin's side of the macro beyond its
 # halo or on the load cell. A pin counts as guarded when a diode on its
-# net stands within the reach (SRAM pins 30 um, cell inputs 15 um).
+# net stands within the reach (SRAM pins 50 um, cell inputs 15 um): at
+# placement in run rel14 the densest pin edges put diodes up to 46 um
+# from their pins, beyond the read flops and tie cells.
 
 set sram_diode_master sg13g2_antennanp
 set sram_diode_halo 10.0
@@ -71,7 +73,7 @@ proc guard_sram_pins {} {
             if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
             if {[$iterm isInputSignal]} {
                 incr inputs
-                if {[sram_diode_guarded $iterm 30.0]} continue
+                if {[sram_diode_guarded $iterm 50.0]} continue
                 # Beyond the halo on the macro edge nearest the pin.
                 lassign [$iterm getAvgXY] - x y
                 set edges [list \
