@@ -107,7 +107,7 @@ output's pin capacitance (2 to 12 fF) is the block's own wire to the pin.
 A timer adds it to the chip's load, and a reading of the tables by hand
 must add it too.
 
-Figures of the A0 models (run rel13, read from ``views/a0`` by
+Figures of the A0 models (run rel14, read from ``views/a0`` by
 ``scripts/model_table``), in ns, with
 outputs at 20 fF. Input figures are the setup and hold at the pin against
 the block's clock pin. The insertion is the models' clock tree path, and
@@ -122,51 +122,51 @@ capacitance.
      - Typical
      - Fast
    * - ``core_clk`` insertion, min to max
-     - 1.946 to 2.304
-     - 1.234 to 1.459
-     - 0.829 to 0.977
+     - 1.957 to 2.301
+     - 1.235 to 1.445
+     - 0.825 to 0.972
    * - ``utp_clk`` insertion, min to max
-     - 1.328 to 1.624
-     - 0.835 to 1.006
-     - 0.555 to 0.658
+     - 1.321 to 1.613
+     - 0.831 to 1.002
+     - 0.551 to 0.658
    * - UTOPIA inputs, worst setup / hold
-     - 0.024 / 0.856
-     - -0.029 / 0.531
-     - -0.050 / 0.361
+     - 0.079 / 0.846
+     - -0.001 / 0.523
+     - -0.034 / 0.354
    * - UTOPIA outputs, clock to output
-     - 3.414 to 4.002
-     - 2.051 to 2.406
-     - 1.320 to 1.512
+     - 3.203 to 3.925
+     - 1.943 to 2.368
+     - 1.248 to 1.496
    * - configuration inputs, worst setup / hold
-     - 0.924 / 1.563
-     - 0.480 / 0.989
-     - 0.222 / 0.673
+     - 0.816 / 1.262
+     - 0.414 / 0.789
+     - 0.179 / 0.522
    * - configuration outputs, clock to output
-     - 2.940 to 3.709
-     - 1.851 to 2.283
-     - 1.244 to 1.486
+     - 2.900 to 3.687
+     - 1.832 to 2.276
+     - 1.237 to 1.488
    * - ``frm_ready``, setup / hold
-     - 0.935 / 1.412
-     - 0.498 / 0.899
-     - 0.252 / 0.621
+     - 0.863 / 1.485
+     - 0.450 / 0.942
+     - 0.230 / 0.647
    * - frame outputs, clock to output
-     - 2.856 to 3.513
-     - 1.770 to 2.169
-     - 1.164 to 1.418
+     - 2.847 to 3.486
+     - 1.781 to 2.156
+     - 1.170 to 1.410
    * - lookup inputs, worst setup / hold
-     - -0.878 / 1.601
-     - -0.568 / 1.011
-     - -0.388 / 0.683
+     - -0.900 / 1.606
+     - -0.580 / 1.013
+     - -0.398 / 0.685
    * - lookup outputs, clock to output
-     - 2.773 to 3.320
-     - 1.729 to 2.052
-     - 1.146 to 1.338
+     - 2.851 to 3.319
+     - 1.781 to 2.054
+     - 1.183 to 1.339
 
 The models leave out the SDC's 5% derates. With them, flat timing of the
 release 1.1 database needed up to 0.247 ns more setup and 0.187 ns more
 hold at the inputs, and up to 0.191 ns later clock to output, than its
 models showed at slow (run release11b). These margins were not measured
-again on the 1.2 or 1.3 databases. Every figure grows by 5% of the delay that it spans,
+again on the 1.2, 1.3 or 1.4 databases. Every figure grows by 5% of the delay that it spans,
 which is the data path and the block's clock tree together. Typical
 therefore needs about 0.6 of the slow margins, and fast about 0.4. The
 table gives the largest increase of any arc in each group, in ns.
@@ -242,13 +242,13 @@ Clocks
    * - ``core_clk``
      - 117.5 MHz (8.51 ns)
      - the chip's core clock
-     - south edge near the middle, 2.477 ns of insertion delay and
-       0.350 ns of skew at slow (run rel13, limit 3.0 ns and 0.6 ns)
+     - south edge near the middle, 2.474 ns of insertion delay and
+       0.352 ns of skew at slow (run rel14, limit 3.0 ns and 0.6 ns)
    * - ``utp_clk``
      - 50 MHz (20 ns)
      - the chip's UTOPIA clock, which also clocks the DSL block's receive port
-     - north edge at the west end, asynchronous to ``core_clk``, 1.766 ns
-       of insertion and 0.292 ns of skew at slow (run rel13)
+     - north edge at the west end, asynchronous to ``core_clk``, 1.753 ns
+       of insertion and 0.287 ns of skew at slow (run rel14)
 
 From release 1.2 the block's constraints hold every pin of both clock
 trees to a transition of 0.25 ns at every corner and in both modes
@@ -348,10 +348,9 @@ Data and valid are registered at the pins in both directions. On
 in which it is sampled, so ``frm_ready`` and ``cfg_out_ready`` drive load
 enables through a buffer tree. The lookup response has no ready.
 
-Measured on the A0 of the release 1.3 build (run rel13, sign-off's own
-extraction): the worst function setup slack is +0.348 ns at slow, from
-``frm_ready`` into ``u_encap.frm_data[62]``, and the worst hold slack
-+0.080 ns at fast, over all ports and registers. The
+Measured on the A0 of the release 1.4 build (run rel14, sign-off's own
+extraction): the worst function setup slack is +0.431 ns at slow and
+the worst hold slack +0.073 ns at fast, over all ports and registers. The
 B0 layout of the same run, timed with the B0 budgets and the flow's
 extraction (``make b0``, ``flow/scripts/b0_budgets.tcl`` on the B0
 database), gives:
@@ -363,17 +362,17 @@ database), gives:
      - Setup at slow
      - Hold at fast
    * - frame inputs (4.43 ns)
-     - +0.348 ns
-     - +0.139 ns
+     - +0.431 ns
+     - +0.115 ns
    * - frame outputs (4.43 ns)
-     - +2.362 ns
-     - +0.206 ns
+     - +2.386 ns
+     - +0.215 ns
    * - lookup inputs (4.26 ns), from the east edge
-     - +2.207 ns
-     - +0.065 ns
+     - +2.259 ns
+     - +0.059 ns
    * - lookup outputs (4.26 ns), from the east edge
-     - +2.747 ns
-     - +0.183 ns
+     - +2.812 ns
+     - +0.222 ns
 
 The sign-off's sdc check of the B0 run names the budget that binds each
 lookup port; its figures are in the release record.

@@ -1582,6 +1582,34 @@ placement, and the region is removed before legalization.
 Each SRAM wrapper registers its read data, and every read flop is placed
 at its own output pin in a strip 20 um deep beyond the macro's halo.
 
+Antenna diodes at the SRAMs
+---------------------------
+
+The flow's ``check_antennas`` and ``repair_antennas`` do not see the metal
+inside an SRAM. An address pin's own Metal2 inside the macro is 12.4 um2
+on 0.2 um2 of gate, a ratio of 62 against the kit's Metal2 limit of 200,
+before any route reaches it, and the repair's margin of 20% leaves the
+route up to 160. On the GDS a driver also protects a gate only from the
+metal that joins it. So every signal input of an SRAM, and every
+standard-cell input on a net that an SRAM output drives, gets an
+``sg13g2_antennanp`` of its own beside it on the same net
+(``flow/scripts/diodes.tcl``):
+
+- at placement, after the port buffers and the long-wire repair, so that
+  each diode stands on the net that reaches its pin: for an SRAM input
+  just beyond the halo on the macro edge nearest the pin, for a cell
+  input on its cell, both then legalized;
+- again after the repair at global route, after each round of repair
+  after routing, and in the B0 ECO, where a pin whose diode a new buffer
+  took to another net, or that a diode no longer stands near, gets a new
+  one. An SRAM pin counts as guarded by a diode on its net within 50 um,
+  a cell input within 15 um.
+
+The tied test inputs of the SRAMs (``A_BIST_*``) get their diodes too.
+``scripts/check_antennas`` holds the GDS to the kit's antenna limits with
+every SRAM's metal and gates and with drivers and diodes counted only
+from the metal that joins them.
+
 Timing repair
 -------------
 

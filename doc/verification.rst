@@ -604,9 +604,12 @@ both modes (``func`` and ``shift``) at the slow, typical and fast corners,
 with DRC and LVS. The project's own checks then run on the same build,
 each as a make target that takes ``BUILD=`` and builds nothing. Every
 check runs even when another has failed. Each, except the long timeout
-run, has a ``[[fault]]`` entry in ``signoff/kakapo_iwu.toml``, in which a
-script under ``tests/faults`` damages a copy of the build and the target
-must fail:
+run and the GDS antenna check, has a ``[[fault]]`` entry in
+``signoff/kakapo_iwu.toml``, in which a script under ``tests/faults``
+damages a copy of the build and the target must fail. ``make signoff``
+runs the command with make's command-line variables and ``MAKEFLAGS``
+cleared, so that each fault's ``make`` target reads the files of the
+fault's build and not those that the sign-off chain gave:
 
 - ``make xcheck`` (``scripts/xcheck.sh``), the four-state reset check
   above. Its fault removes the reset of the configuration skid count, so
@@ -649,8 +652,9 @@ must fail:
 - ``make check-clocks`` (``scripts/check_clocks``) on the final database.
   Each corner reads the parasitics that ``CLOCK_SPEFS`` names: by default
   the flow's ``final_slow.spef``, the nominal ``final.spef`` for typical
-  and ``final_fast.spef``, and in ``make signoff`` the command's own files
-  of each corner, for A0 and for B0. A named file that is missing fails
+  and ``final_fast.spef``, and in ``make signoff`` (target
+  ``check-clocks-signoff``, and ``make signoff-b0``) the command's own
+  files of each corner, for A0 and for B0. A named file that is missing fails
   the check. Without ``CLOCK_SPEFS`` the script extracts the routing
   itself. It measures:
 
@@ -715,6 +719,25 @@ must fail:
 - ``make check-tm2`` (``scripts/check_tm2``) on the GDS: no shape on
   TopMetal2. Its fault adds a 10 by 60 um TopMetal2 rectangle to the top
   cell.
+- ``make check-antennas`` (``scripts/check_antennas``) on the GDS, the
+  SRAMs' own metal and gates included. It writes a copy of the kit's
+  antenna deck at each run with three changes: no gate is exempt from
+  the cumulative limits for having a diode, every layer's ratio sees the
+  diffusion on the net, and a layer's area counts zero where a driver or
+  diode already joins the gate through that layer and those below. A
+  driver or diode so counts only from the metal that joins it, which
+  neither the kit's deck nor the flow's ``check_antennas`` holds to.
+  Every marker fails the check, and so do a missing deck, a change that
+  does not apply, an error of the deck and a report that cannot be read.
+  It does not name the net of a marker, only the gate's polygon. A run
+  on the block takes over half an hour, so it has no ``[[fault]]``
+  entry; its cases (``tests/antenna``, run by ``make test``) are three small
+  layouts built at run time on the kit's ``sg13g2_inv_1``: a 20 um
+  Metal2 wire on the input passes, a 200 um wire (ratio 248) fails on
+  ``Ant.b_Metal2`` and every layer above, and the same wire with an
+  ``sg13g2_antennanp`` joined through Via1 passes. KLayout can end with
+  status 0 after an error of the deck, so the check also fails on any
+  ``ERROR`` line of the deck's log.
 - ``make scan-shift`` (``scripts/scan_shift``) on the final netlist. Its
   fault ties the scan input of the first flop of chain 3 low.
 - ``make scan-capture`` (``scripts/scan_capture``) on the final netlist,
@@ -762,7 +785,8 @@ spare cells 988 in A0, 988 in B0, 304 spare nets, 4 changed``. On
 release 1.1 (run release11b and its B0) it passed as before, 94 of
 51,182 cells moved (0.18%). ``scripts/check_clocks``,
 ``scripts/check_tm2`` and ``scripts/scan_shift`` then run on the B0 build
-as on A0, the last with A0's chain log, since B0 keeps the chains.
+as on A0, the last with A0's chain log, since B0 keeps the chains, and
+so does ``scripts/check_antennas`` on the B0 GDS.
 
 The block is one flat level with no hardened partition inside it, so
 there is no block-level timing view to hold against flat timing, and the

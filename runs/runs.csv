@@ -49,3 +49,5 @@ rel12,RTL,final,0.380,0.00,0.082,0,see release record,4609781,953612,58,release 
 rel12_b0,RTL,final,0.380,0.00,0.056,0,see release record,4609781,953683,58,B0 ECO on run rel12's A0: 100 of 51581 standard cells moved (0.19%); clock tree and spares unchanged; every own check passed
 rel13,RTL,final,0.348,0.00,0.080,0,see release record,4609781,923860,58,release 1.3 build: make signoff in a new clone at 365a57e (turn register of iwu_rx) with the flow of 1.2; 21.71 mW; balance cut 2 nets and padded 815 leaf groups; one south-tree clock net detoured (2066 um in an 869 um box) and was cut by the repair after routing; check_clocks skew 0.350 / 0.292 ns insertion 2.477 / 1.766 ns worst tree pin 0.199 ns at slow; repair 178 of 48635 then 36; every own check passed; its sign-off runs stopped after parasitics and repeated by signoff run --release
 rel13_b0,RTL,final,0.348,0.00,0.065,0,see release record,4609781,923940,58,B0 ECO on run rel13's A0: 78 of 48828 standard cells moved (0.16%); clock tree and spares unchanged; every own check passed
+rel14,RTL,final,0.431,0.00,0.073,0,see release record,4609781,954169,58,release 1.4 build: make gds in a new clone at feaf743 (RTL of 365a57e) with a diode at every SRAM signal input and every cell input on an SRAM output; 5023 SRAM pin diodes (4028 at placement); 21.81 mW; one clock net detoured (clock_slew_net_1 1354 um in a 597 um box) and its driver was upsized after routing; repair 179 of 48896 then 17; GDS antenna check with the SRAMs' metal 0 markers; the chains of make signoff on this build passed every check
+rel14_b0,RTL,final,0.431,0.00,0.059,0,see release record,4609781,955361,58,B0 ECO on run rel14's A0: 75 of 49073 standard cells moved (0.15%) and 205 SRAM pin diodes added; clock tree and spares unchanged; GDS antenna check 0 markers; every own check passed

@@ -10,9 +10,9 @@ MAC lookups from the upstream segmenter in four cycles. It is one flat
 level, `kakapo_iwu`, in IHP SG13G2 at 117.5 MHz with 13 kit SRAMs, and is
 delivered as two revisions, A0 and the B0 ECO.
 
-<img src="runs/release13_a0.png" width="640" alt="Routed A0 layout of release 1.3">
+<img src="runs/release14_a0.png" width="640" alt="Routed A0 layout of release 1.4">
 
-Routed A0 of release 1.3 (run rel13): three macro rows with channel A
+Routed A0 of release 1.4 (run rel14): three macro rows with channel A
 between the north and middle rows and channel B below, UTOPIA at the
 north-west, and configuration, frame output and lookup on the south
 edge. B0 moves the 60 lookup pins to the east edge just north of MAC way
@@ -26,6 +26,7 @@ edge. B0 moves the 60 lookup pins to the east edge just north of MAC way
 | 1.1 | `d88e38f` (flow of `1b06c4e`, views of `39275b4`, record of `61a56f3`) | signed off, A0 and B0 (`signoff run --release`: SIGNOFF PASS for both) | setup +0.352 ns, hold +0.080 ns, clock-pin slew 119.54 ps, skew 0.398 / 0.397 ns, 20.90 mW (run release11b) |
 | 1.2 | `d7d043b` (build of `cd8a43f`, views of `eb87c2f`, record of `bb4c4c3`) | signed off, A0 and B0 (`signoff run --release`: SIGNOFF PASS for both) | setup +0.380 ns, hold +0.082 / +0.056 ns, every clock-tree pin at most 0.214 ns, skew 0.337 / 0.251 ns, 22.69 mW (run rel12) |
 | 1.3 | `f803b4e` (build of `365a57e`, views of `b7065d2`, record of `f803b4e`) | signed off, A0 and B0 (`signoff run --release`: SIGNOFF PASS for both) | setup +0.348 ns, hold +0.080 / +0.065 ns, every clock-tree pin at most 0.199 ns, skew 0.350 / 0.292 ns, 21.71 mW (run rel13) |
+| 1.4 | `4285e57` (build of `feaf743`, views of `873c5a0`, record of `4285e57`) | signed off, A0 and B0 (`signoff run --release`: SIGNOFF PASS for both) | setup +0.431 ns, hold +0.073 / +0.059 ns, every clock-tree pin at most 0.221 ns, skew 0.352 / 0.287 ns, 21.81 mW, no GDS antenna marker with the SRAMs' metal (run rel14) |
 
 Each release stays buildable from its commit: `git checkout` of it and
 `make signoff` rebuild the release from nothing in `build/signoff/`
@@ -33,6 +34,83 @@ Each release stays buildable from its commit: `git checkout` of it and
 chains, at 4 threads and 8 for routing) and judge both revisions with
 the configurations and locked limits of that commit. Its README gives
 its figures and open items.
+
+## Release 1.4
+
+Release 1.4 keeps the RTL of 1.3 (`365a57e`), the outline, macro
+placement, pins and every 1.3 target, and changes the layout and the
+sign-off procedure in two places (`runs/release14.rst`).
+
+- GDS antennas at the SRAMs. The flow's `check_antennas` does not see
+  the metal inside an SRAM: an address pin's own Metal2 is 12.4 um2 on
+  0.2 um2 of gate, a ratio of 62 against the kit's limit of 200 before
+  any route, and the repair's 20% margin leaves the route up to 160; on
+  the GDS a driver protects a gate only from the metal that joins it.
+  Every SRAM signal input and every cell input on an SRAM output has an
+  `sg13g2_antennanp` on its net beside it, added at placement and again
+  by each later stage and the B0 ECO where a pin has none within reach
+  (`flow/scripts/diodes.tcl`; `doc/spec.rst`, Antenna diodes at the
+  SRAMs). The own check `make check-antennas` (`scripts/check_antennas`)
+  runs the kit's antenna deck on the whole GDS, SRAMs included, with
+  drivers and diodes counted only from the metal that joins them, and
+  `make signoff` runs it on A0 and B0. Its cases in `make test` pass a
+  short wire, fail a 200 um wire on `Ant.b_Metal2`, and pass that wire
+  with a diode.
+- Fault tests in `make signoff`. The command runs with make's
+  command-line variables and `MAKEFLAGS` cleared, so that the fault
+  tests' own `make check-clocks BUILD=...` reads the parasitics of the
+  fault's build, and the chain's clock check on the command's
+  parasitics is a target of its own (`check-clocks-signoff`).
+
+How the release build was made (`runs/release14.rst`):
+
+- Run rel14 is `make gds` and `make b0` in a new clone at `feaf743`
+  with an empty build folder (4 threads, 8 for routing); the stages up to
+  the scan chains came from the same clone's first start at `aa90593`,
+  whose files up to that stage are the same. A0 reached its GDS 80
+  minutes after placement began and B0 followed in 13. A0 holds 5,023
+  SRAM pin diodes and 56 of the antenna repair, B0 5,228 and 70.
+- The views of both revisions were written (`make views`, `make
+  views-b0`) and committed (`873c5a0`). Then `make -k -j2
+  signoff-a0-chain signoff-b0-chain RECORD=--record`, the two chains of
+  `make signoff` with that build named as theirs, ran every sign-off and
+  own check of both revisions on it: `SIGNOFF PASS kakapo_iwu: 31
+  passed; not applicable: frozen, levels, record` with the 10 fault tests
+  passing (852 s), `SIGNOFF PASS kakapo_iwu-b0: 31 passed; not
+  applicable: levels, faults, record`, and every own check passed. The
+  record they wrote was committed (`4285e57`).
+- `signoff run --release` then judged both revisions at `4285e57` on the
+  same build: `SIGNOFF PASS kakapo_iwu: 32 passed; not applicable:
+  frozen, levels` (fault tests 10 of 10, record 21 of 21) and `SIGNOFF
+  PASS kakapo_iwu-b0: 32 passed; not applicable: levels, faults`, with
+  nothing open in `signoff/pending`. Release 1.4 is **signed off**.
+
+`scripts/check_antennas` left no marker on A0 (1,026 s) or B0
+(1,347 s). A probe copy of the A0 GDS with every `sg13g2_antennanp`
+taken out failed it with 174 markers.
+
+| Target | Specification | A0 | B0 | Run |
+|---|---|---|---|---|
+| Power (typical, workload, extracted) | goal at most 50.0 mW | 21.81 mW: clock network 9.86 | 21.81 mW | rel14 |
+| Core clock, setup at slow (func) | 8.51 ns, margin +0.25 ns | +0.431 ns (`frm_ready` into `u_encap.frm_data[62]`) | +0.431 ns | rel14 |
+| Hold at fast, both modes | margin +0.03 ns | func +0.073 ns, shift +0.073 ns (`u_reasm.crc_wdata[28]` into the CRC context SRAM) | func +0.059 ns, shift +0.059 ns (`lkp_req_mac[23]` from the east edge) | rel14 |
+| Shift mode setup | 40 ns | +5.135 ns at slow | +5.135 ns at slow | rel14 |
+| Skew | 0.5 ns (limit 0.6) | core_clk 0.352 ns, utp_clk 0.287 ns (`check_clocks`, sign-off parasitics) | core_clk 0.352 ns, utp_clk 0.287 ns | rel14 |
+| Insertion delay | at most 3.0 ns | core_clk 2.474 ns, utp_clk 1.753 ns | the same | rel14 |
+| Clock transition | 0.25 ns at every tree pin, three corners, both modes | worst 0.221 ns at slow, 0.178 ns at typical, 0.147 ns at fast (`core_clk_gate_13/CLK`); 0 of 17,437 pins over | the same | rel14 |
+| Repair after routing | at most 1% of standard cells added, moved or resized | 179 of 48,896 (0.37%), then 17 (0.03%) |  | rel14 |
+| Clock gate enables | margin +0.25 ns | worst +0.951 ns (`u_encap.u_gate_learn`), 695 timed | worst +0.947 ns | rel14 |
+| B0 change | at most 4% of standard cells, spares aside |  | 75 of 49,073 (0.15%), all moved; 205 SRAM pin diodes added (diodes are outside the count); clock tree (4,743 cells) and spares unchanged | rel14 |
+| Outline and utilization | frozen, at most 52% with spares | 50.32% at the floorplan, 50.82% with spares | same | rel14 |
+| Routing | no overflow, no marker | 0 overflow; sign-off routing 6 of 6 items and antenna 1 of 1 | the same | rel14 |
+| GDS antennas with the SRAMs' metal (own check) | the kit's limits, no marker | 0 markers of 31 rules | 0 markers | rel14 |
+| Static IR drop | 2% per rail | 0.090% (1.07 mV) VDD, 0.113% (1.35 mV) VSS | 0.090% VDD, 0.110% (1.32 mV) VSS | rel14 |
+| DRC | no marker | chain run: 3 of 3 items, 862 KLayout rules, no marker; release run: 3 of 3 items, the main deck of 590 rules, no marker | the same | rel14 |
+| LVS | clean | 13 of 13 items (211,130 instances, 50,998 nets, 251 ports) | 13 of 13 items (211,249 instances) | rel14 |
+| Clock-pin slew at typical | 150 ps, margin 135 ps | 121.73 ps, 0 of 8,019 pins over | 121.73 ps | rel14 |
+| Hand-off views | models within 20 ps of flat timing | `views/a0`; within 1.4 ps at every port and corner | `views/b0` | rel14 |
+| Scan | 8 chains, flush and capture | flush and capture pass (475,584 bits compared) | flush and capture pass | rel14 |
+| Mutants, coverage | 26 of 30, 14 of 20; 90% lines and branches | 27 of 30 and 20 of 20; 98.85% of lines, 98.44% of branches |  | rel14 |
 
 ## Release 1.3
 
@@ -310,12 +388,32 @@ records and documents.
 
 ## Known weaknesses and open items
 
-- Release 1.3 was judged by `signoff run --release` on run rel13's
-  build, a `make signoff` in a new clone with an empty build folder. The
-  two sign-off runs inside it were stopped after their parasitics, and no
-  second clean `make signoff` repeated the build, so a rebuild of the same
-  files from another folder is shown for 1.1 (run release11d) but not for
-  1.2 or 1.3.
+- Release 1.4 was judged on run rel14's build, `make gds` and `make b0`
+  in a new clone with an empty build folder, whose first stages came from
+  an earlier start of the same clone on the same files. The two chains
+  of `make signoff` ran on that build, but `make signoff` itself, which
+  first rebuilds everything from nothing in `build/signoff/`, was not
+  run from a clean checkout of a 1.4 commit, so the rebuild of the same
+  files from another folder is shown for 1.1 (run release11d) only.
+- The SRAM pin diodes do not all stand beside their pins. The pin edges
+  are crowded with the read flops, the tie cells of the SRAMs' test
+  inputs and four diodes for each data bit, so on the final A0 the
+  nearest diode on an SRAM input's net stands 28.4 um away at the median
+  and 71.0 um at most (76 of 3,340 inputs beyond the 50 um reach), and on
+  a cell input on an SRAM output 8.0 um at the median and 42.1 um at most
+  (run rel14). Each later stage adds a diode for a pin without one
+  within reach, and the legalizer puts it no nearer, so about 1,000 of
+  A0's 5,023 SRAM pin diodes, and the 205 that the B0 ECO added, stand
+  by pins that already had one further off. The GDS check passes on both
+  revisions, which holds the layout to the limits whatever the distance;
+  a guard that follows its own diode, and room kept for the diodes at the
+  pin edges, would need about 4,000.
+- `scripts/check_antennas` gives each marker as a gate polygon, not as a
+  net, and takes 17 to 23 minutes on the block at 4 threads, so it has no
+  fault test in the sign-off configuration; its bad input is the
+  200 um wire of its cases, and on the block a probe copy of A0 without
+  its diodes. The kit's deck itself passes nets that this reading fails,
+  and `signoff`'s antenna item is the kit's.
 - The balance stage's padding follows its slew cuts. Each cut of an
   upper net over 0.22 ns on the global routes makes the sinks behind it
   later, and the other leaf groups are padded up to them: run rel12 cut
@@ -375,10 +473,11 @@ records and documents.
   the 1.2 or 1.3 databases.
 - The release runs' DRC ran the kit's main deck (590 KLayout rules),
   since `signoff` leaves the kit's extra rules out of a release of over
-  10,000 cells. On run rel13's build `signoff run --only drc` without
-  `--release` ran them too, 862 rules, and left no marker on A0 or B0
-  (57 minutes each). They were not run on the 1.2 layout. Density is not
-  checked.
+  10,000 cells. The chain runs on run rel14's build, without
+  `--release`, ran them too, 862 rules, and left no marker on A0 or B0 (the DRC
+  group took 3,853 s on A0 and 4,018 s on B0). On run rel13's build `signoff run --only
+  drc` ran them once, 862 rules, no marker. They were not run on the 1.2
+  layout. Density is not checked.
 - PHYs that take turns on the UTOPIA port get one cell every 28 cycles,
   because each change of PHY costs a selection cycle, and learning and
   aging wait while lookups take every cycle, as in 1.0.
@@ -400,15 +499,16 @@ make test
 
 runs the lock, design, bench, coverage and mutant checks of `signoff`, the
 four-state reset simulation, the testbench's long reassembly timeout run
-(`scripts/long_timeout.sh`), and the flow through global and detailed
+(`scripts/long_timeout.sh`), the GDS antenna check on its three small
+layouts (`tests/antenna`), and the flow through global and detailed
 placement with its floorplan check and `signoff run --early`. CI runs the
 same command from `.ci/run`.
 
 Other targets: `make synth`, `floorplan`, `macros`, `pins`, `scan`, `pdn`,
 `regions`, `global`, `chains`, `place`, `cts`, `balance`, `grt`, `route`,
 `drt`, `gds` (one database each under `build/kakapo_iwu/`), `make
-check-floorplan`, `check-clocks`, `check-tm2`, `scan-shift`,
-`scan-capture`, `check-models` and `b0-budgets` to run one of the
+check-floorplan`, `check-clocks`, `check-tm2`, `check-antennas`,
+`scan-shift`, `scan-capture`, `check-models` and `b0-budgets` to run one of the
 project's own checks on the files of a
 build (`BUILD=...`), `make views` to write the hand-off views of a routed
 build (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC of each
@@ -421,12 +521,15 @@ endpoints and of the one-cycle loops at placement, global route and
 detailed route, `make cases` to regenerate the bench's inputs from the
 reference model, and `make signoff`, which rebuilds the design from a
 clean checkout to GDS and runs the full sign-off and the project's own
-checks (clock skew, insertion and gate enables, TopMetal2, scan shift
-and capture, timing models against flat timing, four-state reset, long
-reassembly timeout, floorplan, B0 budgets) on A0, and builds B0 on that A0
-with its views and runs its sign-off and checks beside them. It takes
-about two and a half hours at 4 threads (8 for routing) and runs outside
-CI. `runs/signoff.csv` is written by `signoff run ... --record` for both
+checks (clock skew, insertion and gate enables, TopMetal2, GDS
+antennas, scan shift and capture, timing models against flat timing,
+four-state reset, long reassembly timeout, floorplan, B0 budgets) on A0,
+and builds B0 on that A0 with its views and runs its sign-off and checks
+beside them. It takes about four hours at 4 threads (8 for routing):
+on run rel14's build the two chains alone took two hours, an hour of it
+in DRC with the kit's extra rules. It runs outside CI. The command runs with make's command-line variables and
+`MAKEFLAGS` cleared, so that the fault tests' own `make` targets read the
+files of each fault's build. `runs/signoff.csv` is written by `signoff run ... --record` for both
 revisions and holds the figures that the next run is compared with.
 
 ## Documents
